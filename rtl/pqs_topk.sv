@@ -1,0 +1,787 @@
+// Top-k arbiter and list registers
+
+module pqs_topk #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic                   meta_valid,
+  input  logic [3:0]             meta_query,
+  input  logic [3:0]             meta_shift,
+  input  logic [22:0]            meta_min_sum,
+  input  logic                   unit_valid,
+  output logic                   unit_ready,
+  input  logic [4:0]             unit_tag,
+  input  logic                   unit_first_block,
+  input  logic [23:0]            unit_code_base,
+  input  logic                   unit_end_valid,
+  input  logic [4:0]             unit_end_tag,
+  input  logic                   batch_end,
+  input  logic [4:0]             batch_queries,
+  output logic                   readout_done,
+  input  logic [LANES-1:0]       head_valid,
+  input  logic [LANES-1:0][4:0]  head_unit,
+  input  logic [LANES-1:0][6:0]  head_row,
+  input  logic [LANES-1:0][12:0] head_sum,
+  output logic [LANES-1:0]       head_pop,
+  input  logic [LANES-1:0]       lane_bound_valid,
+  input  logic [LANES-1:0][4:0]  lane_bound_unit,
+  input  logic [LANES-1:0][12:0] lane_bound_sum,
+  output logic                   bound_valid,
+  output logic [4:0]             bound_unit,
+  output logic [12:0]            bound_sum,
+  output logic [1:0]             threshold_valid,
+  output logic [1:0][4:0]        threshold_unit,
+  output logic [1:0][12:0]       threshold_sum,
+  output logic                   result_valid,
+  input  logic                   result_ready,
+  output logic [63:0]            result_data,
+  output logic                   result_last
+);
+
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int TREE_LEVELS = $clog2(LANES);
+  localparam int TREE_WIDTH = 1 << TREE_LEVELS;
+  localparam int END_DELAY = 3;
+  localparam logic [12:0] NO_SUM = 13'h1fff;
+
+  typedef enum logic [2:0] {
+    SLOT_FREE,
+    SLOT_WAIT,
+    SLOT_LOAD,
+    SLOT_ACTIVE,
+    SLOT_WRITE
+  } slot_state_t;
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_LOAD,
+    PORT_WRITE,
+    PORT_READOUT
+  } port_state_t;
+
+  // Local reset
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  // Shift and summed minimum of each query
+  logic [15:0][3:0]  query_shift;
+  logic [15:0][22:0] query_min_sum;
+
+  always_ff @(posedge clk) begin
+    if (meta_valid) begin
+      query_shift[meta_query] <= meta_shift;
+      query_min_sum[meta_query] <= meta_min_sum;
+    end
+  end
+
+  // Slot registers
+  slot_state_t            slot_state [2];
+  logic [1:0][4:0]        slot_tag;
+  logic [1:0][23:0]       slot_code_base;
+  logic [1:0][3:0]        slot_shift;
+  logic [1:0][22:0]       slot_min_sum;
+  logic [1:0]             slot_end;
+  logic                   older_q;
+  logic [1:0]             slot_free;
+  logic [1:0]             slot_active;
+  logic [1:0]             slot_occupied;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_free[s] = slot_state[s] == SLOT_FREE;
+      slot_active[s] = slot_state[s] == SLOT_ACTIVE;
+      slot_occupied[s] = slot_state[s] != SLOT_FREE;
+    end
+  end
+
+  // List registers and their candidates
+  logic [1:0][15:0][31:0] list_distance;
+  logic [1:0][15:0][23:0] list_code;
+  logic [1:0]             candidate_valid;
+  logic [1:0]             candidate_last;
+  logic [1:0][31:0]       candidate_distance;
+  logic [1:0][23:0]       candidate_code;
+
+  // Unit handshake
+  logic       batch_pending_q;
+  logic       load_slot;
+  logic       unit_accept;
+  logic [1:0] load_now;
+
+  assign unit_ready = (slot_free[0] || slot_free[1]) && !batch_pending_q;
+  assign load_slot = !slot_free[0];
+  assign unit_accept = unit_valid && unit_ready;
+  assign load_now[0] = unit_accept && !load_slot;
+  assign load_now[1] = unit_accept && load_slot;
+
+  // Store port
+  port_state_t port_state_q;
+  logic        port_slot_q;
+  logic [3:0]  port_count_q;
+  logic [1:0]  hazard;
+  logic [1:0]  load_request;
+  logic [1:0]  write_request;
+  logic [1:0]  head_of_slot;
+  logic [1:0]  pipe_of_slot;
+  logic        readout_request;
+  logic        port_last;
+  logic        load_start;
+  logic        write_start;
+  logic        readout_start;
+  logic        start_slot;
+  logic        write_finish;
+  logic        result_read_valid;
+  logic [7:0]  result_read_address;
+  logic        result_done;
+
+  // A load waits while the older slot holds the same query, so that the store has its list
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      hazard[s] = slot_occupied[1-s] && older_q == 1'(1 - s) && slot_tag[1-s][3:0] == slot_tag[s][3:0];
+      load_request[s] = slot_state[s] == SLOT_WAIT && !hazard[s];
+      write_request[s] = slot_active[s] && slot_end[s] && older_q == 1'(s) && !head_of_slot[s] && !pipe_of_slot[s];
+    end
+  end
+
+  assign readout_request = batch_pending_q && slot_free[0] && slot_free[1];
+  assign port_last = port_count_q == 4'hf;
+
+  // Pick loads first, then write-backs, then the readout
+  always_comb begin
+    load_start = 1'b0;
+    write_start = 1'b0;
+    readout_start = 1'b0;
+    start_slot = older_q;
+    if (port_state_q == PORT_IDLE) begin
+      if (load_request[older_q]) begin
+        load_start = 1'b1;
+      end else if (load_request[!older_q]) begin
+        load_start = 1'b1;
+        start_slot = !older_q;
+      end else if (write_request[older_q]) begin
+        write_start = 1'b1;
+      end else if (readout_request) begin
+        readout_start = 1'b1;
+      end
+    end
+  end
+
+  assign write_finish = port_state_q == PORT_WRITE && port_last;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      port_state_q <= PORT_IDLE;
+      port_count_q <= '0;
+      port_slot_q <= 1'b0;
+    end else begin
+      case (port_state_q)
+        PORT_IDLE: begin
+          port_count_q <= '0;
+          port_slot_q <= start_slot;
+          if (load_start) begin
+            port_state_q <= PORT_LOAD;
+          end else if (write_start) begin
+            port_state_q <= PORT_WRITE;
+          end else if (readout_start) begin
+            port_state_q <= PORT_READOUT;
+          end
+        end
+        PORT_LOAD,
+        PORT_WRITE: begin
+          port_count_q <= port_count_q + 1'b1;
+          if (port_last) begin
+            port_state_q <= PORT_IDLE;
+          end
+        end
+        default: begin
+          if (result_done) begin
+            port_state_q <= PORT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Register the store inputs beside the macro
+  logic        store_enable_d;
+  logic        store_write_d;
+  logic [7:0]  store_address_d;
+  logic [63:0] store_data_d;
+  logic        store_enable_q;
+  logic        store_write_q;
+  logic [7:0]  store_address_q;
+  logic [63:0] store_data_q;
+  // The top byte of a store word is spare and always written as zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] store_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        store_clock;
+
+  always_comb begin
+    store_enable_d = 1'b0;
+    store_write_d = 1'b0;
+    store_address_d = {slot_tag[port_slot_q][3:0], port_count_q};
+    store_data_d = {8'h00, list_code[port_slot_q][port_count_q], list_distance[port_slot_q][port_count_q]};
+    case (port_state_q)
+      PORT_LOAD: begin
+        store_enable_d = 1'b1;
+      end
+      PORT_WRITE: begin
+        store_enable_d = 1'b1;
+        store_write_d = 1'b1;
+      end
+      PORT_READOUT: begin
+        store_enable_d = result_read_valid;
+        store_address_d = result_read_address;
+      end
+      default: begin
+        store_enable_d = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      store_enable_q <= 1'b0;
+    end else begin
+      store_enable_q <= store_enable_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_write_q <= store_write_d;
+    store_address_q <= store_address_d;
+    store_data_q <= store_data_d;
+  end
+
+  pqs_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (store_clock)
+  );
+
+  pqs_sram_256x64 u_store (
+    .clk          (store_clock),
+    .chip_enable  (store_enable_q),
+    .write_enable (store_write_q),
+    .address      (store_address_q),
+    .write_data   (store_data_q),
+    .read_data    (store_read_data)
+  );
+
+  // Follow each read to its data
+  logic       issue_read;
+  logic       issue_readout;
+  logic       issue_last;
+  logic       flight_valid_q;
+  logic       flight_readout_q;
+  logic       flight_slot_q;
+  logic       flight_last_q;
+  logic       return_valid_q;
+  logic       return_readout_q;
+  logic       return_slot_q;
+  logic       return_last_q;
+  logic [1:0] load_return;
+
+  assign issue_readout = port_state_q == PORT_READOUT && result_read_valid;
+  assign issue_read = port_state_q == PORT_LOAD || issue_readout;
+  assign issue_last = port_last;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      flight_valid_q <= 1'b0;
+      return_valid_q <= 1'b0;
+    end else begin
+      flight_valid_q <= issue_read;
+      return_valid_q <= flight_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_readout_q <= issue_readout;
+    flight_slot_q <= port_slot_q;
+    flight_last_q <= issue_last;
+    return_readout_q <= flight_readout_q;
+    return_slot_q <= flight_slot_q;
+    return_last_q <= flight_last_q;
+  end
+
+  assign load_return[0] = return_valid_q && !return_readout_q && !return_slot_q;
+  assign load_return[1] = return_valid_q && !return_readout_q && return_slot_q;
+
+  // Slot state
+  logic [1:0] load_done;
+  logic [1:0] write_done;
+  logic [1:0] free_next;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      load_done[s] = candidate_valid[s] && candidate_last[s];
+      write_done[s] = write_finish && port_slot_q == 1'(s);
+      free_next[s] = slot_free[s] || write_done[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset_q) begin
+        slot_state[s] <= SLOT_FREE;
+      end else begin
+        case (slot_state[s])
+          SLOT_FREE: begin
+            if (load_now[s]) begin
+              slot_state[s] <= unit_first_block ? SLOT_ACTIVE : SLOT_WAIT;
+            end
+          end
+          SLOT_WAIT: begin
+            if (load_start && start_slot == 1'(s)) begin
+              slot_state[s] <= SLOT_LOAD;
+            end
+          end
+          SLOT_LOAD: begin
+            if (load_done[s]) begin
+              slot_state[s] <= SLOT_ACTIVE;
+            end
+          end
+          SLOT_ACTIVE: begin
+            if (write_start && start_slot == 1'(s)) begin
+              slot_state[s] <= SLOT_WRITE;
+            end
+          end
+          default: begin
+            if (write_done[s]) begin
+              slot_state[s] <= SLOT_FREE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Keep the order of the two units
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      older_q <= 1'b0;
+    end else if (unit_accept) begin
+      if (free_next[!load_slot]) begin
+        older_q <= load_slot;
+      end
+    end else if (write_done[0] || write_done[1]) begin
+      older_q <= !port_slot_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (load_now[s]) begin
+        slot_tag[s] <= unit_tag;
+        slot_code_base[s] <= unit_code_base;
+        slot_shift[s] <= query_shift[unit_tag[3:0]];
+        slot_min_sum[s] <= query_min_sum[unit_tag[3:0]];
+      end
+    end
+  end
+
+  // Delay unit ends until the last row's survivor can be a head
+  logic [END_DELAY-1:0]      end_valid_q;
+  logic [END_DELAY-1:0][4:0] end_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      end_valid_q <= '0;
+    end else begin
+      end_valid_q <= {end_valid_q[END_DELAY-2:0], unit_end_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_tag_q <= {end_tag_q[END_DELAY-2:0], unit_end_tag};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset_q || load_now[s]) begin
+        slot_end[s] <= 1'b0;
+      end else if (end_valid_q[END_DELAY-1] && slot_occupied[s] && end_tag_q[END_DELAY-1] == slot_tag[s]) begin
+        slot_end[s] <= 1'b1;
+      end
+    end
+  end
+
+  // Head check and pick
+  logic [1:0][LANES-1:0] head_match;
+  logic [1:0][LANES-1:0] request;
+  logic [1:0][LANES-1:0] masked;
+  logic [1:0][LANES-1:0] slot_grant;
+  logic [1:0]            any_request;
+  logic                  use_slot_one;
+  logic [LANES-1:0]      grant;
+  logic [LANES-1:0]      round_mask_q;
+  logic [LANES-1:0]      head_pop_q;
+
+  function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] result;
+    logic             found;
+    result = '0;
+    found = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      if (bits[i] && !found) begin
+        result[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // A lane popped in the last cycle still shows the popped head, so it is skipped
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < LANES; i++) begin
+        head_match[s][i] = head_unit[i] == slot_tag[s];
+        request[s][i] = head_valid[i] && !head_pop_q[i] && head_match[s][i] && slot_active[s];
+      end
+      masked[s] = request[s] & round_mask_q;
+      any_request[s] = |request[s];
+      slot_grant[s] = (|masked[s]) ? lowest_one(masked[s]) : lowest_one(request[s]);
+      head_of_slot[s] = |(head_valid & head_match[s]);
+    end
+  end
+
+  assign use_slot_one = any_request[1] && (older_q || !any_request[0]);
+  assign grant = use_slot_one ? slot_grant[1] : slot_grant[0];
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      head_pop_q <= '0;
+      round_mask_q <= '0;
+    end else begin
+      head_pop_q <= grant;
+      if (|grant) begin
+        for (int i = 0; i < LANES; i++) begin
+          round_mask_q[i] <= |(grant & LANES'((1 << i) - 1));
+        end
+      end
+    end
+  end
+
+  assign head_pop = head_pop_q;
+
+  // Register the picked head
+  logic                 pick_valid_q;
+  logic                 pick_slot_q;
+  logic [LANE_BITS-1:0] pick_lane_q;
+  logic [6:0]           pick_row_q;
+  logic [12:0]          pick_sum_q;
+  logic [LANE_BITS-1:0] grant_lane;
+  logic [6:0]           grant_row;
+  logic [12:0]          grant_sum;
+
+  always_comb begin
+    grant_lane = '0;
+    grant_row = '0;
+    grant_sum = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (grant[i]) begin
+        grant_lane = grant_lane | LANE_BITS'(i);
+        grant_row = grant_row | head_row[i];
+        grant_sum = grant_sum | head_sum[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= |grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_slot_q <= use_slot_one;
+    pick_lane_q <= grant_lane;
+    pick_row_q <= grant_row;
+    pick_sum_q <= grant_sum;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      pipe_of_slot[s] = (pick_valid_q && pick_slot_q == 1'(s)) || candidate_valid[s];
+    end
+  end
+
+  // Rescale to distance and code ID
+  logic [31:0] rescaled_distance;
+  logic [23:0] rescaled_code;
+
+  assign rescaled_distance = (32'(pick_sum_q) << slot_shift[pick_slot_q]) + 32'(slot_min_sum[pick_slot_q]);
+  assign rescaled_code = slot_code_base[pick_slot_q] + 24'(pick_row_q) * 24'(LANES) + 24'(pick_lane_q);
+
+  // Candidates come from the pick or from a list load
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset_q) begin
+        candidate_valid[s] <= 1'b0;
+      end else begin
+        candidate_valid[s] <= load_return[s] || (pick_valid_q && pick_slot_q == 1'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (load_return[s]) begin
+        candidate_distance[s] <= store_read_data[31:0];
+        candidate_code[s] <= store_read_data[55:32];
+        candidate_last[s] <= return_last_q;
+      end else if (pick_valid_q && pick_slot_q == 1'(s)) begin
+        candidate_distance[s] <= rescaled_distance;
+        candidate_code[s] <= rescaled_code;
+        candidate_last[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Insert into the sorted list, ties to the lower code ID
+  logic [1:0][15:0] less;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int j = 0; j < 16; j++) begin
+        less[s][j] = {candidate_distance[s], candidate_code[s]} < {list_distance[s][j], list_code[s][j]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (load_now[s]) begin
+        list_distance[s] <= '1;
+        list_code[s] <= '1;
+      end else if (candidate_valid[s]) begin
+        if (less[s][0]) begin
+          list_distance[s][0] <= candidate_distance[s];
+          list_code[s][0] <= candidate_code[s];
+        end
+        for (int j = 1; j < 16; j++) begin
+          if (less[s][j - 1]) begin
+            list_distance[s][j] <= list_distance[s][j - 1];
+            list_code[s][j] <= list_code[s][j - 1];
+          end else if (less[s][j]) begin
+            list_distance[s][j] <= candidate_distance[s];
+            list_code[s][j] <= candidate_code[s];
+          end
+        end
+      end
+    end
+  end
+
+  // Global bound tree over the lane bounds
+  logic [TREE_WIDTH-1:0][12:0] tree_input;
+  logic                        lanes_agree;
+
+  always_comb begin
+    tree_input = '0;
+    lanes_agree = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      tree_input[i] = lane_bound_sum[i];
+      if (!lane_bound_valid[i] || lane_bound_unit[i] != lane_bound_unit[0]) begin
+        lanes_agree = 1'b0;
+      end
+    end
+  end
+
+  logic [TREE_LEVELS:0][TREE_WIDTH-1:0][12:0] tree_q;
+  logic [TREE_LEVELS:0]                       tree_valid_q;
+  logic [TREE_LEVELS:0][4:0]                  tree_unit_q;
+
+  assign tree_q[0] = tree_input;
+  assign tree_valid_q[0] = lanes_agree;
+  assign tree_unit_q[0] = lane_bound_unit[0];
+
+  for (genvar level = 1; level <= TREE_LEVELS; level++) begin : g_tree
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        tree_valid_q[level] <= 1'b0;
+      end else begin
+        tree_valid_q[level] <= tree_valid_q[level - 1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tree_unit_q[level] <= tree_unit_q[level - 1];
+      for (int i = 0; i < (TREE_WIDTH >> level); i++) begin
+        if (tree_q[level - 1][2 * i] > tree_q[level - 1][2 * i + 1]) begin
+          tree_q[level][i] <= tree_q[level - 1][2 * i];
+        end else begin
+          tree_q[level][i] <= tree_q[level - 1][2 * i + 1];
+        end
+      end
+    end
+  end
+
+  logic        global_valid;
+  logic [4:0]  global_unit;
+  logic [12:0] global_sum;
+
+  assign global_valid = tree_valid_q[TREE_LEVELS];
+  assign global_unit = tree_unit_q[TREE_LEVELS];
+  assign global_sum = tree_q[TREE_LEVELS][0];
+
+  // Arm a slot's bound only after the lanes have left any earlier unit with its tag
+  logic [1:0]       armed_q;
+  logic [1:0]       global_match;
+  logic [1:0]       held_valid_q;
+  logic [1:0][12:0] held_sum_q;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      global_match[s] = global_valid && global_unit == slot_tag[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset_q || load_now[s] || !slot_occupied[s]) begin
+        armed_q[s] <= 1'b0;
+        held_valid_q[s] <= 1'b0;
+      end else begin
+        if (!global_match[s]) begin
+          armed_q[s] <= 1'b1;
+        end
+        if (global_match[s] && armed_q[s]) begin
+          held_valid_q[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (global_match[s] && armed_q[s] && (!held_valid_q[s] || global_sum < held_sum_q[s])) begin
+        held_sum_q[s] <= global_sum;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      bound_valid <= 1'b0;
+    end else begin
+      bound_valid <= (global_match[0] && armed_q[0] && slot_occupied[0]) || (global_match[1] && armed_q[1] && slot_occupied[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bound_unit <= global_unit;
+    bound_sum <= global_sum;
+  end
+
+  // List threshold in sum scale
+  logic [1:0]       scaled_valid_q;
+  logic [1:0][31:0] scaled_q;
+  logic [1:0][12:0] list_threshold;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset_q || load_now[s] || !slot_occupied[s]) begin
+        scaled_valid_q[s] <= 1'b0;
+      end else begin
+        scaled_valid_q[s] <= list_distance[s][15] != '1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      scaled_q[s] <= (list_distance[s][15] - 32'(slot_min_sum[s])) >> slot_shift[s];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (!scaled_valid_q[s] || scaled_q[s][31:13] != '0) begin
+        list_threshold[s] = NO_SUM;
+      end else begin
+        list_threshold[s] = scaled_q[s][12:0];
+      end
+    end
+  end
+
+  // Send the lower of the list threshold and the held bound
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset_q || load_now[s] || !slot_occupied[s]) begin
+        threshold_valid[s] <= 1'b0;
+      end else begin
+        threshold_valid[s] <= scaled_valid_q[s] || held_valid_q[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      threshold_unit[s] <= slot_tag[s];
+      if (held_valid_q[s] && held_sum_q[s] < list_threshold[s]) begin
+        threshold_sum[s] <= held_sum_q[s];
+      end else begin
+        threshold_sum[s] <= list_threshold[s];
+      end
+    end
+  end
+
+  // Batch end and readout
+  logic [4:0] batch_query_count_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      batch_pending_q <= 1'b0;
+    end else if (batch_end) begin
+      batch_pending_q <= 1'b1;
+    end else if (result_done) begin
+      batch_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (batch_end) begin
+      batch_query_count_q <= batch_queries;
+    end
+  end
+
+  pqs_result_out u_result_out (
+    .clk          (clk),
+    .reset        (reset_q),
+    .start        (readout_start),
+    .query_count  (batch_query_count_q),
+    .read_valid   (result_read_valid),
+    .read_address (result_read_address),
+    .read_return  (return_valid_q && return_readout_q),
+    .read_data    (store_read_data[55:0]),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  (result_data),
+    .result_last  (result_last),
+    .done         (result_done)
+  );
+
+  assign readout_done = result_done;
+
+  // Checks
+  for (genvar s = 0; s < 2; s++) begin : g_check
+    one_candidate_source: assert property (@(posedge clk) disable iff (reset_q) !(load_return[s] && pick_valid_q && pick_slot_q == 1'(s)));
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_head_check
+    head_has_slot: assert property (@(posedge clk) disable iff (reset_q) !head_valid[i] || (head_match[0][i] && slot_occupied[0]) || (head_match[1][i] && slot_occupied[1]));
+  end
+
+  distinct_tags: assert property (@(posedge clk) disable iff (reset_q) !(slot_occupied[0] && slot_occupied[1] && slot_tag[0] == slot_tag[1]));
+
+endmodule
