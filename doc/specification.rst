@@ -1,0 +1,588 @@
+Motherwort-PQS specification
+============================
+
+Motherwort-PQS is the product-quantization scan engine of the vector-search
+accelerator. It is hardened as one ASAP7 block, ``pqs``, which is closed at
+1.475 GHz and arrayed 16 times in one column. Each instance holds a shard
+of 4-bit PQ codes that the network stop in its notch streams in, scans them
+against a batch of 4 to 16 queries, and returns the 16 nearest codes of
+every query. Queries and codebooks reach all 16 instances on a chain that
+passes through each of them.
+
+You will find the port-level contract (port list, packet formats, code and
+result transfers, reset behaviour and the outcome of every conflict) in the
+Motherwort-PQS interface document, and the ports between the units in the
+Unit interfaces document. This specification explains how the block meets
+that contract, and gives the schedule, clocking, power and floorplan that
+the implementation is built to.
+
+Parameters
+----------
+
+============================  ===============================================
+Parameter                     Value
+============================  ===============================================
+``LANES``                     8 (accepted 3 to 9, fixed at the first
+                              synthesis)
+Subspaces, centroids, dims    32, 16, 128 (4 dims a subspace, INT8)
+Table                         32 x 16 entries of 8 bits, 4,096 bits a query
+Block                         128 rows of ``LANES`` codes, 1,024 codes
+Queries a batch               1 to 16, throughput given for 4 to 16
+Lane sum                      13 bits (32 entries of at most 255)
+Distance                      32 bits, always below 2^29
+Code ID                       24 bits, at most 2^24 - 1 codes a batch
+Survivor FIFO                 32 entries a lane, 25 bits an entry
+Clock                         ``clk``, 677.9 ps in ``func``, 5.0 ns in
+                              ``shift``
+============================  ===============================================
+
+Data flow
+---------
+
+A batch passes through the block in three phases.
+
+1. **Build.** The query packets arrive on the chain. The LUT builder reads
+   the active codebook one row (two centroids) a cycle and forms each
+   query's table in 256 cycles, so 16 queries take 4,096 cycles. The tables
+   go to the four LUT stores, with each query's shift and summed minimum
+   kept beside them.
+2. **Scan.** The code port fills the lane buffers one row of ``LANES``
+   codes at a time. When the tables are built and a block is in the
+   buffers, the lanes scan it query by query. For each query the table is
+   copied into the active LUT bank, every lane reads one code a cycle, the
+   slices select its 32 entries and the lane adds them. The sum is compared
+   with the query's current threshold, and survivors queue in the lane's
+   FIFO for the top-k unit, which inserts one a cycle into the query's
+   16-entry list. The next block is written into the other half of the
+   lane buffers while the current one is scanned.
+3. **Readout.** After the batch's last block the 16 lists are read out of
+   the top-k store, query 0 first and nearest first, on the result port.
+
+The next batch's tables are built only after the current batch's last scan,
+because the LUT stores hold exactly one batch. The build runs beside the
+readout, and the first scan of the next batch waits for the readout to end.
+
+Units
+-----
+
+Each unit is one module, and the RTL has one module a file.
+
+====================  ========================================================
+Unit                  Function
+====================  ========================================================
+``pqs_chain``         3 register stages from ``chain_in_*`` to
+                      ``chain_out_*``, never stalled, and the credit path
+                      north with a register at each edge
+``pqs_chain_rx``      8-beat receive buffer, packet decoder, query register,
+                      freed-slot and credit counters
+``pqs_codebook``      two 256x64 codebooks, active and standby
+``pqs_lut_builder``   table build, 2 entries a cycle
+``pqs_lut_store``     four 64x256 stores of the batch's 16 tables
+``pqs_lut_bank``      load bank and active bank, 4,096 flops each
+``pqs_lut_slice``     one subspace's active entries and the ``LANES``
+                      16-to-1 selects that read them, with each quarter's
+                      partial sums
+``pqs_lane``          code buffer, read pipeline, lane sum and the lane's
+                      ``pqs_survivor`` (pruning compare, local bound, FIFO)
+``pqs_code_in``       code port, row collection, short-block marking
+``pqs_topk``          arbiter, two list registers, the top-k store, the
+                      thresholds and the global bound
+``pqs_result_out``    readout of the top-k store
+``pqs_ctrl``          batch sequence, query and block counters, read and
+                      write schedule of the lane buffers
+====================  ========================================================
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+A row read takes about 8 cycles from the lane buffer to the pruning
+compare, through these registers in order: the read capture beside the
+buffer, the code register in the array quarter, the 16-to-1 selects, each
+quarter's partial sum of 8 entries, the lane sum, and the compare, whose
+survivors enter the FIFO. The stages are retimed from placed timing. The
+survivor FIFO depth holds for a pipeline of up to 12 cycles (see Survivor
+FIFOs).
+
+The register that captures the SRAM read data is never gated for a stall.
+A stall stops only the issue of row reads, and the rows already read
+complete into room kept for them in the FIFOs.
+
+Pruning and the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row carries its scan unit tag, ``{block[0], query}``, so that two
+queries, or the same query of two blocks, can be in the pipeline and the
+FIFOs at once. A row is compared only with bounds of its own unit. Its
+threshold is the lower of two bounds:
+
+* the list threshold, entry 15 of the unit's list, which is not valid
+  while the list holds fewer than 16 entries or is not yet loaded, and
+  which reaches every lane within 4 cycles of an insert;
+* the local bound. Each lane keeps its ``ceil(16/LANES)`` smallest
+  sums of the current unit (2 with 8 lanes). Once every lane has that
+  many, the largest of them is a bound, because at least 16 codes of the
+  unit lie at or below it.
+
+The compare works in the sum's scale. A distance ``(sum << shift) + M``
+exceeds a list distance ``T`` exactly when ``sum > (T - M) >> shift``, so
+the top-k unit converts entry 15 once after each insert, and the rescale
+to a distance happens only at the insert. A candidate is dropped only when
+its sum is strictly above the threshold, so ties always reach the insert,
+which compares ``(distance, code_id)`` with all 16 entries and is the
+final arbiter. A late threshold is safe because a unit's threshold only
+falls. Pruning therefore changes the time a block takes, never its
+results.
+
+Survivor FIFOs
+~~~~~~~~~~~~~~
+
+Each lane has its own FIFO of 32 entries of ``{unit, row, sum}``
+(5 + 7 + 13 bits). Each cycle the arbiter drops every FIFO head that fails
+its unit's threshold at no cost, then inserts one passing head, oldest unit
+first. A unit's list is written back to the top-k store only after its last
+row has passed the compare and its last entry has left every FIFO. The
+controller issues no row read while any FIFO has fewer free entries than
+the rows in flight, including the one it would issue.
+
+The depth was chosen with the scan cycle model (Survivor FIFO sizing run
+record). On 20 seeds of uniformly random data, 32 entries kept every block
+at the stall-free 2,176 cycles with a peak of 16 entries in one FIFO, also
+with a 12-cycle pipeline and slower threshold and bound paths. With 16
+entries the batch's first block took up to 2,273 cycles.
+
+Memories and wrappers
+---------------------
+
+==================  ===================  =====  ============  =================================
+Instance            Macro                Count  Size (um)     Contents
+==================  ===================  =====  ============  =================================
+lane code buffers   ``fakeram_256x128``  8      16.72 x 84.0  two blocks of the lane's 128
+                                                              codes, block ``b`` in rows
+                                                              ``128 (b mod 2)`` on
+codebooks           ``fakeram_256x64``   2      16.72 x 42.0  one codebook each, row
+                                                              ``8s + c/2``
+LUT stores          ``fakeram7_64x256``  4      33.25 x 46.8  store ``k``: subspaces ``8k`` to
+                                                              ``8k+7``, row ``4q + j``
+top-k store         ``fakeram_256x64``   1      16.72 x 42.0  the batch's lists, row
+                                                              ``16q + rank``
+==================  ===================  =====  ============  =================================
+
+Every SRAM is single-port and is instantiated only through its wrapper
+(``pqs_sram_256x128``, ``pqs_sram_256x64``, ``pqs_sram_64x256``), whose
+read data is valid exactly in the cycle after the read and is never held.
+The kit's ICG cell is instantiated only through ``pqs_clock_gate``. The
+kit's simulation models of the two ``fakeram_256x*`` macros OR a write into
+the old word, and the model of ``fakeram7_64x256`` is an empty module, so
+every simulation of the project uses its own behavioural models, in which a
+write replaces the word. The SRAMs have a typical view only, so their
+timing and power figures are estimates. Their contents are undefined after
+reset.
+
+The lane buffers are read or written in every cycle of a scan. A row write
+carries one row of ``LANES`` codes to every buffer in the same cycle, so the
+lanes stay in lockstep. The LUT stores are read 4 cycles a query, all four
+at once, to fill the load bank, and are written only during a build. The
+top-k store moves 16 entries in and 16 out for each scan unit.
+
+Packets and codebooks
+---------------------
+
+The packet formats are given in the Packets section of the Motherwort-PQS
+interface document. A query packet is 5 beats and is used by every
+instance. A codebook packet is 65 beats and is used only by the instance
+whose strap equals its target. Every instance parses every beat to keep
+the packet framing, and frees at once the receive-buffer slot of a beat
+that it does not use.
+
+A query's dimension beats move into the query register as they are
+decoded, so their slots free at once. The register holds one query, and the
+builder copies it when it starts that query. A codebook payload beat holds
+4 rows and is written into the standby codebook in 4 cycles, after which its
+slot is freed.
+
+The codebooks swap when the builder starts a batch's first query, and only
+if a complete codebook was loaded since the last swap. A codebook packet for
+this instance that arrives after a batch's first query packet, while that
+query waits in the query register, is held in the receive buffer until the
+builder has started the query and the banks have swapped. The batch
+therefore uses the last codebook received complete before its first query
+packet, whenever the builder starts it. Without the hold, a codebook that
+completes while the first query waits would be swapped in for a batch whose
+first query preceded it. The receive buffer stops returning credits while
+it holds the packet, so nothing is lost. Codebook packets for other
+instances are not held.
+
+Schedule and throughput
+-----------------------
+
+Block schedule
+~~~~~~~~~~~~~~
+
+A block of a 16-query batch takes 16 x 128 = 2,048 row reads and the 128
+row writes of the next block on the single-port lane buffers, 2,176 cycles
+in all. The controller gives each row write a cycle of its own, at most one
+after every 16 reads while a scan runs, so the writes spread evenly over
+the scan. A row that ``pqs_code_in`` has collected waits for its write
+cycle with ``code_ready`` low, and if no row is complete at that point the
+lanes read on. Between scans, rows are written as soon as they are
+complete. The spare 24 cycles to the specification's limit of 2,200 are
+for read stalls. A batch of ``N`` queries takes ``N`` x 128 + 128 cycles a
+block without stalls, 640 cycles for 4 queries.
+
+Beside the scan, each query's table moves from the LUT stores into the load
+bank in 4 cycles and is copied into the active bank at the query boundary,
+so the handoff costs no cycle. The top-k store reads the next unit's list
+(16 cycles, none in a batch's first block) and writes the finished unit's
+list back (16 cycles) within the 136 cycles that a unit takes.
+
+Throughput
+~~~~~~~~~~
+
+Pruning makes a block's time depend on the data. For uniformly random
+codes, queries and codebooks, with each query's shift the smallest that
+leaves its table unsaturated, every block of a 16-query batch, the batch's
+first block included, ends its scan within 2,200 cycles of its start. The
+scan cycle model gave 2,176 cycles for every block of 20 seeds (Survivor
+FIFO sizing run record), and the testbench's workload run measures it on
+the RTL as ``FIGURE block_cycles``, the longest block of a sustained
+workload of 16-query batches of at least 4 blocks.
+
+The first block of a batch is the hardest, because every list starts empty.
+The local bound limits the survivors there. Without it, the model's first
+block took up to 2,352 cycles, and one shared 32-entry buffer instead of
+the per-lane FIFOs took about 5,400.
+
+Data in which every code improves every list defeats any design that
+inserts one candidate a cycle. Every one of the 1,024 codes of a block must
+then be inserted for each of the 16 queries, so such a block takes at least
+16,384 cycles. The read stall holds the scan back, and the results are still
+exact.
+
+Batch schedule
+~~~~~~~~~~~~~~
+
+========================================  =============================
+Phase (16 queries, ``B`` blocks)          Cycles
+========================================  =============================
+Build                                     4,096
+Scan                                      ``B`` x 2,176 (random data)
+Drain of the last block's FIFOs           about 8
+Readout (``result_ready`` high)           256, beside the next build
+========================================  =============================
+
+A batch of 4 blocks therefore repeats every 12,800 cycles or so, with 4,096
+codes an instance scanned against 16 queries.
+
+Chain
+-----
+
+The chain forwards every beat exactly 3 cycles after it enters, in every
+instance, so the column stays aligned. Stage 1 sits along the north pins,
+stage 2 at mid-height and stage 3 along the south pins. The chain's port
+budgets alone do not compose across an abutment. An instance's output path
+(stage 3 to ``chain_out_*``) and the next instance's input path
+(``chain_in_*`` to stage 1) must together fit in one period less the setup
+uncertainty, 657.9 ps. This is checked by timing two abutted instances flat.
+
+Credits
+~~~~~~~
+
+The source at the head of the column sends one beat for each credit it
+holds. Each instance counts its freed slots and the credits received from
+below, and pulses ``chain_in_credit`` in a cycle in which both counts are
+non-zero. An instance therefore returns a credit north only when it and
+every instance south of it have freed a slot. A credit takes 2 cycles
+through each instance, one register at the south pin and one at the north
+pin.
+
+After reset the source holds no credits, each instance's freed-slot counter
+starts at 8 and its count from below at 0, and ``chain_out_credit`` of the
+last instance is tied high. The 8 credits therefore start at the south end
+and reach the head only once every instance is out of reset. A source that
+kept 8 credits through reset would hold 16 for 8 slots once the column
+returned its own, and could send a beat into an instance still in reset.
+
+Round trip and rate
+~~~~~~~~~~~~~~~~~~~
+
+For a 16-instance column, a beat reaches the last instance's receive buffer
+48 cycles after it leaves the head, its slot is freed about 2 cycles later,
+and the credit returns through 16 instances in 32 cycles. The round trip is
+about 80 cycles, and with 8 credits the column accepts about one beat in 10
+cycles.
+
+============================================  ======  ==================
+Traffic                                       Beats   Cycles at the rate
+============================================  ======  ==================
+Queries of a 16-query batch                   80      about 800
+Codebook of one instance                      65      about 650
+Codebooks of all 16 instances                 1,040   about 10,400
+============================================  ======  ==================
+
+The queries of a batch arrive well inside the 4,096-cycle build of the
+batch. The builder takes one query every 256 cycles, and the next query
+waits in the receive buffer, so a batch's build is never held by the chain
+after its first query. A full codebook reload of the column takes about
+10,400 cycles (about 7.1 us). It loads the standby banks and can overlap
+scans, and it takes effect from the first batch whose first query packet
+follows it.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. Inside, it passes 3 register
+stages before it reaches any unit, the same depth for every register, so the
+whole instance enters and leaves reset together, 3 cycles after ``rst_n``,
+and stays in reset exactly as many cycles as ``rst_n`` is low. Control
+state, valid bits and counters are reset. Datapath registers and SRAMs are
+not. Every register with a reset is either ungated or behind a clock gate
+that reset opens, so it clears in the first cycle of internal reset.
+
+The minimum reset length of 16 cycles, given in the Reset section of the
+Motherwort-PQS interface document, is long enough for the following reasons:
+
+* every reset register, the 3 chain stages and the 2 credit registers
+  included, clears in the first cycle of internal reset, so no beat or
+  credit survives it;
+* ``inst_id`` may change only while ``rst_n`` is low and has 3 periods to
+  reach the decoder, so it is stable well before the block leaves reset;
+* the credits need no time in reset at all, because they start at the
+  south end only after reset and reach the head only once every instance
+  is out of it.
+
+Inside one instance, 4 cycles would be enough. The remaining 12 cycles
+cover differences in the column's reset distribution, because every
+instance, the chain source and the network stops must be in reset together
+for at least one cycle.
+
+The network stop's code source and result sink are reset with the column.
+The code source restarts with the first beat of a batch, because
+``pqs_code_in`` numbers codes from 0 at the first beat after reset, and a
+source that resumed in mid-batch would give its codes the IDs of another
+batch. A batch cut by reset is lost, and both codebooks must be loaded
+again.
+
+Clocking and scan
+-----------------
+
+The block has one clock, ``clk``, and two modes:
+
+=========  ========  ==========  =========================================
+Mode       Period    Frequency   Use
+=========  ========  ==========  =========================================
+``func``   677.9 ps  1.475 GHz   operation, closed at SS, 0.63 V, 100 C
+                                 with OCV, hold also at FF
+``shift``  5.0 ns    200 MHz     scan shift, ``scan_en`` high
+=========  ========  ==========  =========================================
+
+The setup uncertainty is 20 ps and the hold uncertainty 8 ps. Port budgets
+are counted from the mean clock arrival at the registers:
+
+====================================  ===============  ==============
+Ports                                 ``func``         ``shift``
+====================================  ===============  ==============
+``chain_*``                           305 ps in, out   1.0 ns
+``code_*``, ``result_*``              240 ps in, out   1.0 ns
+``rst_n``, ``scan_*``                 305 ps           1.0 ns
+``inst_id``                           3 periods        1.0 ns
+====================================  ===============  ==============
+
+``inst_id`` has a maximum delay of three periods and no hold check, because
+it changes only while ``rst_n`` is low, and the testbench asserts that
+rule.
+
+The clock enters on the west edge at about mid-height of the full-width
+part. A trunk on low-resistance layers takes it to the centroid of the
+sinks, and a balanced tree serves every register, every SRAM clock pin and
+every clock gate. The insertion delay must be at most 380 ps at the slow
+corner, the notch corners included, so that the chain registers of abutted
+instances line up.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``pqs_clock_gate``, and ``scan_en`` is the test enable of
+every gate.
+
+==================================  ================================================
+Gate                                Enabled
+==================================  ================================================
+load bank, one per row group        while its rows load from the LUT stores
+active bank                         in the cycle of the copy at a query boundary
+lane pipeline stage groups          while rows are in flight, never cut for a stall
+LUT builder                         while a table is built
+codebook SRAMs (2)                  while the bank is read by the builder or written
+LUT store SRAMs (4)                 for table writes and the 4 reads of a query
+top-k store SRAM                    for list reads, writes and the readout
+==================================  ================================================
+
+Scan
+~~~~
+
+The design is full scan. Every flop, about 25,000 in the plan's count, is
+on one of 16 chains of equal length, stitched by location after the first
+global placement, with ``scan_in`` and ``scan_out`` on the west edge. A
+chain of about 1,560 flops shifts in about 7.8 us at 200 MHz.
+
+Power
+-----
+
+The kit's SRAM Liberty charges 1.345 pJ on each rising and each falling
+clock edge, about 4.0 mW for an SRAM clocked at 1.475 GHz, or about 60 mW
+for all 15 if none were gated. Sign-off power adds the specification's
+figures of 2.0 mW for each 256x128 SRAM and 1.2 mW for each other SRAM,
+24.4 mW in all, on top of it. The gates above therefore stop every SRAM
+clock that a scan does not need, and the power grid is sized for the
+Liberty power and the specification's figures together.
+
+==================  =====  =========================  ================
+SRAM                Count  Clocked during a scan      Liberty, mW
+==================  =====  =========================  ================
+lane code buffers   8      every cycle                31.7
+LUT stores          4      4 cycles in 136            0.5
+top-k store         1      32 cycles in 136           0.9
+codebooks           2      only for a codebook load   0
+==================  =====  =========================  ================
+
+These figures are estimates from typical views. Cell power comes from the
+sign-off run on the workload's activity. The static IR drop must be at most
+2% of the supply on each rail, VDD and VSS, with those SRAM figures. The
+block is signed off as one level, and the 2% is its own budget.
+
+The grid uses M1 and M2 rails, M5 and M6 straps that also cross each SRAM's
+M4 supply pins, and M8 and M9, which carry only power. Signal routing uses
+M1 to M7. The notch has no grid.
+
+Floorplan
+---------
+
+The outline is an L about 1:1.2 wide to tall, with the south-east corner
+(35% of the width and 30% of the height) cut away for the column's network
+stop. The notch has no rows, no grid and a routing blockage on every layer,
+and the LEF states the L shape.
+
+Outline
+~~~~~~~
+
+The outline is sized for 62% utilization, cells and SRAMs together, over
+the L-shaped core. The plan's estimate is about 14,500 um2 of cells, of
+which about 9,100 um2 are the 25,000 scan flops, and 19,567 um2 of SRAMs.
+The outline is recomputed from the first synthesis.
+
+==========================================  ===========================
+Quantity                                    Value
+==========================================  ===========================
+core area at 62%                            (14,500 + 19,567) / 0.62
+                                            = 54,947 um2
+die, W by 1.2 W, core margin 1.08 um        228.4 x 274.3 um
+notch (35% by 30%)                          80.0 x 82.4 um
+L core                                      54,993 um2, 61.9%
+cell density outside the SRAMs              41%
+==========================================  ===========================
+
+The die's width follows from
+``1.2 (1 - 0.35 x 0.30) W^2 - 4.75 W + 4.7 = 54,947``,
+and both sides are snapped to the site width (0.054 um) and row height
+(0.27 um).
+
+Rows from north to south
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ============  ===========================================
+Row                Height (um)   Contents
+=================  ============  ===========================================
+north row          46.8          the four LUT stores as two mirrored pairs,
+                                 the chain gap with the north chain pins and
+                                 stage 1, load-bank flops in the channels
+array band         about 59      load and active banks and the lookup slices
+                                 in four quarters under their stores
+lane row           84.0          the 8 lane buffers as four mirrored pairs,
+                                 each pair's two lanes in its channel, chain
+                                 stage 2 in the channel of lanes 2 and 3, the
+                                 code port logic above the notch
+south-west part    82.4          stage 3 and the south chain pins, receive
+                                 buffer and decoder, builder, the two
+                                 codebooks, the top-k unit and its store
+=================  ============  ===========================================
+
+The lane row sits just above the notch's south-facing edge, so the array
+band takes what remains: 274.3 - 2 x 1.08 - 82.4 - 84.0 - 46.8 is
+about 59 um. This band is the congestion risk, since every lane's selects
+draw on all 4,096 bits of the active bank, and its local density and
+overflow are read at the first placement.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Every SRAM is placed at R0 or MY. The signal pins of all three macros are
+on M4 along the macro's west edge at R0, and M4 runs horizontally, so a
+turned macro's pins could not be reached. Macros therefore go in mirrored
+pairs, the west one at MY and the east one at R0, with their pins facing a
+shared vertical channel.
+
+=====================  ======================================================
+SRAMs                  Placement
+=====================  ======================================================
+LUT stores 0, 1        west pair against the west core edge, 10.8 um channel,
+                       x 1.1 to 78.4 um
+LUT stores 2, 3        east pair against the east core edge, x 150.0 to
+                       227.3 um
+lane buffers 0 to 7    four pairs across the full width, backs abutted
+                       between pairs, channels of about 23 um
+codebooks              mirrored pair in the south-west corner, 10.8 um
+                       channel
+top-k store            R0 against the notch's east-facing edge, pins west
+=====================  ======================================================
+
+Pins
+~~~~
+
+==================================================  ========================  ========
+Ports                                               Edge                      Layers
+==================================================  ========================  ========
+``chain_in_*``                                      north, x below 89.1 um    M5, M7
+``chain_out_*``                                     south, same x as north    M5, M7
+``code_*``                                          notch, south-facing       M5, M7
+``result_*``                                        notch, east-facing        M4, M6
+``clk``, ``rst_n``, ``inst_id``, ``scan_*``         west                      M4, M6
+==================================================  ========================  ========
+
+The chain pins of the north and the south edge lie at identical x offsets,
+so that instances abut. The south edge is only 65% of the full width, so the
+window that both edges share is the west 60% of the south edge, 39% of the
+full width (89.1 um for the estimate). The north row is arranged so that
+the chain gap between the LUT store pairs starts inside that window. With
+the west pair ending at 78.4 um, the gap holds about 10.7 um of the window
+for stage 1. The 258 north chain pins (256 data bits, valid and credit)
+need 12.4 um on every M5 track, or 6.2 um of M5 and 8.3 um of M7 with half
+on each. They fit over the gap only on every track of both layers. Pins
+further west can run over store 1 on M5 and M7, which the stores do not
+obstruct, or a narrower store channel widens the gap.
+
+The chain bus crosses the block on M5 and M7 over the SRAMs, with stage 2
+at mid-height in the lane row, where the channel of lanes 2 and 3 (x 74.3
+to 97.4 um) lies under the window. The builder's 256-bit bus to the LUT
+stores crosses the array band on M5 to M7 with a register stage, and the
+code path runs from the notch edge along the lane row with a register
+stage in each half.
+
+Verification
+------------
+
+The reference model (``pqs_model``) computes tables, lists, packets and
+result words bit-exactly and follows the chain as one instance does, the
+codebook swap included. The testbench checks every result against it and
+measures ``FIGURE block_cycles`` with the workload defined under
+Throughput, in which the shift of each query is the model's
+``smallest_shift``. The scan cycle model (``pqs_cycle``) times the scan
+with the rules above and sized the survivor FIFOs. Neither model is a
+replacement for the testbench's runs on the RTL.
+
+Status
+------
+
+RTL freeze is not declared. The outline above rests on the plan's cell
+estimate, and the floorplan figures will be recomputed from the first
+synthesis and placement. The throughput, FIFO and power figures are model
+estimates until the testbench's workload run and the sign-off run measure
+them.
