@@ -1,0 +1,126 @@
+// Lookup quarter of eight subspaces
+
+module pqs_lut_quarter #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic                   load_valid,
+  input  logic [1:0]             load_group,
+  input  logic [255:0]           load_data,
+  input  logic                   lookup_valid,
+  input  logic                   lookup_first,
+  input  logic [LANES-1:0][31:0] code,
+  output logic [LANES-1:0][10:0] partial_sum
+);
+
+  // Local copies of the load and lookup controls
+  logic       load_valid_q;
+  logic [1:0] load_group_q;
+  logic       capture_valid;
+  logic       capture_first;
+  logic       code_valid;
+  logic       select_valid;
+  logic       half_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_valid_q <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_first <= 1'b0;
+      code_valid <= 1'b0;
+      select_valid <= 1'b0;
+      half_valid <= 1'b0;
+    end else begin
+      load_valid_q <= load_valid;
+      capture_valid <= lookup_valid;
+      capture_first <= lookup_valid && lookup_first;
+      code_valid <= capture_valid;
+      select_valid <= code_valid;
+      half_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_group_q <= load_group;
+  end
+
+  // Gate the load groups, the active bank and the lookup pipeline
+  logic [3:0] load_clk;
+  logic       active_clk;
+  logic       pipe_clk;
+  logic       pipe_enable;
+
+  for (genvar group = 0; group < 4; group++) begin : g_load_gate
+    pqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_valid_q && load_group_q == 2'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk[group])
+    );
+  end
+
+  pqs_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (capture_first),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  // A row moves every cycle, so the group runs while any stage takes one
+  assign pipe_enable = capture_valid || code_valid || select_valid || half_valid;
+
+  pqs_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  // Code register in the quarter
+  logic [LANES-1:0][31:0] code_q;
+
+  always_ff @(posedge pipe_clk) begin
+    code_q <= code;
+  end
+
+  // Slices, subspace pair 2j and 2j+1 loaded by group j
+  logic [7:0][LANES-1:0][7:0] entry;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    logic [LANES-1:0][3:0] nibble;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_nibble
+      assign nibble[lane] = code_q[lane][4 * slice +: 4];
+    end
+
+    pqs_lut_slice #(
+      .LANES (LANES)
+    ) u_slice (
+      .load_clk   (load_clk[slice / 2]),
+      .active_clk (active_clk),
+      .select_clk (pipe_clk),
+      .load_data  (load_data[128 * (slice % 2) +: 128]),
+      .code       (nibble),
+      .entry      (entry[slice])
+    );
+  end
+
+  // Partial sums in two steps of four and two
+  logic [LANES-1:0][1:0][9:0] half_sum;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sum
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      always_ff @(posedge pipe_clk) begin
+        half_sum[lane][half] <= 10'(entry[4 * half][lane]) + 10'(entry[4 * half + 1][lane])
+                              + 10'(entry[4 * half + 2][lane]) + 10'(entry[4 * half + 3][lane]);
+      end
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      partial_sum[lane] <= 11'(half_sum[lane][0]) + 11'(half_sum[lane][1]);
+    end
+  end
+
+endmodule
