@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan of Motherwort-PQS was reviewed before any design work by working
+concrete cases through it. Every row below is a fault that was shown with a
+failing case, together with its severity, the fix made to the plan and the
+test or run that covers it. Rows R1 to R10 come from the design review and
+rows S1 to S4 from a second review of the fixed plan. A row stays open until
+its test or run exists and has passed.
+
+Test names are runs of the testbench (``+test=NAME``). ``pqs_column_tb``
+is the column testbench of 16 instances with straps 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The first block of a batch starts with empty lists, so every
+       candidate passes until a list holds 16 entries while one insert a
+       cycle drains them. With one shared buffer of 24 to 48 entries the
+       lanes stall and the block takes about 2,900 to 3,100 cycles, over
+       the limit of 2,200. Leaving the first block out of the figure would
+       relax the specification's limit.
+     - high
+     - The figure covers every block. Each lane has its own survivor FIFO
+       (32 entries) and a local bound, and failing FIFO heads are dropped
+       at no cost.
+     - ``test=workload`` (``FIGURE block_cycles``, every block printed);
+       Survivor FIFO sizing run record
+     - open: the sizing run gave 2,176 cycles for every block at DEPTH 32
+       in the cycle model; ``test=workload`` has not run
+   * - R2
+     - At a query boundary the rows of query q+1 were compared with the
+       threshold of query q. With entry 15 of q at 1,000,000 and the list
+       of q+1 empty, q+1 loses codes that belong in its result while the
+       survivors of q drain.
+     - high
+     - Every row and FIFO entry carries its scan unit tag and meets only
+       its own unit's threshold and bound. The arbiter picks the list by
+       tag, and a list is written back only after its last entry has left
+       every FIFO.
+     - ``test=prune`` (small threshold on q, empty or large list on q+1,
+       results against the reference model; kills a mutant that uses the
+       other query's threshold)
+     - open
+   * - R3
+     - A short last block scanned rows that were never written. With
+       1,500 codes and 8 lanes, row 59 from lane 4 on and rows 60 to 127
+       of the second block hold old or undefined codes, which can enter
+       the results as code IDs 1,500 to 2,047. An odd code count leaves
+       the upper code of the last beat undefined.
+     - high
+     - ``code_keep`` marks the valid codes of the last beat.
+       ``pqs_code_in`` records the last row and lane, and no code past
+       them becomes a candidate.
+     - ``test=short_block`` (1,500 codes and an odd count, after a batch
+       that filled the same rows with smaller distances)
+     - open
+   * - R4
+     - The kit's simulation models of the 256x128 and 256x64 SRAMs OR a
+       write into the old word, so a rewritten buffer half, a reloaded
+       codebook and the top-k store hold wrong data in simulation from
+       the second write on. The Verilog of the 64x256 store is an empty
+       module.
+     - medium
+     - The project's own behavioural model of each macro, in which a write
+       replaces the word, is used in every simulation.
+     - ``test=sram_rewrite`` (a row rewritten with a different value and
+       read back, on each model); ``test=workload`` over more than two
+       blocks
+     - open
+   * - R5
+     - Stalling the lanes through their pipeline clock gates lost read
+       data. A read issued in the cycle the stall asserts returns into a
+       gated register, the SRAM output changes at its next access, and on
+       release the lane captures X or another code.
+     - medium
+     - A stall stops only the issue of row reads. Rows already read
+       complete into room kept in the FIFOs, and the read capture register
+       is never gated for a stall.
+     - ``test=stall`` (stall in the cycle of a read, stall over a row
+       write, code back-pressure)
+     - open
+   * - R6
+     - The chain port budgets do not compose across an abutment. Each
+       instance may spend 677.9 - 305 - 20 = 352.9 ps on its output path
+       and as much on its input path, 705.8 ps together, against 657.9 ps
+       for the flat path between two instances. With the stage registers
+       away from pins spread over about 130 um, a pair misses by about
+       50 ps.
+     - medium
+     - Stage 1 and stage 3 sit along their pins, and an instance's chain
+       input and output paths together fit in one period less the
+       uncertainty.
+     - Flat timing of two abutted instances at SS (setup) and FF (hold)
+       from the extracted layout, by the project's own script
+     - open: the script is not written
+   * - R7
+     - The 8-beat receive buffer held a query's 5 beats for its 256-cycle
+       build, so the next query could deliver only 3 beats and waited a
+       credit round trip for the other 2. A 16-query build took about
+       5,100 cycles instead of 4,096.
+     - medium
+     - A query's dimension beats move into the query register as they are
+       decoded. The specification states the credit round trip, the beat
+       rate of the column and the codebook reload time.
+     - ``pqs_column_tb`` (credit round trip and beat rate, build time of a
+       16-query batch that follows a batch)
+     - open
+   * - R8
+     - The LUT stores cannot be turned so that their pins face south. The
+       pins are on M4, which runs horizontally, and at R90 each pin would
+       need a V4 cut on a 0.048 um pitch against 0.058 um of cut width and
+       spacing. At R0 the stores are 46.8 um tall, which squeezes the array
+       band.
+     - high
+     - Every SRAM is placed at R0 or MY, in mirrored pairs facing a shared
+       channel. The array band spans the full width and may use the store
+       channels for load-bank flops.
+     - First placement (macro orientation checked by the floorplan check
+       in CI; density and overflow of the array band recorded)
+     - open
+   * - R9
+     - The cell area was underestimated. The plan's own registers count
+       to about 24,800 scan flops, about 9,040 um2 at 0.3645 um2, which
+       left 0.049 um2 for each of about 60,000 other cells, less than the
+       smallest NAND2.
+     - medium
+     - The floorplan uses about 14,500 um2 of cells and is recomputed from
+       the first synthesis.
+     - First synthesis (cell count and area, outline derived again in the
+       specification's Floorplan section)
+     - open
+   * - R10
+     - The SRAM power was underbudgeted. The kit's Liberty charges
+       1.345 pJ on each clock edge, about 4 mW for each free-running SRAM
+       and about 60 mW for all 15, sign-off adds the specification's 2.0
+       and 1.2 mW figures, and no SRAM clock was gated. The typical-only
+       SRAMs are also derated by 10%, so a read takes about 240 ps at SS.
+     - medium
+     - Clock gates on the codebooks, LUT stores and top-k store, a grid
+       sized for the Liberty power and the specification's figures, and a
+       read capture register beside each macro.
+     - Sign-off run (power and IR on the workload's activity);
+       ``test=basic`` and ``test=workload`` for SRAMs that read and write
+       after their clock was stopped
+     - open
+   * - S1
+     - After reset the plan let the head hold 8 credits again, while each
+       instance's freed-slot counter also starts at 8. Once the column
+       returned its own credits the head held 16 for 8 slots, and it could
+       send a beat into an instance still in reset.
+     - high
+     - The chain source holds no credits after reset. Each instance's
+       freed-slot counter starts at 8 and its count from below at 0, so
+       credits reach the head only once the whole column is out of reset.
+     - ``pqs_column_tb`` (reset with beats and credits in flight, no
+       overflow, first credit at the head only after the last instance
+       leaves reset); ``test=reset``
+     - open
+   * - S2
+     - The network stop's code source and result sink were outside the
+       column's reset. A code source that went on in mid-batch after a
+       reset would deliver codes that the instance numbers from 0 as a new
+       batch, under wrong code IDs.
+     - medium
+     - The code source and result sink are reset with the column, and the
+       code source restarts with a batch's first beat.
+     - ``test=reset`` (reset in mid-traffic, a transfer in the first cycle
+       after reset, reset at the minimum length, code source restart)
+     - open
+   * - S3
+     - A codebook packet for this instance that arrived after a batch's
+       first query packet, while that query waited for the builder,
+       completed into the standby bank and was swapped in when the builder
+       started. The batch then used a codebook that arrived after its
+       first query packet.
+     - medium
+     - The codebooks swap when the builder starts a batch's first query.
+       A codebook packet for this instance that arrives while that query
+       waits is held in the receive buffer until the swap.
+     - ``test=codebook_order``
+     - open
+   * - S4
+     - The plan put the chain pins in the west 60% of each edge. The south
+       edge is only 65% of the full width, so the north window (up to
+       137 um) reached past the south one (up to 89 um), and pins at equal
+       offsets on both edges could not exist. Instances would not abut.
+     - high
+     - Chain pins on both edges lie within the west 39% of the full width
+       (60% of the south edge). The north row is arranged so that the chain
+       gap and stage 1 lie inside it.
+     - First placement (pin sides and offsets checked by the floorplan
+       check in CI)
+     - open
