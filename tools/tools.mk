@@ -37,3 +37,44 @@ synth-unit:
 	$(SYNTH) tools/synth.tcl 2>&1 | tee build/synth/units/$(UNIT)/synth.log
 
 .PHONY: synth-unit
+
+# Equivalence of the flow's last netlist with the RTL
+EQUIV_NETLIST ?= build/synth/pqs.v
+EQUIV_WALL_S ?= 3600
+EQUIV_THREADS ?= 4
+EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real folder with every input one level below.
+equiv: $(EQUIV_NETLIST)
+	rm -rf build/equiv
+	mkdir -p build/equiv/in/lib
+	cp $(EQUIV_LIBS) build/equiv/in/lib/
+	gunzip -f build/equiv/in/lib/*.gz
+	$(SYNTH) ref --top pqs $(foreach lib,$(notdir $(EQUIV_LIBS:.gz=)),--lib build/equiv/in/lib/$(lib)) \
+	  --remove-port scan_out --findings build/equiv/in/findings.txt -o build/equiv/in/ref.v $(RTL_FILES)
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) build/equiv/in/pqs.v scan_out
+	cp -r build/synth/stages build/equiv/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/pqs.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'pqs'"; \
+	  echo "verilog_design2_top: 'pqs'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(notdir $(EQUIV_LIBS:.gz=)),'in/lib/$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; \
+	} > build/equiv/job.yaml
+	cd $$(realpath build/equiv) && $(EQUIV) --config job.yaml
+
+comma := ,
+
+.PHONY: equiv
