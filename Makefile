@@ -1,0 +1,49 @@
+# Motherwort-PQS build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+-include flow/layout.mk
+
+LAYOUT_DIR ?= build/layout
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/pqs.toml
+
+# Synthesis
+synth: build/synth/pqs.v
+
+# Sign-off checks of the sources
+TEST_CHECKS ?= lock,design,bench
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Project checks that run in seconds
+QUICK_CHECKS := model-test
+
+model-test:
+	python3 model/test_model.py
+
+test: $(QUICK_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test
+
+# Constraints and taps on the placed layout, else on the netlist
+PLACED_DEF := $(LAYOUT_DIR)/6_place.def
+EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),build/synth/pqs.v)
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+
+# Whole sign-off and the project's own sign-off scripts
+SIGNOFF_SCRIPTS :=
+
+signoff: $(SIGNOFF_SCRIPTS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/pqs
+
+# Continuous integration, as on a landing
+ci:
+	bash .ci/run
+
+.PHONY: synth bench test model-test early signoff ci $(QUICK_CHECKS) $(SIGNOFF_SCRIPTS)

@@ -1,0 +1,70 @@
+# Motherwort-PQS limits, from the block implementation specification
+kind = "block"
+kit = "asap7"
+cells = 170000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 1.2, fakeram7_64x256 = 1.2 }
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.6779
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name = "chain_*"
+modes = ["func"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "code_*"
+modes = ["func"]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[goal]]
+figure = "bench_block_cycles"
+max = 2200

@@ -1,0 +1,49 @@
+# pqs sign-off
+
+include = "signoff/pqs.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/pqs.v"
+def = "build/layout/11_final.def"
+gds = "build/layout/11_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pqs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pqs_shift.sdc"]
+
+# SRAMs, simulated by the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the 16 chains by location, after synthesis"
+
+# Strap
+[[crossing]]
+scheme = "static"
+from = ["inst_id"]
+reason = "inst_id may change only while rst_n is held low for at least 16 cycles, which the testbench asserts"
+
+# Power on the workload
+[power]
+workload = "test=workload"
