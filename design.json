@@ -11,6 +11,7 @@
     "rtl/pqs_lut_builder.sv",
     "rtl/pqs_lut_store.sv",
     "rtl/pqs_lut_slice.sv",
+    "rtl/pqs_lut_quarter.sv",
     "rtl/pqs_lut_bank.sv",
     "rtl/pqs_survivor.sv",
     "rtl/pqs_lane.sv",
