@@ -26,6 +26,10 @@ foreach sram $srams {
   read_lef $lef_dir/$sram.lef
 }
 
+# Leave 5% of every register path for what layout loses, on top of the
+# constraints' own derate
+set_layout_estimate -figures {derate 0.05}
+
 # Bar flops that have no scan twin, and the cells that the platform bars
 set_dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
