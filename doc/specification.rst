@@ -220,12 +220,11 @@ Block schedule
 
 A block of a 16-query batch takes 16 x 128 = 2,048 row reads and the 128
 row writes of the next block on the single-port lane buffers, 2,176 cycles
-in all. The controller gives each row write a cycle of its own, at most one
-after every 16 reads while a scan runs, so the writes spread evenly over
-the scan. A row that ``pqs_code_in`` has collected waits for its write
-cycle with ``code_ready`` low, and if no row is complete at that point the
-lanes read on. Between scans, rows are written as soon as they are
-complete. The spare 24 cycles to the specification's limit of 2,200 are
+in all. The controller writes each row that ``pqs_code_in`` has completed
+in the next cycle, in place of a read. With a source that offers codes
+without a gap, a row is complete every 4 beats, so the writes take one
+cycle in four over the first 512 cycles of a scan, after which
+``code_ready`` stays low until the scan ends. The spare 24 cycles to the specification's limit of 2,200 are
 for read stalls. A batch of ``N`` queries takes ``N`` x 128 + 128 cycles a
 block without stalls, 640 cycles for 4 queries.
 

@@ -30,6 +30,7 @@ class Config:
     shared: bool = False
     local_bound: bool = True
     elastic: bool = False
+    eager_writes: bool = False
 
     def label(self):
         if self.shared:
@@ -39,6 +40,8 @@ class Config:
         text += ", local bound" if self.local_bound else ", no bound"
         if self.elastic:
             text += ", elastic"
+        if self.eager_writes:
+            text += ", eager writes"
         return text
 
 
@@ -248,9 +251,15 @@ class Scan:
             # Issue a row write, a row read or nothing
             if block is not None:
                 reads_in_block = self.next_read - block_index * config.queries * ROWS
-                write_due = self.writes_done < config.writes_per_block and (
-                    self.reads_since_write == config.reads_per_write
-                    or reads_in_block == config.queries * ROWS)
+                if config.eager_writes:
+                    # Write each row as soon as a gapless source has completed it
+                    beats_per_row = (config.lanes + 1) // 2
+                    rows_complete = min(config.writes_per_block, (cycle - block.start) // beats_per_row)
+                    write_due = self.writes_done < rows_complete
+                else:
+                    write_due = self.writes_done < config.writes_per_block and (
+                        self.reads_since_write == config.reads_per_write
+                        or reads_in_block == config.queries * ROWS)
                 can_read = reads_in_block < config.queries * ROWS and (
                     compared if config.elastic else room)
                 if write_due:
@@ -330,11 +339,12 @@ def main():
     parser.add_argument("--pipeline", type=int, default=8, help="cycles from row read to compare")
     parser.add_argument("--threshold-latency", type=int, default=4)
     parser.add_argument("--bound-latency", type=int, default=3)
+    parser.add_argument("--eager-writes", action="store_true", help="write each row as soon as it is complete")
     parser.add_argument("--variants", action="store_true", help="also run the comparison schemes")
     args = parser.parse_args()
 
     base = Config(lanes=args.lanes, queries=args.queries, pipeline=args.pipeline, threshold_latency=args.threshold_latency,
-                  bound_latency=args.bound_latency)
+                  bound_latency=args.bound_latency, eager_writes=args.eager_writes)
     configs = [replace(base, depth=int(depth)) for depth in args.depths.split(",")]
     if args.variants:
         configs += [

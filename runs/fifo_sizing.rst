@@ -9,9 +9,9 @@ specification's limit of 2,200.
 What was run
 ------------
 
-The model (``model/pqs_cycle.py`` at commit 56f8cc6) runs one batch of
-blocks cycle by cycle and, at the end, compares every query's list with the
-reference model, so a pruning fault in the model stops the run. The data are
+The model (``model/pqs_cycle.py``) runs one batch of blocks cycle by cycle
+and, at the end, compares every query's list with the reference model, so
+a pruning fault in the model stops the run. The data are
 uniformly random codes, queries and codebooks, with the real table build.
 Each query's shift is the smallest that leaves its table unsaturated
 (9 or 10 for this data) unless ``--shift`` fixes it. The batch's first block
@@ -25,7 +25,10 @@ Lanes, queries             8, 16, query-major (128 rows of a query, then the
                            next)
 Reads and writes           one row read a cycle in every lane in lockstep,
                            and after every 16 reads one cycle for a row write
-                           of the next block (2,176 cycles a block)
+                           of the next block (2,176 cycles a block); with
+                           ``--eager-writes``, each row written in the cycle
+                           after a gapless source completes it (every 4
+                           cycles for the first 512)
 Read to compare            8 cycles
 Compare                    drop when the sum is above the lower of the row's
                            own list threshold and the local bound of its scan
@@ -55,6 +58,11 @@ The commands, with their logs in ``build/model/runs/``::
    python3 model/pqs_cycle.py --seeds 10 --blocks 3 --lanes 3
    python3 model/pqs_cycle.py --seeds 10 --blocks 3 --lanes 9
    python3 model/pqs_cycle.py --seeds 10 --blocks 4 --queries 4
+   python3 model/pqs_cycle.py --seeds 20 --blocks 4 --eager-writes
+   python3 model/pqs_cycle.py --seeds 20 --blocks 4 --eager-writes --pipeline 12 --threshold-latency 6 --bound-latency 5
+
+The first seven ran at commit 56f8cc6 and the last two after
+``--eager-writes`` was added, which changes nothing else.
 
 Results
 -------
@@ -86,6 +94,8 @@ shift 15 on every query                             2,317      2,178      2,176 
 ``LANES`` = 3                                       2,225      2,176      2,176      2,176
 ``LANES`` = 9                                       2,263      2,176      2,176      2,176
 4-query batch (stall-free schedule 640)             664        640        640        640
+eager writes                                        2,282      2,178      2,176      2,176
+eager writes, 12-cycle pipeline, 6 and 5 cycles     2,438      2,209      2,176      2,176
 ==================================================  =========  =========  =========  =========
 
 A few lines of the first log (seed 18, the worst first block at DEPTH 16)::
@@ -117,13 +127,15 @@ cycles given for this scheme in the plan was not reproduced.
 Chosen depth
 ------------
 
-``DEPTH = 32`` stays. It was stall-free in every run above, and the peak
-occupancy of 16 to 18 entries leaves 5 to 7 entries above the 9 that the
-read stall needs free with an 8-cycle pipeline (2 with a 12-cycle one).
-``DEPTH = 24`` met the limit in every run too, but by 1 cycle in the run
-with a longer pipeline, and that pipeline is retimed from placed timing.
-The 8 extra entries of each lane cost 1,600 flops (25 bits each), which
-the first synthesis will show against the cell estimate.
+``DEPTH = 32`` stays. It was stall-free in every run above. The peak
+occupancy of 16 or 17 entries with 8 lanes leaves 6 or 7 entries above
+the 9 that the read stall needs free with an 8-cycle pipeline, and 2 with a
+12-cycle one. ``DEPTH = 24`` met the limit with the spread writes, by
+1 cycle with a longer pipeline, and missed it (2,209 cycles) with eager
+writes and a longer pipeline. The pipeline is retimed from placed timing,
+and the specification writes rows eagerly. The 8 extra entries of each
+lane cost 1,600 flops (25 bits each), which the first synthesis will show
+against the cell estimate.
 
 What was not checked
 --------------------
@@ -131,12 +143,14 @@ What was not checked
 * The model is not the RTL. Its arbiter order among lanes, the latencies
   and the list swap timing are assumptions that the testbench's workload
   run (``FIGURE block_cycles``) must confirm, and it has not run yet.
-* The code port is assumed to deliver a row in time for every write slot.
-  A slower code source lengthens a block at the port, not in this model.
+* The code port is assumed to deliver a row in time for every write
+  cycle. A slower code source lengthens a block at the port, which this
+  model does not show.
 * Only uniformly random data was run. The worst case, where every code
   improves every list, is bounded by one insert a cycle (16,384 cycles a
   block) and was not simulated.
 * The check at the end compares the final lists with the reference model.
   A variant of the model that also dropped ties at the compare still gave
-  correct lists (seed 3, shift 13 to 15, one and two blocks), because the lanes compare codes in code-ID
-  order, so this check does not show that ties reach the insert.
+  correct lists (seed 3, shift 13 to 15, one and two blocks), because
+  the lanes compare codes in code-ID order, so this check does not show
+  that ties reach the insert.
