@@ -187,8 +187,9 @@ when the last row of the last query has been read. For a 16-query batch a
 block takes 2,048 row reads and the 128 row writes of the next block on
 single-port buffers, 2,176 cycles.
 
-For uniformly random codes, queries and codebooks, every block of a
-16-query batch, the batch's first included, ends its scan within 2,200
+For uniformly random codes, queries and codebooks, with each query's
+shift the smallest for which no entry of its table saturates, every block
+of a 16-query batch, the batch's first included, ends its scan within 2,200
 cycles of its start. The candidates of a block are limited by one insert a
 cycle, so data in which every code improves every list needs at least one
 cycle for each code and query, 16,384 cycles a block. Pruning only changes
