@@ -1,0 +1,296 @@
+// Code port and row assembly
+
+module pqs_code_in #(
+  parameter int LANES = 8
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  // Only an odd lane count has a gated register here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                    scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    code_valid,
+  output logic                    code_ready,
+  input  logic [255:0]            code_data,
+  input  logic [1:0]              code_keep,
+  input  logic                    code_last,
+  output logic [LANES-1:0]        slot_load,
+  output logic [LANES-1:0][127:0] slot_data,
+  output logic                    write_valid,
+  output logic [7:0]              write_address,
+  output logic [1:0]              half_full,
+  output logic [1:0]              half_last,
+  output logic [1:0][6:0]         half_last_row,
+  output logic [1:0][3:0]         half_last_lane,
+  input  logic                    release_valid,
+  input  logic                    release_half
+);
+
+  localparam bit ODD = (LANES % 2) == 1;
+  localparam logic [3:0] LAST_LANE = 4'(LANES - 1);
+  localparam logic [3:0] NEXT_TO_LAST_LANE = 4'(LANES - 2);
+
+  // Local reset
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  // Beat register at the port
+  logic [1:0][127:0] beat;
+
+  always_ff @(posedge clk) begin
+    beat <= code_data;
+  end
+
+  // Fill position and block halves
+  logic       fill_half;
+  logic [6:0] row_pos;
+  logic [3:0] lane_pos;
+  logic [1:0] half_busy;
+
+  // Place the beat's codes
+  logic       accept;
+  logic       two;
+  logic       lower_ends;
+  logic       upper_ends;
+  logic       carry;
+  logic       carry_half;
+  logic [6:0] carry_row;
+  logic [3:0] upper_lane;
+  logic [3:0] advanced_lane;
+
+  assign accept = code_valid && code_ready;
+  assign two = code_keep[1];
+  assign upper_lane = lane_pos + 4'd1;
+  assign advanced_lane = two ? lane_pos + 4'd2 : upper_lane;
+
+  // With an odd lane count a beat can end a row with its lower code and start the next with its upper
+  assign lower_ends = ODD && lane_pos == LAST_LANE;
+  assign upper_ends = two && lane_pos == NEXT_TO_LAST_LANE;
+  assign carry = lower_ends && two;
+  assign carry_half = (row_pos == 7'd127) ? !fill_half : fill_half;
+  assign carry_row = row_pos + 7'd1;
+
+  // Row completed by this beat
+  logic       row_done;
+  logic       block_done;
+  logic       block_last;
+  logic [3:0] last_code_lane;
+
+  assign row_done = accept && (lower_ends || upper_ends || code_last);
+  assign block_done = row_done && ((row_pos == 7'd127 && (lower_ends || upper_ends)) || (code_last && !carry));
+  assign block_last = code_last && !carry;
+  assign last_code_lane = two ? upper_lane : lane_pos;
+
+  // Carried code and the last row that it completes
+  logic carry_write;
+  logic carry_write_half;
+  logic [6:0] carry_write_row;
+
+  // Advance the fill position
+  logic       fill_half_next;
+  logic [6:0] row_pos_next;
+  logic [3:0] lane_pos_next;
+
+  always_comb begin
+    fill_half_next = fill_half;
+    row_pos_next = row_pos;
+    lane_pos_next = lane_pos;
+    if (accept) begin
+      if (code_last) begin
+        fill_half_next = carry ? !carry_half : !fill_half;
+        row_pos_next = '0;
+        lane_pos_next = '0;
+      end else if (carry) begin
+        fill_half_next = carry_half;
+        row_pos_next = carry_row;
+        lane_pos_next = 4'd1;
+      end else if (lower_ends || upper_ends) begin
+        fill_half_next = (row_pos == 7'd127) ? !fill_half : fill_half;
+        row_pos_next = row_pos + 7'd1;
+        lane_pos_next = '0;
+      end else begin
+        lane_pos_next = advanced_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      fill_half <= 1'b0;
+      row_pos <= '0;
+      lane_pos <= '0;
+    end else begin
+      fill_half <= fill_half_next;
+      row_pos <= row_pos_next;
+      lane_pos <= lane_pos_next;
+    end
+  end
+
+  // Half states: busy from its first code, full from its last row write, both cleared when its scan ends
+  logic [1:0] half_busy_next;
+  logic [1:0] half_full_next;
+
+  always_comb begin
+    half_busy_next = half_busy;
+    half_full_next = half_full;
+    if (release_valid) begin
+      half_busy_next[release_half] = 1'b0;
+      half_full_next[release_half] = 1'b0;
+    end
+    if (accept) begin
+      half_busy_next[fill_half] = 1'b1;
+    end
+    if (accept && carry) begin
+      half_busy_next[carry_half] = 1'b1;
+    end
+    if (block_done) begin
+      half_full_next[fill_half] = 1'b1;
+    end
+    if (carry_write) begin
+      half_full_next[carry_write_half] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      half_busy <= '0;
+      half_full <= '0;
+    end else begin
+      half_busy <= half_busy_next;
+      half_full <= half_full_next;
+    end
+  end
+
+  // Record where each block ends
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      half_last <= '0;
+    end else if (block_done) begin
+      half_last[fill_half] <= block_last;
+    end else if (carry_write) begin
+      half_last[carry_write_half] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      half_last_row[fill_half] <= row_pos;
+      half_last_lane[fill_half] <= block_last ? last_code_lane : LAST_LANE;
+    end else if (carry_write) begin
+      half_last_row[carry_write_half] <= carry_write_row;
+      half_last_lane[carry_write_half] <= '0;
+    end
+  end
+
+  // Ready while the next code has a free place
+  logic straddle_next;
+  logic blocked;
+
+  assign straddle_next = ODD && lane_pos_next == LAST_LANE && row_pos_next == 7'd127;
+  assign blocked = half_full_next[fill_half_next]
+                || (straddle_next && half_busy_next[!fill_half_next])
+                || (accept && carry && code_last);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      code_ready <= 1'b0;
+    end else begin
+      code_ready <= !blocked;
+    end
+  end
+
+  // Row write into every lane's buffer
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= row_done || carry_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= row_done ? {fill_half, row_pos} : {carry_write_half, carry_write_row};
+  end
+
+  // Slot loads, one cycle after the beat
+  logic [LANES-1:0] lower_load;
+  logic [LANES-1:0] upper_load;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lower_load[lane] = accept && lane_pos == 4'(lane);
+      upper_load[lane] = accept && two && !carry && upper_lane == 4'(lane);
+    end
+  end
+
+  if (ODD) begin : g_carry
+    logic             carry_capture;
+    logic             carry_clk;
+    logic [127:0]     carry_code;
+    logic             slot_from_carry;
+    logic [LANES-1:1] slot_upper;
+
+    // Hold the carried code one cycle, so that the ended row still finds its lane 0 code in the slot
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        carry_capture <= 1'b0;
+        carry_write <= 1'b0;
+        slot_load <= '0;
+      end else begin
+        carry_capture <= accept && carry;
+        carry_write <= accept && carry && code_last;
+        slot_load <= lower_load | upper_load | LANES'(carry_capture);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      carry_write_half <= carry_half;
+      carry_write_row <= (row_pos == 7'd127) ? '0 : carry_row;
+      slot_from_carry <= carry_capture;
+      slot_upper <= upper_load[LANES-1:1];
+    end
+
+    pqs_clock_gate u_carry_gate (
+      .clk         (clk),
+      .enable      (carry_capture),
+      .test_enable (scan_en),
+      .gated_clk   (carry_clk)
+    );
+
+    always_ff @(posedge carry_clk) begin
+      carry_code <= beat[1];
+    end
+
+    assign slot_data[0] = slot_from_carry ? carry_code : beat[0];
+
+    for (genvar lane = 1; lane < LANES; lane++) begin : g_slot
+      assign slot_data[lane] = slot_upper[lane] ? beat[1] : beat[0];
+    end
+  end else begin : g_pairs
+    // Even lanes take the lower code and odd lanes the upper one
+    assign carry_write = 1'b0;
+    assign carry_write_half = 1'b0;
+    assign carry_write_row = '0;
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        slot_load <= '0;
+      end else begin
+        slot_load <= lower_load | upper_load;
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
+      assign slot_data[lane] = beat[lane % 2];
+    end
+  end
+
+  // Checks
+  keep_lower: assert property (@(posedge clk) disable iff (reset_q) !(accept && !code_keep[0]));
+  keep_upper_last: assert property (@(posedge clk) disable iff (reset_q) !(accept && !code_keep[1] && !code_last));
+  one_write: assert property (@(posedge clk) disable iff (reset_q) !(row_done && carry_write));
+
+endmodule
