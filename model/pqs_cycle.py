@@ -2,6 +2,7 @@
 # Motherwort-PQS scan cycle model
 
 import argparse
+import heapq
 import math
 import os
 import random
@@ -80,7 +81,8 @@ class Scan:
         self.last_compared = [None] * self.units
         self.pending = [0] * self.units
         self.threshold = [None] * self.units
-        self.updates = deque()
+        self.updates = []
+        self.sequence = 0
 
         # Local bound of the unit at the compare stage
         self.lane_unit = None
@@ -109,11 +111,14 @@ class Scan:
     def schedule_threshold(self, cycle, unit):
         current = self.lists[unit]
         value = current[-1][0] if len(current) == model.LIST_LENGTH else None
-        self.updates.append((cycle + self.config.threshold_latency, unit, value))
+
+        # Keep the updates in time order, since a list load is scheduled ahead
+        self.sequence += 1
+        heapq.heappush(self.updates, (cycle + self.config.threshold_latency, self.sequence, unit, value))
 
     def apply_updates(self, cycle):
         while self.updates and self.updates[0][0] <= cycle:
-            _, unit, value = self.updates.popleft()
+            _, _, unit, value = heapq.heappop(self.updates)
             self.threshold[unit] = value
         while self.bound_updates and self.bound_updates[0][0] <= cycle:
             self.bound = self.bound_updates.popleft()[1]
