@@ -248,7 +248,7 @@ workload of 16-query batches of at least 4 blocks.
 
 The first block of a batch is the hardest, because every list starts empty.
 The local bound limits the survivors there. Without it, the model's first
-block took up to 2,352 cycles, and one shared 32-entry buffer instead of
+block took up to 2,338 cycles, and one shared 32-entry buffer instead of
 the per-lane FIFOs took about 5,400.
 
 Data in which every code improves every list defeats any design that

@@ -61,8 +61,7 @@ The commands, with their logs in ``build/model/runs/``::
    python3 model/pqs_cycle.py --seeds 20 --blocks 4 --eager-writes
    python3 model/pqs_cycle.py --seeds 20 --blocks 4 --eager-writes --pipeline 12 --threshold-latency 6 --bound-latency 5
 
-The first seven ran at commit 56f8cc6 and the last two after
-``--eager-writes`` was added, which changes nothing else.
+All nine ran at commit 2624698, two at a time.
 
 Results
 -------
@@ -77,9 +76,9 @@ per lane, DEPTH 16, local bound        2,234.2      2,273       2,176       14
 per lane, DEPTH 24, local bound        2,176.1      2,177       2,176       16
 per lane, DEPTH 32, local bound        2,176.0      2,176       2,176       16
 per lane, DEPTH 48, local bound        2,176.0      2,176       2,176       16
-per lane, DEPTH 32, no bound           2,293.1      2,352       2,176       31
-shared 32, no bound                    5,392.6      5,453       4,687       29
-shared 32, no bound, ideal stall       2,978.8      3,042       2,176       31
+per lane, DEPTH 32, no bound           2,283.1      2,338       2,176       31
+shared 32, no bound                    5,387.3      5,446       4,687       29
+shared 32, no bound, ideal stall       2,975.7      3,040       2,176       31
 =====================================  ===========  ==========  ==========  ===========
 
 Largest block (first blocks, since no later block exceeded 2,176) in the
@@ -104,11 +103,11 @@ A few lines of the first log (seed 18, the worst first block at DEPTH 16)::
      18  per lane 16, local bound              2273   2176      97    14      7
      18  per lane 24, local bound              2176   2176       0    16      7
      18  per lane 32, local bound              2176   2176       0    16      7
-     18  per lane 32, no bound                 2290   2176     114    31      7
-     18  shared 32, no bound                   5385   4673   10638    29      7
-     18  shared 32, no bound, elastic          2990   2176     814    31      7
+     18  per lane 32, no bound                 2280   2176     104    29      7
+     18  shared 32, no bound                   5380   4672   10632    29      7
+     18  shared 32, no bound, elastic          2989   2176     813    31      7
 
-Every stall came from a batch's first block. There a query's list holds
+With per-lane FIFOs, every stall came from a batch's first block. There a query's list holds
 fewer than 16 entries at its start, and every row passes until each lane
 has seen 2 sums and the bound has come back, so each query start pushes
 its first rows of all 8 lanes into the FIFOs while one insert a cycle
@@ -117,11 +116,11 @@ prune almost every row at the compare and never stalled.
 
 Without the local bound, the first block needs the list to fill before
 anything is dropped, the FIFOs reach 31 entries and the block takes up to
-2,352 cycles. One shared buffer can only reserve room for all 8 lanes of
+2,338 cycles. One shared buffer can only reserve room for all 8 lanes of
 every row in flight, so it issues a row every 2 cycles at best and takes
 about 5,400 cycles. Even with an ideal pipeline that stalls at the compare
 instead of at the read, which the lane's SRAM read capture rules out, the
-shared buffer took 2,979 cycles on average. The figure of about 2,600
+shared buffer took 2,976 cycles on average. The figure of about 2,600
 cycles given for this scheme in the plan was not reproduced.
 
 Chosen depth
