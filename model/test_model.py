@@ -224,6 +224,16 @@ def test_decoder_rejects_bad_order():
     raise AssertionError("a batch that starts at query 1 was accepted")
 
 
+def test_cycle_model_first_block():
+    import pqs_cycle
+
+    # Run one first block and let the model check its lists
+    config = pqs_cycle.Config()
+    sums = pqs_cycle.random_batch(1, config, 1)
+    stats, _ = pqs_cycle.simulate(config, sums, 1)
+    assert stats[0].cycles >= 2176
+
+
 def main():
     tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
     passed = failed = 0
