@@ -58,6 +58,11 @@ if {$::env(SYNTH_SDC) ne ""} {
   set_output_delay -clock clk 200 [all_outputs]
 }
 
+# Time ports from the registers' clock edge, as the port budgets count from
+# the mean clock arrival. A zero network latency stops the estimate of the
+# tree, which would otherwise take its depth off every output budget.
+set_clock_latency 0 [all_clocks]
+
 # Keep the kit's gate in every clock-gate wrapper, also one that is always open
 set clock_gates [get_cells -hierarchical *.u_icg]
 if {[llength $clock_gates]} {

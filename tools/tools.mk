@@ -10,18 +10,36 @@ SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
 SYNTH_VT ?= LVT RVT
 
-# Synthesis of the block
+# Synthesis of the block: $(1) output folder, $(2) parameters
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/pqs_func.sdc tools/synth.tcl
 LANES ?=
 
-build/synth/pqs.v: $(RTL_FILES) design.json constraints/pqs_func.sdc tools/synth.tcl
-	rm -rf build/synth/stages
-	mkdir -p build/synth
-	SYNTH_TOP=pqs SYNTH_OUT=build/synth SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_PARAMETERS="$(if $(LANES),LANES=$(LANES))" SYNTH_SDC=constraints/pqs_func.sdc \
+define synthesize
+	rm -rf $(1)/stages
+	mkdir -p $(1)
+	SYNTH_TOP=pqs SYNTH_OUT=$(1) SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_PARAMETERS="$(2)" SYNTH_SDC=constraints/pqs_func.sdc \
 	SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(SYNTH) tools/synth.tcl 2>&1 | tee build/synth/synth.log
+	$(SYNTH) tools/synth.tcl 2>&1 | tee $(1)/synth.log
+endef
+
+build/synth/pqs.v: $(SYNTH_INPUTS)
+	$(call synthesize,build/synth,$(if $(LANES),LANES=$(LANES)))
+
+# Lane counts tried for size, each in a folder of its own
+LANES_SWEEP ?= 3 4 5 6 7 8 9
+
+build/synth/lanes/%/pqs.v: $(SYNTH_INPUTS)
+	$(call synthesize,build/synth/lanes/$*,LANES=$*)
+
+synth-lanes: $(foreach lanes,$(LANES_SWEEP),build/synth/lanes/$(lanes)/pqs.v)
+	@for lanes in $(LANES_SWEEP); do \
+	  echo "LANES=$$lanes $$(grep -h 'FLOW-040' build/synth/lanes/$$lanes/synth.log | cut -d' ' -f3-)"; \
+	done
+
+.PHONY: synth-lanes
 
 # Synthesis of one unit, for its size and slow paths
 UNIT ?= pqs_lane
