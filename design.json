@@ -30,12 +30,13 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_64x256.sv",
+      "tb/pqs_tb_pkg.sv",
       "tb/pqs_tb.sv"
     ],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=basic", "+test=prune", "+test=short_block", "+test=sram_rewrite", "+test=stall", "+test=backpressure", "+test=reset", "+test=codebook_order", "+test=xcheck"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pqs_model.py",
