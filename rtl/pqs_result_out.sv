@@ -12,11 +12,11 @@ module pqs_result_out (
   output logic        result_valid,
   input  logic        result_ready,
   output logic [63:0] result_data,
-  output logic        result_last,
-  output logic        done
+  output logic        result_last
 );
 
-  // The store returns a word three cycles after its request, so four places keep the port busy
+  // The store returns a word three cycles after its request, so four places
+  // behind the port register keep the port busy
   localparam int SLOTS = 4;
   localparam logic [2:0] ALL_RESERVED = 3'(SLOTS);
 
@@ -32,11 +32,11 @@ module pqs_result_out (
   logic [1:0]  read_pointer_q;
   logic [64:0] buffer_q [SLOTS];
   logic        issue;
-  logic        take;
+  logic        move;
   logic        return_last;
 
-  assign take = result_valid && result_ready;
-  assign issue = issuing_q && (reserved_q != ALL_RESERVED || take);
+  assign move = held_q != '0 && (!result_valid || result_ready);
+  assign issue = issuing_q && (reserved_q != ALL_RESERVED || move);
   assign return_last = return_query_q == last_query_q && return_rank_q == 4'hf;
 
   // Issue reads in query and rank order
@@ -69,20 +69,20 @@ module pqs_result_out (
   assign read_valid = issue;
   assign read_address = {issue_query_q, issue_rank_q};
 
-  // Count places taken by reads in flight and held words
+  // Count places taken by reads in flight and by buffered words
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved_q <= '0;
       held_q <= '0;
     end else begin
-      if (issue && !take) begin
+      if (issue && !move) begin
         reserved_q <= reserved_q + 1'b1;
-      end else if (!issue && take) begin
+      end else if (!issue && move) begin
         reserved_q <= reserved_q - 1'b1;
       end
-      if (read_return && !take) begin
+      if (read_return && !move) begin
         held_q <= held_q + 1'b1;
-      end else if (!read_return && take) begin
+      end else if (!read_return && move) begin
         held_q <= held_q - 1'b1;
       end
     end
@@ -112,24 +112,24 @@ module pqs_result_out (
     end
   end
 
-  // Offer the oldest word
+  // Port register, loaded from the oldest buffered word
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer_q <= '0;
-    end else if (take) begin
-      read_pointer_q <= read_pointer_q + 1'b1;
+      result_valid <= 1'b0;
+    end else begin
+      if (move) begin
+        read_pointer_q <= read_pointer_q + 1'b1;
+        result_valid <= 1'b1;
+      end else if (result_ready) begin
+        result_valid <= 1'b0;
+      end
     end
   end
 
-  assign result_valid = held_q != '0;
-  assign result_last = buffer_q[read_pointer_q][64];
-  assign result_data = buffer_q[read_pointer_q][63:0];
-
   always_ff @(posedge clk) begin
-    if (reset) begin
-      done <= 1'b0;
-    end else begin
-      done <= take && result_last;
+    if (move) begin
+      {result_last, result_data} <= buffer_q[read_pointer_q];
     end
   end
 

@@ -69,25 +69,22 @@ module pqs_survivor #(
     bound_sum_q <= bound_sum;
   end
 
-  // A bound applies only to its own unit
-  function automatic logic over_bound(input logic [4:0] unit, input logic [12:0] sum);
-    logic over;
-    over = 1'b0;
+  // Compare rows and heads with every bound of their own unit
+  logic [2:0] row_over;
+  logic [2:0] head_over;
+  logic [24:0] head_q;
+  logic       push;
+
+  always_comb begin
     for (int i = 0; i < 2; i++) begin
-      if (threshold_valid_q[i] && threshold_unit_q[i] == unit && sum > threshold_sum_q[i]) begin
-        over = 1'b1;
-      end
+      row_over[i] = threshold_valid_q[i] && threshold_unit_q[i] == row_unit && row_sum > threshold_sum_q[i];
+      head_over[i] = threshold_valid_q[i] && threshold_unit_q[i] == head_q[24:20] && head_q[12:0] > threshold_sum_q[i];
     end
-    if (bound_valid_q && bound_unit_q == unit && sum > bound_sum_q) begin
-      over = 1'b1;
-    end
-    return over;
-  endfunction
+    row_over[2] = bound_valid_q && bound_unit_q == row_unit && row_sum > bound_sum_q;
+    head_over[2] = bound_valid_q && bound_unit_q == head_q[24:20] && head_q[12:0] > bound_sum_q;
+  end
 
-  // Pruning compare
-  logic push;
-
-  assign push = row_valid && row_candidate && !over_bound(row_unit, row_sum);
+  assign push = row_valid && row_candidate && row_over == '0;
 
   // Storage and pointers
   logic [24:0]             storage [DEPTH];
@@ -104,13 +101,12 @@ module pqs_survivor #(
   // Head register
   logic        head_valid_q;
   logic        head_fresh_q;
-  logic [24:0] head_q;
   logic        head_drop;
   logic        head_taken;
   logic        head_leave;
   logic        head_load;
 
-  assign head_drop = over_bound(head_q[24:20], head_q[12:0]);
+  assign head_drop = head_over != '0;
 
   // A pop refers to the head of the cycle before, so ignore it once the head has changed
   assign head_taken = head_pop && !head_fresh_q;

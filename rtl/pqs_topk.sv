@@ -100,6 +100,7 @@ module pqs_topk #(
   end
 
   // List registers and their candidates
+  logic [1:0][15:0]       list_valid;
   logic [1:0][15:0][31:0] list_distance;
   logic [1:0][15:0][23:0] list_code;
   logic [1:0]             candidate_valid;
@@ -227,6 +228,9 @@ module pqs_topk #(
     store_write_d = 1'b0;
     store_address_d = {slot_tag[port_slot_q][3:0], port_count_q};
     store_data_d = {8'h00, list_code[port_slot_q][port_count_q], list_distance[port_slot_q][port_count_q]};
+    if (!list_valid[port_slot_q][port_count_q]) begin
+      store_data_d[55:0] = '1;
+    end
     case (port_state_q)
       PORT_LOAD: begin
         store_enable_d = 1'b1;
@@ -548,23 +552,38 @@ module pqs_topk #(
     end
   end
 
-  // Insert into the sorted list, ties to the lower code ID
+  // Insert into the sorted list, ties to the lower code ID. An entry that is
+  // not valid ranks after every candidate, so a load only clears the valid bits.
   logic [1:0][15:0] less;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int j = 0; j < 16; j++) begin
-        less[s][j] = {candidate_distance[s], candidate_code[s]} < {list_distance[s][j], list_code[s][j]};
+        less[s][j] = !list_valid[s][j] || {candidate_distance[s], candidate_code[s]} < {list_distance[s][j], list_code[s][j]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (load_now[s]) begin
-        list_distance[s] <= '1;
-        list_code[s] <= '1;
+      if (reset_q || load_now[s]) begin
+        list_valid[s] <= '0;
       end else if (candidate_valid[s]) begin
+        list_valid[s][0] <= list_valid[s][0] || less[s][0];
+        for (int j = 1; j < 16; j++) begin
+          if (less[s][j - 1]) begin
+            list_valid[s][j] <= list_valid[s][j - 1];
+          end else if (less[s][j]) begin
+            list_valid[s][j] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (candidate_valid[s]) begin
         if (less[s][0]) begin
           list_distance[s][0] <= candidate_distance[s];
           list_code[s][0] <= candidate_code[s];
@@ -693,7 +712,7 @@ module pqs_topk #(
       if (reset_q || load_now[s] || !slot_occupied[s]) begin
         scaled_valid_q[s] <= 1'b0;
       end else begin
-        scaled_valid_q[s] <= list_distance[s][15] != '1;
+        scaled_valid_q[s] <= list_valid[s][15];
       end
     end
   end
@@ -767,11 +786,18 @@ module pqs_topk #(
     .result_valid (result_valid),
     .result_ready (result_ready),
     .result_data  (result_data),
-    .result_last  (result_last),
-    .done         (result_done)
+    .result_last  (result_last)
   );
 
-  assign readout_done = result_done;
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      readout_done <= 1'b0;
+    end else begin
+      readout_done <= result_valid && result_ready && result_last;
+    end
+  end
+
+  assign result_done = readout_done;
 
   // Checks
   for (genvar s = 0; s < 2; s++) begin : g_check
