@@ -48,7 +48,6 @@ module pqs_code_in #(
   logic       fill_half;
   logic [6:0] row_pos;
   logic [3:0] lane_pos;
-  logic [1:0] half_busy;
 
   // Place the beat's codes
   logic       accept;
@@ -56,7 +55,6 @@ module pqs_code_in #(
   logic       lower_ends;
   logic       upper_ends;
   logic       carry;
-  logic       carry_half;
   logic [6:0] carry_row;
   logic [3:0] upper_lane;
   logic [3:0] advanced_lane;
@@ -66,11 +64,11 @@ module pqs_code_in #(
   assign upper_lane = lane_pos + 4'd1;
   assign advanced_lane = two ? lane_pos + 4'd2 : upper_lane;
 
-  // With an odd lane count a beat can end a row with its lower code and start the next with its upper
+  // With an odd lane count a beat can end a row with its lower code and start the next with its upper.
+  // Blocks hold an even number of codes, so that never happens in a block's last row.
   assign lower_ends = ODD && lane_pos == LAST_LANE;
   assign upper_ends = two && lane_pos == NEXT_TO_LAST_LANE;
   assign carry = lower_ends && two;
-  assign carry_half = (row_pos == 7'd127) ? !fill_half : fill_half;
   assign carry_row = row_pos + 7'd1;
 
   // Row completed by this beat
@@ -80,7 +78,7 @@ module pqs_code_in #(
   logic [3:0] last_code_lane;
 
   assign row_done = accept && (lower_ends || upper_ends || code_last);
-  assign block_done = row_done && ((row_pos == 7'd127 && (lower_ends || upper_ends)) || (code_last && !carry));
+  assign block_done = row_done && ((row_pos == 7'd127 && upper_ends) || (code_last && !carry));
   assign block_last = code_last && !carry;
   assign last_code_lane = two ? upper_lane : lane_pos;
 
@@ -100,11 +98,10 @@ module pqs_code_in #(
     lane_pos_next = lane_pos;
     if (accept) begin
       if (code_last) begin
-        fill_half_next = carry ? !carry_half : !fill_half;
+        fill_half_next = !fill_half;
         row_pos_next = '0;
         lane_pos_next = '0;
       end else if (carry) begin
-        fill_half_next = carry_half;
         row_pos_next = carry_row;
         lane_pos_next = 4'd1;
       end else if (lower_ends || upper_ends) begin
@@ -129,22 +126,13 @@ module pqs_code_in #(
     end
   end
 
-  // Half states: busy from its first code, full from its last row write, both cleared when its scan ends
-  logic [1:0] half_busy_next;
+  // A half is full from its last row write until its scan ends
   logic [1:0] half_full_next;
 
   always_comb begin
-    half_busy_next = half_busy;
     half_full_next = half_full;
     if (release_valid) begin
-      half_busy_next[release_half] = 1'b0;
       half_full_next[release_half] = 1'b0;
-    end
-    if (accept) begin
-      half_busy_next[fill_half] = 1'b1;
-    end
-    if (accept && carry) begin
-      half_busy_next[carry_half] = 1'b1;
     end
     if (block_done) begin
       half_full_next[fill_half] = 1'b1;
@@ -156,10 +144,8 @@ module pqs_code_in #(
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      half_busy <= '0;
       half_full <= '0;
     end else begin
-      half_busy <= half_busy_next;
       half_full <= half_full_next;
     end
   end
@@ -185,14 +171,10 @@ module pqs_code_in #(
     end
   end
 
-  // Ready while the next code has a free place
-  logic straddle_next;
+  // Ready while the half being filled has room; a last carried row takes the write cycle after the beat
   logic blocked;
 
-  assign straddle_next = ODD && lane_pos_next == LAST_LANE && row_pos_next == 7'd127;
-  assign blocked = half_full_next[fill_half_next]
-                || (straddle_next && half_busy_next[!fill_half_next])
-                || (accept && carry && code_last);
+  assign blocked = half_full_next[fill_half_next] || (accept && carry && code_last);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -247,8 +229,8 @@ module pqs_code_in #(
     end
 
     always_ff @(posedge clk) begin
-      carry_write_half <= carry_half;
-      carry_write_row <= (row_pos == 7'd127) ? '0 : carry_row;
+      carry_write_half <= fill_half;
+      carry_write_row <= carry_row;
       slot_from_carry <= carry_capture;
       slot_upper <= upper_load[LANES-1:1];
     end
@@ -291,6 +273,7 @@ module pqs_code_in #(
   // Checks
   keep_lower: assert property (@(posedge clk) disable iff (reset_q) !(accept && !code_keep[0]));
   keep_upper_last: assert property (@(posedge clk) disable iff (reset_q) !(accept && !code_keep[1] && !code_last));
+  no_carry_at_block_end: assert property (@(posedge clk) disable iff (reset_q) !(accept && carry && row_pos == 7'd127));
   one_write: assert property (@(posedge clk) disable iff (reset_q) !(row_done && carry_write));
 
 endmodule
