@@ -1,0 +1,74 @@
+# Layout stages
+
+include flow/settings.mk
+
+L := $(LAYOUT_DIR)
+LAYOUT_COMMON := flow/load.tcl flow/settings.mk flow/layout.mk
+
+# Runs one stage script and keeps its log
+define layout_stage
+	@mkdir -p $(L)/logs
+	set -o pipefail; $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(L)/logs/$(1).log
+endef
+
+$(L)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan)
+
+$(L)/2_macros.odb: $(L)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,macros)
+
+$(L)/3_pdn.odb: $(L)/2_macros.odb flow/pdn.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pdn)
+
+$(L)/4_pins.odb: $(L)/3_pdn.odb flow/pins.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pins)
+
+$(L)/5_scan.odb: $(L)/4_pins.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,scan)
+
+$(L)/6_place.def: $(L)/6_place.odb
+
+$(L)/6_place.odb: $(L)/5_scan.odb flow/place.tcl flow/stitch.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_COMMON)
+	$(call layout_stage,place)
+
+$(L)/7_cts.odb: $(L)/6_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,cts)
+
+$(L)/8_groute.odb: $(L)/7_cts.odb flow/groute.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,groute)
+
+$(L)/9_route.odb: $(L)/8_groute.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,route)
+
+$(L)/10_eco.odb: $(L)/9_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,eco)
+
+$(L)/11_final.odb: $(L)/10_eco.odb flow/final.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,final)
+
+# Stage targets
+layout-floorplan: $(L)/4_pins.odb
+layout-place: $(L)/6_place.odb
+layout-cts: $(L)/7_cts.odb
+layout-route: $(L)/9_route.odb
+layout: $(L)/11_final.odb
+
+# Floorplan and scan check on the placed layout
+layout-check: $(L)/6_place.def
+	python3 scripts/check_floorplan.py --def $(L)/6_place.def --floorplan-def $(L)/1_floorplan.def \
+	  --settings flow/settings.mk --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Picture of the latest layout
+PICTURE_DEF ?= $(lastword $(wildcard $(L)/4_pins.def $(L)/6_place.def $(L)/7_cts.def $(L)/9_route.def $(L)/11_final.def))
+layout-picture:
+	python3 scripts/layout_picture.py --def $(PICTURE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --output $(L)/layout.png
+
+.PHONY: layout-floorplan layout-place layout-cts layout-route layout layout-check layout-picture
+
+# The check must refuse the hand-written bad layout
+layout-check-case:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: layout-check-case

@@ -1,0 +1,90 @@
+# Stage input and output
+
+set_thread_count $::env(THREADS)
+set layout_dir $::env(LAYOUT_DIR)
+file mkdir $layout_dir/reports
+
+proc read_libraries {} {
+  set files {}
+  foreach corner $::env(CORNERS) {
+    lappend files {*}$::env([string toupper $corner]_LIB_FILES)
+  }
+  foreach lib [lsort -unique $files] {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {stage} {
+  read_db $::layout_dir/$stage.odb
+  read_libraries
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+# Times each mode at the slow corner for setup and the fast one for hold.
+proc setup_timing {} {
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  # Hold scan_en low in the functional mode, as sign-off does. The shift
+  # mode's scenes carry the scan paths, hold repair on them included.
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+  foreach mode {func shift} {
+    foreach corner $::env(CORNERS) {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+  }
+  set_mode func
+  source $::env(RC_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc write_stage {stage} {
+  write_db $::layout_dir/$stage.odb
+  write_def $::layout_dir/$stage.def
+}
+
+proc report_stage {stage} {
+  set report $::layout_dir/reports/$stage
+  foreach scene [get_scenes] {
+    set scene [$scene name]
+    puts "$stage $scene: setup WNS [format %.1f [worst_slack -max -scene $scene]] ps,\
+      TNS [format %.1f [total_negative_slack -max -scene $scene]] ps,\
+      hold WNS [format %.1f [worst_slack -min -scene $scene]] ps"
+  }
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $report.setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report.hold.rpt
+  report_design_area
+}
+
+# Returns the die's width and height and the notch's inner corner, in microns.
+proc die_outline {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set outline [dict create width [expr {double([$die xMax]) / $dbu}] height [expr {double([$die yMax]) / $dbu}]]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      dict set outline notch_x [expr {double($x) / $dbu}]
+      dict set outline notch_height [expr {double($y) / $dbu}]
+    }
+  }
+  if {![dict exists $outline notch_x]} {
+    error "die_outline: the die has no notch"
+  }
+  return $outline
+}
+
+# Returns the placed boxes {x0 y0 x1 y1} of the instances of a master, in microns.
+proc macro_boxes {master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    }
+  }
+  return $boxes
+}

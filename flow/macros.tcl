@@ -1,0 +1,115 @@
+# Macro placement
+
+source [file dirname [info script]]/load.tcl
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+set margin $::env(CORE_MARGIN)
+set halo $::env(MACRO_HALO)
+
+# Find the notch from the die outline
+set outline [die_outline]
+set die_width [dict get $outline width]
+set die_height [dict get $outline height]
+set notch_x [dict get $outline notch_x]
+set notch_height [dict get $outline notch_height]
+set core_left $margin
+set core_right [expr {$die_width - $margin}]
+set core_bottom $margin
+set core_top [expr {$die_height - $margin}]
+
+# Sort the SRAMs by master and instance path
+proc path_index {name word} {
+  if {[regexp -nocase "${word}\\D*?(\\d+)" $name -> index]} {
+    return [scan $index %d]
+  }
+  return -1
+}
+set luts {}
+set lanes {}
+set codebooks {}
+set lists {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  switch -glob -- $master/$name {
+    fakeram7_64x256/* { lappend luts [list [path_index $name store] $name $inst] }
+    fakeram_256x128/* { lappend lanes [list [path_index $name lane] $name $inst] }
+    fakeram_256x64/*codebook* { lappend codebooks [list [path_index $name bank] $name $inst] }
+    fakeram_256x64/*top*k* { lappend lists [list 0 $name $inst] }
+    fakeram* { error "macros: no place is planned for $name ($master)" }
+  }
+}
+foreach {group count} [list luts 4 codebooks 2 lists 1] {
+  if {[llength [set $group]] != $count} {
+    error "macros: found [llength [set $group]] $group, expected $count"
+  }
+}
+if {[llength $lanes] < 3} {
+  error "macros: found [llength $lanes] lane buffers"
+}
+set luts [lmap entry [lsort -integer -index 0 [lsort -index 1 $luts]] { lindex $entry 2 }]
+set lanes [lmap entry [lsort -integer -index 0 [lsort -index 1 $lanes]] { lindex $entry 2 }]
+set codebooks [lmap entry [lsort -integer -index 0 [lsort -index 1 $codebooks]] { lindex $entry 2 }]
+set list_store [lindex $lists 0 2]
+
+# Keep the M4 pins on their tracks: origins on the M4 pitch, x on the site grid
+set pin_pitch 0.048
+set site_width 0.054
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+proc place_sram {inst x y orientation} {
+  set x [expr {round($x / $::site_width) * $::site_width}]
+  set y [expr {round($y / $::pin_pitch) * $::pin_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-8s %-6.2f %-6.2f %s" $orientation $x $y [$inst getName]]
+}
+
+# Place the LUT stores: two mirrored pairs flush with the north edge, one
+# pair over each half of the array, their pins facing the pair's channel
+lassign [size_of [lindex $luts 0]] lut_width lut_height
+set lut_y [expr {floor(($core_top - $lut_height) / $pin_pitch) * $pin_pitch}]
+set channel $::env(LUT_CHANNEL)
+place_sram [lindex $luts 0] $core_left $lut_y MY
+place_sram [lindex $luts 1] [expr {$core_left + $lut_width + $channel}] $lut_y R0
+place_sram [lindex $luts 2] [expr {$core_right - 2 * $lut_width - $channel}] $lut_y MY
+place_sram [lindex $luts 3] [expr {$core_right - $lut_width}] $lut_y R0
+
+# Place the lane buffers: mirrored pairs across the full width just above
+# the notch, backs abutted, each pair's channel holding its two lanes
+lassign [size_of [lindex $lanes 0]] lane_width lane_height
+set lane_count [llength $lanes]
+set pair_count [expr {($lane_count + 1) / 2}]
+set lane_y [expr {ceil(($notch_height + $margin) / $pin_pitch) * $pin_pitch}]
+set lane_channel [expr {(floor(($core_right - $core_left - $lane_count * $lane_width) / $pair_count / $site_width) - 1) * $site_width}]
+set x $core_left
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  if {$lane % 2 == 0} {
+    place_sram [lindex $lanes $lane] $x $lane_y MY
+    set x [expr {$x + $lane_width + $lane_channel}]
+  } else {
+    place_sram [lindex $lanes $lane] $x $lane_y R0
+    set x [expr {$x + $lane_width}]
+  }
+}
+
+# Place the codebooks as a mirrored pair in the south-west corner
+lassign [size_of [lindex $codebooks 0]] book_width book_height
+set book_y [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
+place_sram [lindex $codebooks 0] $core_left $book_y MY
+place_sram [lindex $codebooks 1] [expr {$core_left + $book_width + $::env(CODEBOOK_CHANNEL)}] $book_y R0
+
+# Place the top-k store against the notch's east-facing edge, pins west
+lassign [size_of $list_store] list_width list_height
+place_sram $list_store [expr {$notch_x - $margin - $list_width}] $book_y R0
+
+# Cut the rows around the macros and add taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+write_stage 2_macros
