@@ -216,6 +216,6 @@ module pqs_survivor #(
   assign lane_bound_sum = smallest_q[KEEP-1];
 
   // Checks
-  no_push_when_full: assert property (@(posedge clk) disable iff (reset_q) !(push && count_q == FULL_COUNT));
+  no_push_when_full: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(push && count_q == FULL_COUNT));
 
 endmodule

@@ -801,13 +801,13 @@ module pqs_topk #(
 
   // Checks
   for (genvar s = 0; s < 2; s++) begin : g_check
-    one_candidate_source: assert property (@(posedge clk) disable iff (reset_q) !(load_return[s] && pick_valid_q && pick_slot_q == 1'(s)));
+    one_candidate_source: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(load_return[s] && pick_valid_q && pick_slot_q == 1'(s)));
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_head_check
-    head_has_slot: assert property (@(posedge clk) disable iff (reset_q) !head_valid[i] || (head_match[0][i] && slot_occupied[0]) || (head_match[1][i] && slot_occupied[1]));
+    head_has_slot: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !head_valid[i] || (head_match[0][i] && slot_occupied[0]) || (head_match[1][i] && slot_occupied[1]));
   end
 
-  distinct_tags: assert property (@(posedge clk) disable iff (reset_q) !(slot_occupied[0] && slot_occupied[1] && slot_tag[0] == slot_tag[1]));
+  distinct_tags: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(slot_occupied[0] && slot_occupied[1] && slot_tag[0] == slot_tag[1]));
 
 endmodule
