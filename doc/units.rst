@@ -199,3 +199,219 @@ The code ID of a candidate is ``unit_code_base + row x LANES + lane``. The
 controller announces a scan unit before its first row read, and may issue
 its rows from the cycle after the handshake. Until the unit's list is
 loaded its threshold is not valid, so its rows see no bound.
+
+Lookup path and control
+-----------------------
+
+``pqs_ctrl`` issues one row read a cycle to every lane at once. Each lane
+reads its code buffer, and the four quarters of ``pqs_lut_bank`` select
+and add the entries of that code. The lane adds the four partial sums and
+hands the row to its survivor FIFO. The pipeline never stalls: once a read
+is issued, its row reaches the compare a fixed number of cycles later. The
+table below counts edges from the edge ``X`` at which the controller
+registers the read.
+
+====  ==========================================================================
+Edge  Register loaded
+====  ==========================================================================
+X     read command in ``pqs_ctrl`` (``read_valid``, ``read_address``)
+X+1   lane command beside the buffer, and the committed row's descriptor
+X+2   the SRAM takes the address, and ``lookup_valid`` leaves the controller
+X+3   read capture beside the buffer (``code``), lookup valid in the quarter
+X+4   code register in the quarter, and the active bank on a unit's first row
+X+5   selected entries in the slices
+X+6   two sums of four entries
+X+7   quarter partial sum
+X+8   partial sums beside the lane, and the row descriptor leaves the controller
+X+9   lane sum and row descriptor beside the survivor FIFO
+X+10  the FIFO takes the row, and ``unit_end_valid`` for a unit's last row
+X+11  the row shows in the controller's copy of ``free_entries``
+====  ==========================================================================
+
+A row write takes the lane buffers in place of a read. ``pqs_code_in``
+registers ``write_valid`` at the same edge as a read command, and the lane
+gives the write the buffer. The controller sees both and issues the killed
+read again in the next cycle, so a block of a 16-query batch takes 2,048
+reads and 128 writes in 2,176 cycles. A row is in its lanes' slot registers
+at the edge after ``write_valid``, and the buffer writes it one edge later.
+
+The controller keeps the rows read and not yet counted in the FIFOs' free
+entries, including a read issued in the current cycle. It issues no read
+while any lane's ``free_entries`` is at or below that count, so every row
+in flight has a FIFO entry.
+
+The load bank is written from the LUT stores in 4 cycles, group ``j`` (row
+``4q + j`` of every store) at the second edge after ``table_load_valid``.
+The controller starts the load of the next unit's table only after the
+current unit's first row has committed, so the active bank has copied the
+load bank before any load-bank flop changes. The next unit may issue its
+first row in the cycle after its table load ends.
+
+Lookup bank and slices
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module pqs_lut_bank #(
+     parameter int LANES = 8
+   ) (
+     input  logic                        clk,
+     input  logic                        reset,
+     input  logic                        scan_en,
+     input  logic                        load_valid,    // a LUT store read this cycle
+     input  logic [1:0]                  load_group,    // j of row 4q + j
+     input  logic [1023:0]               load_data,     // the stores' read_data
+     input  logic                        lookup_valid,  // a row's code reaches the capture next cycle
+     input  logic                        lookup_first,  // the row is its unit's first
+     input  logic [LANES-1:0][127:0]     code,          // the lanes' read capture registers
+     output logic [LANES-1:0][3:0][10:0] partial_sum    // quarter k: subspaces 8k to 8k+7
+   );
+
+   module pqs_lut_quarter #(
+     parameter int LANES = 8
+   ) (
+     input  logic                   clk,
+     input  logic                   reset,
+     input  logic                   scan_en,
+     input  logic                   load_valid,
+     input  logic [1:0]             load_group,
+     input  logic [255:0]           load_data,      // LUT store k
+     input  logic                   lookup_valid,
+     input  logic                   lookup_first,
+     input  logic [LANES-1:0][31:0] code,           // code bits 32k+31:32k of each lane
+     output logic [LANES-1:0][10:0] partial_sum
+   );
+
+   module pqs_lut_slice #(
+     parameter int LANES = 8
+   ) (
+     input  logic                  load_clk,        // gated, load group of the slice
+     input  logic                  active_clk,      // gated, the copy at a unit's first row
+     input  logic                  select_clk,      // gated, the quarter's lookup pipeline
+     input  logic [15:0][7:0]      load_data,       // entry c in 8c+7:8c
+     input  logic [LANES-1:0][3:0] code,
+     output logic [LANES-1:0][7:0] entry
+   );
+
+Slice ``i`` of quarter ``k`` holds subspace ``8k + i``, loaded by group
+``i / 2`` from bits ``128 (i mod 2) + 127`` to ``128 (i mod 2)`` of store
+``k``. Each quarter has 4 load-group clock gates, one active-bank gate and
+one gate for its lookup pipeline, which runs while any of its stages holds
+a row.
+
+Lanes
+~~~~~
+
+.. code-block:: systemverilog
+
+   module pqs_lane #(
+     parameter int LANES = 8,
+     parameter int DEPTH = 32
+   ) (
+     input  logic             clk,
+     input  logic             reset,
+     input  logic             scan_en,
+     input  logic             read_valid,       // from pqs_ctrl
+     input  logic [7:0]       read_address,     // {half, row}
+     input  logic             write_valid,      // from pqs_code_in, wins over a read
+     input  logic [7:0]       write_address,
+     input  logic             slot_load,        // load the row slot at the next edge
+     input  logic [127:0]     slot_data,
+     output logic [127:0]     code,             // read capture register
+     input  logic [3:0][10:0] partial_sum,
+     input  logic             row_valid,        // row descriptor, one edge before the compare
+     input  logic             row_candidate,
+     input  logic [4:0]       row_unit,
+     input  logic [6:0]       row_index,
+     // threshold_*, bound_*, lane_bound_*, head_*, head_pop and
+     // free_entries as on pqs_survivor, passed through
+   );
+
+The lane passes its ``reset`` input to its ``pqs_survivor``, which registers
+it like every unit. The code buffer's clock is gated off in cycles without
+an access, and the row slot's clock in cycles without a load.
+
+Code port
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module pqs_code_in #(
+     parameter int LANES = 8
+   ) (
+     input  logic                    clk,
+     input  logic                    reset,
+     input  logic                    scan_en,
+     input  logic                    code_valid,
+     output logic                    code_ready,
+     input  logic [255:0]            code_data,
+     input  logic [1:0]              code_keep,
+     input  logic                    code_last,
+     output logic [LANES-1:0]        slot_load,
+     output logic [LANES-1:0][127:0] slot_data,
+     output logic                    write_valid,     // a complete row, to every lane
+     output logic [7:0]              write_address,   // {half, row}
+     output logic [1:0]              half_full,       // the half holds a complete block
+     output logic [1:0]              half_last,       // the block is its batch's last
+     output logic [1:0][6:0]         half_last_row,   // row of the block's last code
+     output logic [1:0][3:0]         half_last_lane,  // lane of the block's last code
+     input  logic                    release_valid,   // the scan of a half ended
+     input  logic                    release_half
+   );
+
+Halves are filled and scanned in turn, starting with half 0 after reset.
+A half is full from the edge of its last row's ``write_valid`` until the
+edge after ``release_valid``. ``code_ready`` is high whenever the half being
+filled is not full, except in the cycle after a last beat whose upper code
+opens a new row. That happens only with an odd ``LANES``: the beat's lower
+code ends a row and its upper code goes to the next row, so the upper code
+is held for one cycle and its row written one cycle after the other.
+For a block that is not its batch's last, ``half_last_row`` is 127 and
+``half_last_lane`` is ``LANES - 1``.
+
+Controller
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module pqs_ctrl #(
+     parameter int LANES = 8
+   ) (
+     input  logic                  clk,
+     input  logic                  reset,
+     input  logic                  meta_valid,       // from pqs_lut_builder
+     input  logic [3:0]            meta_query,
+     input  logic                  meta_last,
+     input  logic                  build_start,      // the builder's codebook_swap
+     output logic                  build_allowed,
+     output logic                  table_load_valid, // LUT store read and bank load
+     output logic [5:0]            table_load_row,   // 4q + j
+     output logic                  lookup_valid,
+     output logic                  lookup_first,
+     output logic                  read_valid,
+     output logic [7:0]            read_address,
+     input  logic                  write_valid,      // from pqs_code_in
+     output logic                  row_valid,
+     output logic [LANES-1:0]      row_candidate,
+     output logic [4:0]            row_unit,
+     output logic [6:0]            row_index,
+     input  logic [LANES-1:0][6:0] free_entries,
+     input  logic [1:0]            half_full,
+     input  logic [1:0]            half_last,
+     input  logic [1:0][6:0]       half_last_row,
+     input  logic [1:0][3:0]       half_last_lane,
+     output logic                  release_valid,
+     output logic                  release_half,
+     // unit_*, batch_end, batch_queries and readout_done as on pqs_topk
+   );
+
+``build_allowed`` is high from reset until the builder starts a batch, and
+again once the batch's last unit has its table in the load bank and has been
+accepted by ``pqs_topk``. The second condition keeps the next batch's
+``meta_valid`` from overwriting a query's shift and minimum before the top-k
+unit has taken them. ``unit_valid`` is combinational from registers. A
+batch's first unit is not announced before ``readout_done`` of the batch
+before it, and ``batch_queries`` changes only when that unit is accepted.
+``unit_end_valid`` rises at the edge at which the survivor FIFOs take the
+unit's last row, and ``batch_end`` one edge after the ``unit_end_valid`` of
+the batch's last unit.

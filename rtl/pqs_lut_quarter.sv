@@ -107,19 +107,45 @@ module pqs_lut_quarter #(
     );
   end
 
-  // Partial sums in two steps of four and two
-  logic [LANES-1:0][1:0][9:0] half_sum;
+  // Partial sums: compress the 8 entries to a sum and a carry word, then add the two
+  function automatic logic [1:0][10:0] add3(input logic [10:0] a, input logic [10:0] b, input logic [10:0] c);
+    logic [1:0][10:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  function automatic logic [1:0][10:0] compress(input logic [7:0][7:0] value);
+    logic [1:0][10:0] first;
+    logic [1:0][10:0] second;
+    logic [1:0][10:0] third;
+    logic [1:0][10:0] fourth;
+    logic [1:0][10:0] fifth;
+    logic [1:0][10:0] result;
+    first = add3(11'(value[0]), 11'(value[1]), 11'(value[2]));
+    second = add3(11'(value[3]), 11'(value[4]), 11'(value[5]));
+    third = add3(first[0], first[1], second[0]);
+    fourth = add3(second[1], 11'(value[6]), 11'(value[7]));
+    fifth = add3(third[0], third[1], fourth[0]);
+    result = add3(fifth[0], fifth[1], fourth[1]);
+    return result;
+  endfunction
+
+  logic [LANES-1:0][1:0][10:0] carry_save;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_sum
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      always_ff @(posedge pipe_clk) begin
-        half_sum[lane][half] <= 10'(entry[4 * half][lane]) + 10'(entry[4 * half + 1][lane])
-                              + 10'(entry[4 * half + 2][lane]) + 10'(entry[4 * half + 3][lane]);
-      end
+    logic [7:0][7:0] lane_entry;
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_entry
+      assign lane_entry[slice] = entry[slice][lane];
     end
 
     always_ff @(posedge pipe_clk) begin
-      partial_sum[lane] <= 11'(half_sum[lane][0]) + 11'(half_sum[lane][1]);
+      carry_save[lane] <= compress(lane_entry);
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      partial_sum[lane] <= carry_save[lane][0] + carry_save[lane][1];
     end
   end
 
