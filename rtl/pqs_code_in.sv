@@ -271,9 +271,9 @@ module pqs_code_in #(
   end
 
   // Checks
-  keep_lower: assert property (@(posedge clk) disable iff (reset_q) !(accept && !code_keep[0]));
-  keep_upper_last: assert property (@(posedge clk) disable iff (reset_q) !(accept && !code_keep[1] && !code_last));
-  no_carry_at_block_end: assert property (@(posedge clk) disable iff (reset_q) !(accept && carry && row_pos == 7'd127));
-  one_write: assert property (@(posedge clk) disable iff (reset_q) !(row_done && carry_write));
+  keep_lower: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(accept && !code_keep[0]));
+  keep_upper_last: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(accept && !code_keep[1] && !code_last));
+  no_carry_at_block_end: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(accept && carry && row_pos == 7'd127));
+  one_write: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(row_done && carry_write));
 
 endmodule

@@ -423,8 +423,8 @@ module pqs_ctrl #(
   end
 
   // Checks
-  flight_bound: assert property (@(posedge clk) disable iff (reset_q) flight <= 5'(FREE_STAGE + 1));
-  scan_full_half: assert property (@(posedge clk) disable iff (reset_q) !(cur_valid && !half_full[cur_half]));
-  load_in_order: assert property (@(posedge clk) disable iff (reset_q) !(table_load_valid && tables_building));
+  flight_bound: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) flight <= 5'(FREE_STAGE + 1));
+  scan_full_half: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(cur_valid && !half_full[cur_half]));
+  load_in_order: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(table_load_valid && tables_building));
 
 endmodule

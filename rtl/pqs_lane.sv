@@ -164,6 +164,6 @@ module pqs_lane #(
   );
 
   // Checks
-  no_push_into_full: assert property (@(posedge clk) disable iff (reset_q) !(row_valid_q && row_candidate_q && free_entries == '0));
+  no_push_into_full: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(row_valid_q && row_candidate_q && free_entries == '0));
 
 endmodule
