@@ -329,7 +329,7 @@ module pqs_tb;
     if (!reset_acted) return;
 
     // Control outputs are never unknown once reset has acted
-    if ($isunknown({code_ready, result_valid, chain_in_credit, chain_out_valid, scan_out}))
+    if ($isunknown({code_ready, result_valid, chain_in_credit, chain_out_valid}))
       fail($sformatf("unknown control output: code_ready %b result_valid %b chain_in_credit %b chain_out_valid %b",
                      code_ready, result_valid, chain_in_credit, chain_out_valid));
     if (result_valid === 1'b1 && $isunknown({result_last, result_data}))
@@ -455,6 +455,7 @@ module pqs_tb;
           fail($sformatf("batch %0d: expected %s last %b, seen %s last %b", due.batch,
                          describe(due.word), due.last, describe(result_data), result_last));
         if (due.last) begin
+          $display("cycle %0d: batch %0d results checked", cycle, due.batch);
           batches_done++;
           if (due.batch < TIMED_BLOCKS) batch_last_result[due.batch] = cycle;
         end

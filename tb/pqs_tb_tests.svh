@@ -84,7 +84,6 @@
       end
       result_hold = 1'b0;
       wait_batches(k + 1, 6000);
-      $display("cycle %0d: batch %0d results checked", cycle, k);
       result_hold = 1'b1;
     end
     result_hold = 1'b0;
@@ -443,6 +442,7 @@
     pqs_batch batch;
     int mark;
     int done;
+    int released;
     cycle_limit = 50000;
     downstream_mode = 1;
     code_offer_in_reset = 1'b1;
@@ -452,6 +452,7 @@
 
     // Reset while a codebook packet and a block's codes are in transfer
     send_codebook(inst_id_next, data_random.codebook());
+    code_gap_percent = 50;
     run_batch(4, 3 * BLOCK_CODES, batch);
     chain_gap_percent = 90;
     mark = chain_beats_sent + chain_queue.size();
@@ -460,9 +461,16 @@
     if (code_queue.size() == 0) fail("bench: the code stream ended before the reset");
     start_reset(16);
     chain_gap_percent = 0;
+    code_gap_percent = 0;
     send_codebook(inst_id_next, data_random.codebook());
     run_batch(4, BLOCK_CODES + 101, batch);
     wait_reset_end();
+
+    // The code source offers from the first cycle after reset
+    mark = code_beats_accepted;
+    released = cycle;
+    `WAIT_UNTIL(code_beats_accepted > mark, 64, "the first code beat after reset")
+    $display("cycle %0d: first code beat taken %0d cycles after rst_n rose", cycle, cycle - released);
     `WAIT_UNTIL(credit_latency_checks == 0, 400, "8 credits from below checked through")
     done = batches_done;
     wait_batches(done + 1, 12000);
@@ -470,7 +478,8 @@
     // Reset in the readout, with a new strap
     result_ready_percent = 50;
     run_batch(4, 300, batch);
-    `WAIT_UNTIL(results_received >= 16 * 4 + 16 + 20 + 1, 12000, "the readout in progress")
+    mark = results_received;
+    `WAIT_UNTIL(results_received >= mark + 37, 12000, "the readout in progress")
     start_reset(16, 9);
     send_codebook(5, data_random.codebook());
     send_codebook(9, data_random.codebook());
