@@ -1,0 +1,322 @@
+// Column testbench of 16 abutted instances
+
+`timescale 1ns / 1ps
+
+module pqs_column_tb;
+
+  import pqs_tb_pkg::*;
+
+  localparam int COLUMN = 16;
+
+  // Column wiring: link i enters instance i, link i+1 leaves it
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         link_valid [COLUMN+1];
+  logic [255:0] link_data [COLUMN+1];
+  logic         link_credit [COLUMN+1];
+  logic         code_valid [COLUMN];
+  logic         code_ready [COLUMN];
+  logic [255:0] code_data [COLUMN];
+  logic [1:0]   code_keep [COLUMN];
+  logic         code_last [COLUMN];
+  logic         result_valid [COLUMN];
+  logic         result_ready [COLUMN];
+  logic [63:0]  result_data [COLUMN];
+  logic         result_last [COLUMN];
+  logic [15:0]  scan_out [COLUMN];
+
+  assign link_credit[COLUMN] = 1'b1;
+
+  for (genvar i = 0; i < COLUMN; i++) begin : column
+    pqs dut (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .inst_id          (4'(i)),
+      .scan_en          (1'b0),
+      .scan_in          (16'd0),
+      .scan_out         (scan_out[i]),
+      .chain_in_valid   (link_valid[i]),
+      .chain_in_data    (link_data[i]),
+      .chain_in_credit  (link_credit[i]),
+      .chain_out_valid  (link_valid[i+1]),
+      .chain_out_data   (link_data[i+1]),
+      .chain_out_credit (link_credit[i+1]),
+      .code_valid       (code_valid[i]),
+      .code_ready       (code_ready[i]),
+      .code_data        (code_data[i]),
+      .code_keep        (code_keep[i]),
+      .code_last        (code_last[i]),
+      .result_valid     (result_valid[i]),
+      .result_ready     (result_ready[i]),
+      .result_data      (result_data[i]),
+      .result_last      (result_last[i])
+    );
+  end
+
+  // Run state
+  real    period_ns = 0.6779;
+  int     seed = 1;
+  int     cycle = 0;
+  int     cycle_limit = 40000;
+  int     errors = 0;
+  bit     ending = 1'b0;
+  int     reset_left = 0;
+  bit     reset_acted = 1'b0;
+  pqs_random data_random = new(1);
+  pqs_random timing_random = new(2);
+
+  logic [255:0] chain_queue [$];
+  int     chain_credits = 0;
+  int     chain_beats_sent = 0;
+  int     credits_received = 0;
+  int     first_credit_cycle = -1;
+  int     ring_valid [COLUMN+1][8];
+  logic [255:0] ring_data [COLUMN+1][8];
+
+  code_beat_t code_queue [COLUMN][$];
+  bit     ready_before [COLUMN];
+  bit     valid_before [COLUMN];
+  int     ready_rises [COLUMN][$];
+
+  typedef struct packed {
+    logic [63:0] word;
+    logic        last;
+  } expected_t;
+  expected_t expected [COLUMN][$];
+  int     results_received = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 25) end_run();
+  endfunction
+
+  function automatic void end_run();
+    if (ending) return;
+    ending = 1'b1;
+    $display("column: %0d cycles, %0d chain beats, %0d results, %0d errors", cycle, chain_beats_sent, results_received, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in the column, seed %0d", errors, seed);
+      $fatal(1, "BENCH FAIL");
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    if (reset_left > 0) begin
+      rst_n = 1'b0;
+      reset_left--;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    link_valid[0] = 1'b0;
+    link_data[0] = timing_random.beat();
+    if (rst_n && chain_credits > 0 && chain_queue.size() > 0) begin
+      link_valid[0] = 1'b1;
+      link_data[0] = chain_queue.pop_front();
+      chain_credits--;
+      chain_beats_sent++;
+    end
+
+    for (int i = 0; i < COLUMN; i++) begin
+      code_valid[i] = rst_n && code_queue[i].size() > 0;
+      {code_last[i], code_keep[i], code_data[i]} = code_queue[i].size() > 0 ? code_queue[i][0] : '0;
+      result_ready[i] = rst_n;
+    end
+  endfunction
+
+  function automatic void sample_outputs();
+    if (cycle >= 5 && !rst_n) reset_acted = 1'b1;
+    for (int i = 0; i <= COLUMN; i++) begin
+      ring_valid[i][cycle % 8] = link_valid[i] === 1'b1;
+      ring_data[i][cycle % 8] = link_data[i];
+    end
+    if (!reset_acted) return;
+
+    // Every instance forwards every beat 3 cycles later, unchanged
+    for (int i = 0; i < COLUMN; i++) begin
+      if (cycle >= 3 && rst_n) begin
+        if (ring_valid[i + 1][cycle % 8] != ring_valid[i][(cycle - 3) % 8])
+          fail($sformatf("instance %0d: chain_out_valid %b, beat sent at cycle %0d valid %b",
+                         i, link_valid[i + 1], cycle - 3, ring_valid[i][(cycle - 3) % 8]));
+        else if (ring_valid[i + 1][cycle % 8] && ring_data[i + 1][cycle % 8] !== ring_data[i][(cycle - 3) % 8])
+          fail($sformatf("instance %0d: chain beat of cycle %0d changed", i, cycle - 3));
+      end
+    end
+
+    // Credits at the head
+    if (link_credit[0] === 1'b1 && rst_n) begin
+      chain_credits++;
+      credits_received++;
+      if (first_credit_cycle < 0) first_credit_cycle = cycle;
+      if (chain_credits > 8) fail($sformatf("the head holds %0d credits", chain_credits));
+    end
+
+    // Code and result ports of every instance
+    for (int i = 0; i < COLUMN; i++) begin
+      if (code_ready[i] === 1'b1 && !ready_before[i] && valid_before[i]) ready_rises[i].push_back(cycle);
+      ready_before[i] = code_ready[i] === 1'b1;
+      valid_before[i] = code_valid[i];
+      if (code_valid[i] && code_ready[i] === 1'b1) void'(code_queue[i].pop_front());
+
+      if (result_valid[i] === 1'b1 && result_ready[i]) begin
+        results_received++;
+        if (expected[i].size() == 0) begin
+          fail($sformatf("instance %0d: unexpected result %h", i, result_data[i]));
+        end else begin
+          expected_t due;
+          due = expected[i].pop_front();
+          if (result_data[i] !== due.word || result_last[i] !== due.last)
+            fail($sformatf("instance %0d: expected query %0d rank %0d code %0d distance %0d, seen query %0d rank %0d code %0d distance %0d",
+                           i, due.word[63:60], due.word[59:56], due.word[55:32], due.word[31:0],
+                           result_data[i][63:60], result_data[i][59:56], result_data[i][55:32], result_data[i][31:0]));
+        end
+      end
+    end
+  endfunction
+
+  initial begin : clock_and_cycles
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    fork
+      forever begin
+        #(low_ns) clk = 1'b1;
+        #(high_ns) clk = 1'b0;
+      end
+    join_none
+    forever begin
+      @(negedge clk);
+      cycle++;
+      drive_inputs();
+      #(low_ns * 0.75);
+      sample_outputs();
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: the column did not end within %0d cycles", cycle_limit));
+        end_run();
+      end
+    end
+  end
+
+  task automatic wait_until_credits(int count, int limit);
+    int waited;
+    waited = 0;
+    while (chain_credits < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("timeout waiting for %0d credits at the head", count));
+        end_run();
+      end
+    end
+  endtask
+
+  // Queue one batch: the same queries for the column, own codes for every instance
+  task automatic queue_batch(int queries, int codes, codebook_t codebooks [COLUMN]);
+    dims_t dims [16];
+    int shifts [16];
+    pqs_batch batch;
+    for (int q = 0; q < queries; q++) begin
+      dims[q] = data_random.dims();
+      shifts[q] = 10;
+    end
+    for (int i = 0; i < COLUMN; i++) begin
+      batch = new(i, queries, codebooks[i]);
+      for (int q = 0; q < queries; q++) batch.set_query(q, dims[q], i == 0 ? -1 : shifts[q]);
+      if (i == 0) for (int q = 0; q < queries; q++) shifts[q] = batch.shift[q];
+      if (i == 0) for (int q = 0; q < queries; q++) for (int b = 0; b < 5; b++) chain_queue.push_back(batch.query_beat(q, b));
+      for (int n = 0; n < codes; n++) batch.add_code(data_random.code());
+      batch.finish(data_random.code());
+      foreach (batch.beats[k]) code_queue[i].push_back(batch.beats[k]);
+      for (int q = 0; q < queries; q++)
+        for (int r = 0; r < 16; r++)
+          expected[i].push_back('{word: batch.result(q, r), last: q == queries - 1 && r == 15});
+    end
+  endtask
+
+  initial begin : main
+    codebook_t codebooks [COLUMN];
+    int sent_at;
+    int waited;
+    int released;
+    void'($value$plusargs("seed=%d", seed));
+    data_random = new(seed);
+    timing_random = new(seed + 7919);
+    for (int i = 0; i < COLUMN; i++) begin
+      ready_before[i] = 1'b0;
+      valid_before[i] = 1'b0;
+      code_valid[i] = 1'b0;
+      code_data[i] = '0;
+      code_keep[i] = '0;
+      code_last[i] = 1'b0;
+      result_ready[i] = 1'b0;
+    end
+    link_valid[0] = 1'b0;
+    link_data[0] = '0;
+    for (int i = 0; i <= COLUMN; i++) for (int k = 0; k < 8; k++) ring_valid[i][k] = 0;
+    $display("column of %0d instances, seed %0d, period %0.4f ns", COLUMN, seed, period_ns);
+
+    // Reset the column and its head together
+    reset_left = 20;
+    @(posedge clk);
+    while (!rst_n) @(posedge clk);
+    released = cycle;
+    wait_until_credits(8, 400);
+    repeat (40) @(posedge clk);
+    if (chain_credits != 8) fail($sformatf("the head holds %0d credits after reset, expected 8", chain_credits));
+    $display("cycle %0d: first credit %0d cycles after rst_n rose, 8 credits at the head", cycle, first_credit_cycle - released);
+
+    // Round trip of one credit
+    chain_queue.push_back(256'h7);
+    sent_at = cycle + 1;
+    waited = 0;
+    while (chain_credits < 8 || chain_queue.size() > 0 || cycle <= sent_at) begin
+      @(posedge clk);
+      if (++waited > 400) begin
+        fail("the credit of one beat did not return");
+        end_run();
+      end
+    end
+    $display("cycle %0d: credit round trip %0d cycles", cycle, cycle - sent_at);
+
+    // A codebook for every instance
+    for (int i = 0; i < COLUMN; i++) begin
+      codebooks[i] = data_random.codebook();
+      chain_queue.push_back(codebook_header(i));
+      for (int b = 0; b < 64; b++) chain_queue.push_back(codebooks[i][256*b +: 256]);
+    end
+    sent_at = cycle;
+    while (chain_queue.size() > 0) @(posedge clk);
+    $display("cycle %0d: 16 codebooks sent in %0d cycles", cycle, cycle - sent_at);
+
+    // A 4-query batch, then a 16-query batch whose build follows it
+    queue_batch(4, 700, codebooks);
+    queue_batch(16, 2 * BLOCK_CODES + 10, codebooks);
+    waited = 0;
+    while (results_received < COLUMN * (4 + 16) * 16) begin
+      @(posedge clk);
+      if (++waited > 30000) begin
+        fail($sformatf("timeout: %0d of %0d results", results_received, COLUMN * 20 * 16));
+        end_run();
+      end
+    end
+
+    // The rise at the end of the 4-query batch, then the rise at the end of the next batch's first block
+    for (int i = 0; i < COLUMN; i++) begin
+      if (ready_rises[i].size() < 2) begin
+        fail($sformatf("instance %0d: %0d rises of code_ready, expected 2", i, ready_rises[i].size()));
+      end else if (i == 0 || i == COLUMN - 1) begin
+        $display("instance %0d: %0d cycles from the end of the 4-query batch's scan to the end of the 16-query batch's first block",
+                 i, ready_rises[i][1] - ready_rises[i][0]);
+      end
+    end
+    for (int i = 0; i < COLUMN; i++)
+      if (expected[i].size() != 0) fail($sformatf("instance %0d: %0d results missing", i, expected[i].size()));
+    end_run();
+  end
+
+endmodule
