@@ -8,42 +8,44 @@ include tools/tools.mk
 -include flow/layout.mk
 
 LAYOUT_DIR ?= build/layout
+SIGNOFF_JOBS ?= 4
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/pqs.toml
+SIGNOFF_RUN := $(SIGNOFF) run signoff/pqs.toml -j $(SIGNOFF_JOBS)
 
 # Synthesis
 synth: build/synth/pqs.v
 
 # Sign-off checks of the sources
-TEST_CHECKS ?= lock,design,bench
+TEST_CHECKS ?= lock,design,bench,mutants
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
 
 # Project checks that run in seconds
-QUICK_CHECKS := model-test
+QUICK_CHECKS := model-test layout-check-case
 
 model-test:
 	python3 model/test_model.py
 
 test: $(QUICK_CHECKS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test
+	$(SIGNOFF_RUN) --only $(TEST_CHECKS) --out build/signoff/test
 
-# Constraints and taps on the placed layout, else on the netlist
+# Constraints and taps on the placed layout, else on the netlist. This never
+# starts a layout stage: it takes the placed DEF only if one is there.
 PLACED_DEF := $(LAYOUT_DIR)/6_place.def
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),build/synth/pqs.v)
 
-early: $(EARLY_INPUT)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+early: $(if $(wildcard $(PLACED_DEF)),,build/synth/pqs.v)
+	$(SIGNOFF_RUN) --early $(EARLY_INPUT) --out build/signoff/early
 
 # Whole sign-off and the project's own sign-off scripts
 SIGNOFF_SCRIPTS :=
 
 signoff: $(SIGNOFF_SCRIPTS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/pqs
+	$(SIGNOFF_RUN) --out build/signoff/pqs
 
 # Continuous integration, as on a landing
 ci:
 	bash .ci/run
 
-.PHONY: synth bench test model-test early signoff ci $(QUICK_CHECKS) $(SIGNOFF_SCRIPTS)
+.PHONY: synth bench test model-test early signoff ci $(SIGNOFF_SCRIPTS)
