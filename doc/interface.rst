@@ -9,7 +9,7 @@ on the code port, and results leave on the result port. Everything below is
 seen at the ports. The block has no software-visible registers.
 
 All signals are synchronous to the rising edge of ``clk``. The lane count
-``LANES`` is 8 in this design, so a block holds 1,024 codes.
+``LANES`` is 4 in this design, so a block holds 512 codes.
 
 Ports
 -----

@@ -1,7 +1,7 @@
 // Motherwort-PQS scan engine
 
 module pqs #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -4,7 +4,7 @@
 
 package pqs_tb_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int BLOCK_CODES = 128 * LANES;
   localparam int BLOCK_BEATS = BLOCK_CODES / 2;
   localparam logic [31:0] EMPTY_DISTANCE = 32'hFFFF_FFFF;
