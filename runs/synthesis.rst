@@ -100,6 +100,47 @@ Estimated slack (ps)        -146            2
 Latest path                 result port     LUT quarter sum
 ==========================  ==============  ==============
 
+Rerun after the RTL changes
+---------------------------
+
+The RTL of commit cf976d1 registers the result port, forms each quarter's
+partial sum from a carry-save word, clears the top-k lists by valid bits
+and compares rows without a function. The same sweep then gave:
+
+=====  =======  =========  ==========  =========  ==========  ======  ======
+LANES  Cells    Registers  Area (um2)  Logic      Slack (ps)  LVT     Gates
+=====  =======  =========  ==========  =========  ==========  ======  ======
+3      78,257   23,997     24,512      12,251     1           10.6%   38
+4      86,004   25,611     26,970      13,333     13          10.7%   39
+5      95,729   27,646     29,792      14,779     8           10.4%   42
+6      102,696  29,252     32,255      15,866     4           10.8%   43
+7      115,146  31,216     35,209      17,444     9           12.0%   46
+8      123,773  32,786     37,583      18,441     16          9.6%    47
+9      129,791  34,850     40,327      19,810     1           10.3%   50
+=====  =======  =========  ==========  =========  ==========  ======  ======
+
+``LANES = 4`` is again the nearest to 85,000 cells, now 1.2% over it, and
+8 lanes stay over the machine's 110,000. The result port now leaves from a
+register and no longer appears among the latest paths. The LUT quarter sum
+left them too. The latest paths are now all in the top-k unit and the
+builder:
+
+=====  ==================================================================  =======  ========  =====
+LANES  Path                                                                Arrival  Required  Slack
+=====  ==================================================================  =======  ========  =====
+8      ``u_topk.slot_tag[8]`` to ``round_mask_q[5]``                       584.7    600.8     16.2
+8      ``u_topk.pick_slot_q`` to ``candidate_distance[52]``                580.5    599.5     19.0
+8      ``result_ready`` to ``u_result_out.result_data[50]``                556.6    597.7     41.1
+4      ``u_topk.slot_min_sum[23]`` to ``scaled_q[56]`` (rescale)           587.0    599.6     12.6
+4      ``u_builder.square[119]`` to ``distance[34]``                       586.5    601.1     14.6
+4      ``g_lane[3].u_lane.u_survivor.head_q[3]`` to ``head_q[17]``         585.6    601.1     15.5
+4      ``u_chain_rx.read_pointer[0]`` to ``buffer_count[3]``               582.5    598.1     15.6
+=====  ==================================================================  =======  ========  =====
+
+The carry-save words of each quarter (``carry_save``) are loaded by one
+enable that reaches 144 register pins at 8 lanes and 199 at 9, and
+synthesis leaves its buffer tree to layout.
+
 Units
 -----
 
