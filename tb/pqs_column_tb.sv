@@ -77,6 +77,9 @@ module pqs_column_tb;
   bit     ready_before [COLUMN];
   bit     valid_before [COLUMN];
   int     ready_rises [COLUMN][$];
+  int     blocks_written [COLUMN];
+  int     blocks_ended [COLUMN];
+  int     beats_in_block [COLUMN];
 
   typedef struct packed {
     logic [63:0] word;
@@ -157,10 +160,22 @@ module pqs_column_tb;
 
     // Code and result ports of every instance
     for (int i = 0; i < COLUMN; i++) begin
-      if (code_ready[i] === 1'b1 && !ready_before[i] && valid_before[i]) ready_rises[i].push_back(cycle);
+      // A rise counts as a block's end only while two written blocks are unfinished
+      if (code_ready[i] === 1'b1 && !ready_before[i] && valid_before[i] && blocks_written[i] - blocks_ended[i] == 2) begin
+        ready_rises[i].push_back(cycle);
+        blocks_ended[i]++;
+      end
       ready_before[i] = code_ready[i] === 1'b1;
       valid_before[i] = code_valid[i];
-      if (code_valid[i] && code_ready[i] === 1'b1) void'(code_queue[i].pop_front());
+      if (code_valid[i] && code_ready[i] === 1'b1) begin
+        code_beat_t beat;
+        beat = code_queue[i].pop_front();
+        beats_in_block[i]++;
+        if (beat.last || beats_in_block[i] == BLOCK_BEATS) begin
+          blocks_written[i]++;
+          beats_in_block[i] = 0;
+        end
+      end
 
       if (result_valid[i] === 1'b1 && result_ready[i]) begin
         results_received++;
@@ -254,6 +269,9 @@ module pqs_column_tb;
       code_keep[i] = '0;
       code_last[i] = 1'b0;
       result_ready[i] = 1'b0;
+      blocks_written[i] = 0;
+      blocks_ended[i] = 0;
+      beats_in_block[i] = 0;
     end
     link_valid[0] = 1'b0;
     link_data[0] = '0;
@@ -294,7 +312,7 @@ module pqs_column_tb;
     $display("cycle %0d: 16 codebooks sent in %0d cycles", cycle, cycle - sent_at);
 
     // A 4-query batch, then a 16-query batch whose build follows it
-    queue_batch(4, 700, codebooks);
+    queue_batch(4, BLOCK_CODES - 156, codebooks);
     queue_batch(16, 2 * BLOCK_CODES + 10, codebooks);
     waited = 0;
     while (results_received < COLUMN * (4 + 16) * 16) begin

@@ -102,6 +102,7 @@ module pqs_tb;
   // Code source
   code_beat_t code_queue [$];
   int     code_batch_queue [$];
+  int     code_delay_queue [$];
   bit     code_presenting = 1'b0;
   int     code_gap_percent = 0;
   int     code_starve_permille = 0;
@@ -202,6 +203,7 @@ module pqs_tb;
     chain_credits = 0;
     code_queue.delete();
     code_batch_queue.delete();
+    code_delay_queue.delete();
     code_presenting = 1'b0;
     code_starve_left = 0;
     expected.delete();
@@ -271,6 +273,8 @@ module pqs_tb;
     if (!code_presenting && (rst_n || (code_offer_in_reset && reset_left < 8))) begin
       if (code_starve_left > 0) begin
         code_starve_left--;
+      end else if (code_delay_queue.size() > 0 && code_delay_queue[0] > 0) begin
+        code_delay_queue[0]--;
       end else if (code_queue.size() > 0 && !code_pause) begin
         if (timing_random.below(1000) < code_starve_permille)
           code_starve_left = 1 + timing_random.below(code_starve_cycles);
@@ -411,6 +415,7 @@ module pqs_tb;
       int batch;
       beat = code_queue.pop_front();
       batch = code_batch_queue.pop_front();
+      void'(code_delay_queue.pop_front());
       code_presenting = 1'b0;
       code_beats_accepted++;
       if (blocks_written < TIMED_BLOCKS && beats_in_block == 0) begin
@@ -523,10 +528,12 @@ module pqs_tb;
         expected.push_back('{word: batch.result(q, r), last: q == batch.queries - 1 && r == 15, batch: batch.number});
   endfunction
 
-  function automatic void release_codes(pqs_batch batch);
+  // Queue a batch's code beats; a block's first beat can wait a number of cycles
+  function automatic void release_codes(pqs_batch batch, int block_delay = 0);
     foreach (batch.beats[i]) begin
       code_queue.push_back(batch.beats[i]);
       code_batch_queue.push_back(batch.number);
+      code_delay_queue.push_back(i % BLOCK_BEATS == 0 ? block_delay : 0);
     end
   endfunction
 

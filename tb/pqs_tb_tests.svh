@@ -403,6 +403,15 @@
     close_batch(batch, data_random.code());
     release_codes(batch);
     describe_batch(batch, ", first block in falling distance of query 0");
+
+    // One query a block, each block's codes late, so the next unit's half is still filling
+    batch = new_batch(1);
+    send_queries(batch, 0, 1);
+    add_random_codes(batch, 4 * BLOCK_CODES);
+    close_batch(batch, data_random.code());
+    release_codes(batch, 400);
+    describe_batch(batch, ", every block 400 cycles late");
+    run_batch(4, 300, batch);
     finish_test(40000);
   endtask
 
