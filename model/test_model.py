@@ -125,6 +125,8 @@ def test_code_beats():
     assert beats[2] == (5, 0b01, True)
     assert model.code_beats([7, 8])[-1] == (7 | (8 << 128), 0b11, True)
     assert model.code_position(1500) == (1, 4, 59)
+    assert model.code_position(1499, lanes=4) == (2, 3, 118)
+    assert model.code_position(1500, lanes=4) == (2, 0, 119)
 
 
 def test_result_word():
@@ -227,8 +229,8 @@ def test_decoder_rejects_bad_order():
 def test_cycle_model_first_block():
     import pqs_cycle
 
-    # Run one first block and let the model check its lists
-    config = pqs_cycle.Config()
+    # Run one first block at the design's lane count and let the model check its lists
+    config = pqs_cycle.Config(lanes=4)
     sums = pqs_cycle.random_batch(1, config, 1)
     stats, _ = pqs_cycle.simulate(config, sums, 1)
     assert stats[0].cycles >= 2176
