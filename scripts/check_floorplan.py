@@ -388,7 +388,7 @@ def main():
                 master = design["components"][inst][0]
                 if inst in flops and pin == "SI":
                     yield inst
-                elif pin == "A" and re.match(r"^(BUF|INV|HB)", master) and inst not in seen:
+                elif pin == "A" and re.match(r"^(BUF|INV|CKINV|CKBUF|HB)", master) and inst not in seen:
                     seen.add(inst)
                     output = pin_of[inst].get("Y")
                     if output:
@@ -398,7 +398,7 @@ def main():
             for inst, pin in loads.get(net, []):
                 if inst == "PIN" and pin == port:
                     return True
-                if inst != "PIN" and pin == "A" and re.match(r"^(BUF|INV|HB)", design["components"][inst][0]) and inst not in seen:
+                if inst != "PIN" and pin == "A" and re.match(r"^(BUF|INV|CKINV|CKBUF|HB)", design["components"][inst][0]) and inst not in seen:
                     seen.add(inst)
                     output = pin_of[inst].get("Y")
                     if output and reaches_port(output, port, seen):
@@ -457,11 +457,11 @@ def main():
                 master = design["components"][inst][0]
                 if pin == "SE":
                     reached[inst] = inversions % 2
-                elif pin == "A" and re.match(r"^(BUF|INV|HB)", master) and inst not in buffers:
+                elif pin == "A" and re.match(r"^(BUF|INV|CKINV|CKBUF|HB)", master) and inst not in buffers:
                     buffers.add(inst)
                     output = pin_of[inst].get("Y")
                     if output:
-                        pending.append((output, inversions + master.startswith("INV")))
+                        pending.append((output, inversions + ("INV" in master)))
         loose = len(flops - set(reached))
         inverted = sum(1 for inst, odd in reached.items() if odd)
         check.item("scan_en reaches every SE through buffers", loose == 0 and inverted == 0,
