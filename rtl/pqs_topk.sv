@@ -99,13 +99,14 @@ module pqs_topk #(
     end
   end
 
-  // List registers and their candidates
+  // List registers and their candidates. An entry keeps its distance less the
+  // query's summed minimum, so the threshold needs no subtraction.
   logic [1:0][15:0]       list_valid;
-  logic [1:0][15:0][31:0] list_distance;
+  logic [1:0][15:0][31:0] list_excess;
   logic [1:0][15:0][23:0] list_code;
   logic [1:0]             candidate_valid;
   logic [1:0]             candidate_last;
-  logic [1:0][31:0]       candidate_distance;
+  logic [1:0][31:0]       candidate_excess;
   logic [1:0][23:0]       candidate_code;
 
   // Unit handshake
@@ -208,59 +209,85 @@ module pqs_topk #(
     end
   end
 
-  // Register the store inputs beside the macro
-  logic        store_enable_d;
-  logic        store_write_d;
-  logic [7:0]  store_address_d;
-  logic [63:0] store_data_d;
-  logic        store_enable_q;
-  logic        store_write_q;
-  logic [7:0]  store_address_q;
-  logic [63:0] store_data_q;
-  // The top byte of a store word is spare and always written as zero
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] store_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        store_clock;
+  // Register each store command, with the list entry it writes
+  logic        command_enable_d;
+  logic        command_write_d;
+  logic [7:0]  command_address_d;
+  logic        command_enable_q;
+  logic        command_write_q;
+  logic [7:0]  command_address_q;
+  logic        command_slot_q;
+  logic        command_entry_q;
+  logic [23:0] command_code_q;
+  logic [31:0] command_excess_q;
 
   always_comb begin
-    store_enable_d = 1'b0;
-    store_write_d = 1'b0;
-    store_address_d = {slot_tag[port_slot_q][3:0], port_count_q};
-    store_data_d = {8'h00, list_code[port_slot_q][port_count_q], list_distance[port_slot_q][port_count_q]};
-    if (!list_valid[port_slot_q][port_count_q]) begin
-      store_data_d[55:0] = '1;
-    end
+    command_enable_d = 1'b0;
+    command_write_d = 1'b0;
+    command_address_d = {slot_tag[port_slot_q][3:0], port_count_q};
     case (port_state_q)
       PORT_LOAD: begin
-        store_enable_d = 1'b1;
+        command_enable_d = 1'b1;
       end
       PORT_WRITE: begin
-        store_enable_d = 1'b1;
-        store_write_d = 1'b1;
+        command_enable_d = 1'b1;
+        command_write_d = 1'b1;
       end
       PORT_READOUT: begin
-        store_enable_d = result_read_valid;
-        store_address_d = result_read_address;
+        command_enable_d = result_read_valid;
+        command_address_d = result_read_address;
       end
       default: begin
-        store_enable_d = 1'b0;
+        command_enable_d = 1'b0;
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      store_enable_q <= 1'b0;
+      command_enable_q <= 1'b0;
     end else begin
-      store_enable_q <= store_enable_d;
+      command_enable_q <= command_enable_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    store_write_q <= store_write_d;
-    store_address_q <= store_address_d;
-    store_data_q <= store_data_d;
+    command_write_q <= command_write_d;
+    command_address_q <= command_address_d;
+    command_slot_q <= port_slot_q;
+    command_entry_q <= list_valid[port_slot_q][port_count_q];
+    command_code_q <= list_code[port_slot_q][port_count_q];
+    command_excess_q <= list_excess[port_slot_q][port_count_q];
+  end
+
+  // Restore the distance of a written entry. The slot's minimum still holds,
+  // because a freed slot takes its next unit one cycle after its last write.
+  logic        store_enable_q;
+  logic        store_write_q;
+  logic [7:0]  store_address_q;
+  logic [63:0] store_data_q;
+  logic [31:0] store_distance;
+  logic        store_clock;
+
+  // The top byte of a store word is spare and always written as zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] store_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign store_distance = command_entry_q ? command_excess_q + 32'(slot_min_sum[command_slot_q]) : '1;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      store_enable_q <= 1'b0;
+    end else begin
+      store_enable_q <= command_enable_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_write_q <= command_write_q;
+    store_address_q <= command_address_q;
+    store_data_q <= {8'h00, command_entry_q ? command_code_q : '1, store_distance};
   end
 
   pqs_clock_gate u_store_gate (
@@ -280,44 +307,46 @@ module pqs_topk #(
   );
 
   // Follow each read to its data
-  logic       issue_read;
-  logic       issue_readout;
-  logic       issue_last;
-  logic       flight_valid_q;
-  logic       flight_readout_q;
-  logic       flight_slot_q;
-  logic       flight_last_q;
-  logic       return_valid_q;
-  logic       return_readout_q;
-  logic       return_slot_q;
-  logic       return_last_q;
+  logic [2:0] flight_valid_q;
+  logic [2:0] flight_readout_q;
+  logic [2:0] flight_slot_q;
+  logic [2:0] flight_last_q;
+  logic       return_valid;
+  logic       return_readout;
+  logic       load_valid_q;
+  logic       load_slot_q;
+  logic       load_last_q;
+  logic [55:0] load_word_q;
   logic [1:0] load_return;
-
-  assign issue_readout = port_state_q == PORT_READOUT && result_read_valid;
-  assign issue_read = port_state_q == PORT_LOAD || issue_readout;
-  assign issue_last = port_last;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      flight_valid_q <= 1'b0;
-      return_valid_q <= 1'b0;
+      flight_valid_q <= '0;
+      load_valid_q <= 1'b0;
     end else begin
-      flight_valid_q <= issue_read;
-      return_valid_q <= flight_valid_q;
+      flight_valid_q <= {flight_valid_q[1:0], port_state_q == PORT_LOAD || (port_state_q == PORT_READOUT && result_read_valid)};
+      load_valid_q <= return_valid && !return_readout;
     end
   end
 
   always_ff @(posedge clk) begin
-    flight_readout_q <= issue_readout;
-    flight_slot_q <= port_slot_q;
-    flight_last_q <= issue_last;
-    return_readout_q <= flight_readout_q;
-    return_slot_q <= flight_slot_q;
-    return_last_q <= flight_last_q;
+    flight_readout_q <= {flight_readout_q[1:0], port_state_q == PORT_READOUT};
+    flight_slot_q <= {flight_slot_q[1:0], port_slot_q};
+    flight_last_q <= {flight_last_q[1:0], port_last};
   end
 
-  assign load_return[0] = return_valid_q && !return_readout_q && !return_slot_q;
-  assign load_return[1] = return_valid_q && !return_readout_q && return_slot_q;
+  assign return_valid = flight_valid_q[2];
+  assign return_readout = flight_readout_q[2];
+
+  // Capture a loaded word beside the macro before it is rescaled
+  always_ff @(posedge clk) begin
+    load_slot_q <= flight_slot_q[2];
+    load_last_q <= flight_last_q[2];
+    load_word_q <= store_read_data[55:0];
+  end
+
+  assign load_return[0] = load_valid_q && !load_slot_q;
+  assign load_return[1] = load_valid_q && load_slot_q;
 
   // Slot state
   logic [1:0] load_done;
@@ -520,11 +549,11 @@ module pqs_topk #(
     end
   end
 
-  // Rescale to distance and code ID
-  logic [31:0] rescaled_distance;
+  // Rescale to excess distance and code ID
+  logic [31:0] rescaled_excess;
   logic [23:0] rescaled_code;
 
-  assign rescaled_distance = (32'(pick_sum_q) << slot_shift[pick_slot_q]) + 32'(slot_min_sum[pick_slot_q]);
+  assign rescaled_excess = 32'(pick_sum_q) << slot_shift[pick_slot_q];
   assign rescaled_code = slot_code_base[pick_slot_q] + 24'(pick_row_q) * 24'(LANES) + 24'(pick_lane_q);
 
   // Candidates come from the pick or from a list load
@@ -541,11 +570,11 @@ module pqs_topk #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (load_return[s]) begin
-        candidate_distance[s] <= store_read_data[31:0];
-        candidate_code[s] <= store_read_data[55:32];
-        candidate_last[s] <= return_last_q;
+        candidate_excess[s] <= load_word_q[31:0] - 32'(slot_min_sum[s]);
+        candidate_code[s] <= load_word_q[55:32];
+        candidate_last[s] <= load_last_q;
       end else if (pick_valid_q && pick_slot_q == 1'(s)) begin
-        candidate_distance[s] <= rescaled_distance;
+        candidate_excess[s] <= rescaled_excess;
         candidate_code[s] <= rescaled_code;
         candidate_last[s] <= 1'b0;
       end
@@ -559,7 +588,7 @@ module pqs_topk #(
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int j = 0; j < 16; j++) begin
-        less[s][j] = !list_valid[s][j] || {candidate_distance[s], candidate_code[s]} < {list_distance[s][j], list_code[s][j]};
+        less[s][j] = !list_valid[s][j] || {candidate_excess[s], candidate_code[s]} < {list_excess[s][j], list_code[s][j]};
       end
     end
   end
@@ -585,15 +614,15 @@ module pqs_topk #(
     for (int s = 0; s < 2; s++) begin
       if (candidate_valid[s]) begin
         if (less[s][0]) begin
-          list_distance[s][0] <= candidate_distance[s];
+          list_excess[s][0] <= candidate_excess[s];
           list_code[s][0] <= candidate_code[s];
         end
         for (int j = 1; j < 16; j++) begin
           if (less[s][j - 1]) begin
-            list_distance[s][j] <= list_distance[s][j - 1];
+            list_excess[s][j] <= list_excess[s][j - 1];
             list_code[s][j] <= list_code[s][j - 1];
           end else if (less[s][j]) begin
-            list_distance[s][j] <= candidate_distance[s];
+            list_excess[s][j] <= candidate_excess[s];
             list_code[s][j] <= candidate_code[s];
           end
         end
@@ -719,7 +748,7 @@ module pqs_topk #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      scaled_q[s] <= (list_distance[s][15] - 32'(slot_min_sum[s])) >> slot_shift[s];
+      scaled_q[s] <= list_excess[s][15] >> slot_shift[s];
     end
   end
 
@@ -781,7 +810,7 @@ module pqs_topk #(
     .query_count  (batch_query_count_q),
     .read_valid   (result_read_valid),
     .read_address (result_read_address),
-    .read_return  (return_valid_q && return_readout_q),
+    .read_return  (return_valid && return_readout),
     .read_data    (store_read_data[55:0]),
     .result_valid (result_valid),
     .result_ready (result_ready),
