@@ -47,3 +47,10 @@ reason = "inst_id may change only while rst_n is held low for at least 16 cycles
 # Power on the workload
 [power]
 workload = "test=workload"
+
+# Column of 16 abutted instances
+[[extra_bench]]
+top = "pqs_column_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x256.sv", "tb/pqs_tb_pkg.sv", "tb/pqs_column_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1"]
