@@ -29,6 +29,10 @@ module pqs_code_in #(
   localparam bit ODD = (LANES % 2) == 1;
   localparam logic [3:0] LAST_LANE = 4'(LANES - 1);
   localparam logic [3:0] NEXT_TO_LAST_LANE = 4'(LANES - 2);
+  localparam int LANE_BITS = $clog2(LANES);
+
+  // An even lane count places codes in pairs, so the lane's low bit is always zero
+  localparam int LANE_LOW = ODD ? 0 : 1;
 
   // Local reset
   logic reset_q;
@@ -48,6 +52,9 @@ module pqs_code_in #(
   logic       fill_half;
   logic [6:0] row_pos;
   logic [3:0] lane_pos;
+  logic [LANE_BITS-1:LANE_LOW] lane_pair;
+
+  assign lane_pos = 4'(lane_pair) << LANE_LOW;
 
   // Place the beat's codes
   logic       accept;
@@ -75,7 +82,10 @@ module pqs_code_in #(
   logic       row_done;
   logic       block_done;
   logic       block_last;
+  // Lane arithmetic is 4 bits wide for any lane count, and only the register's bits are kept
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] last_code_lane;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign row_done = accept && (lower_ends || upper_ends || code_last);
   assign block_done = row_done && ((row_pos == 7'd127 && upper_ends) || (code_last && !carry));
@@ -90,7 +100,10 @@ module pqs_code_in #(
   // Advance the fill position
   logic       fill_half_next;
   logic [6:0] row_pos_next;
+  // Lane arithmetic is 4 bits wide for any lane count, and only the register's bits are kept
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] lane_pos_next;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     fill_half_next = fill_half;
@@ -118,11 +131,11 @@ module pqs_code_in #(
     if (reset_q) begin
       fill_half <= 1'b0;
       row_pos <= '0;
-      lane_pos <= '0;
+      lane_pair <= '0;
     end else begin
       fill_half <= fill_half_next;
       row_pos <= row_pos_next;
-      lane_pos <= lane_pos_next;
+      lane_pair <= lane_pos_next[LANE_BITS-1:LANE_LOW];
     end
   end
 
@@ -161,15 +174,20 @@ module pqs_code_in #(
     end
   end
 
+  logic [1:0][LANE_BITS-1:0] last_lane;
+
   always_ff @(posedge clk) begin
     if (block_done) begin
       half_last_row[fill_half] <= row_pos;
-      half_last_lane[fill_half] <= block_last ? last_code_lane : LAST_LANE;
+      last_lane[fill_half] <= block_last ? last_code_lane[LANE_BITS-1:0] : LAST_LANE[LANE_BITS-1:0];
     end else if (carry_write) begin
       half_last_row[carry_write_half] <= carry_write_row;
-      half_last_lane[carry_write_half] <= '0;
+      last_lane[carry_write_half] <= '0;
     end
   end
+
+  assign half_last_lane[0] = 4'(last_lane[0]);
+  assign half_last_lane[1] = 4'(last_lane[1]);
 
   // Ready while the half being filled has room; a last carried row takes the write cycle after the beat
   logic blocked;

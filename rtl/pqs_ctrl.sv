@@ -41,6 +41,7 @@ module pqs_ctrl #(
 );
 
   localparam logic [23:0] BLOCK_CODES = 24'(128 * LANES);
+  localparam int BLOCK_BITS = $clog2(((1 << 24) + 128 * LANES - 1) / (128 * LANES));
 
   // Row stages after the commit: the array takes the row at stage 2, the
   // lanes at stage 8 and the survivor FIFO pushes it at the edge after stage
@@ -110,7 +111,7 @@ module pqs_ctrl #(
   logic        cur_first;
   logic        cur_last_query;
   logic        cur_batch;
-  logic [23:0] cur_base;
+  logic [BLOCK_BITS-1:0] cur_block;
   logic [6:0]  cur_row;
   logic        cur_started;
 
@@ -121,7 +122,7 @@ module pqs_ctrl #(
   logic        next_first;
   logic        next_last_query;
   logic        next_batch;
-  logic [23:0] next_base;
+  logic [BLOCK_BITS-1:0] next_block;
   logic        next_announced;
   logic        next_table;
 
@@ -211,7 +212,7 @@ module pqs_ctrl #(
       cur_first <= next_first;
       cur_last_query <= next_last_query;
       cur_batch <= next_batch;
-      cur_base <= next_base;
+      cur_block <= next_block;
     end
   end
 
@@ -257,21 +258,21 @@ module pqs_ctrl #(
       next_first <= cur_first;
       next_last_query <= 5'(cur_query) + 5'd2 == scan_queries;
       next_batch <= cur_batch;
-      next_base <= cur_base;
+      next_block <= cur_block;
     end else if (define_block) begin
       next_half <= next_block_half;
       next_query <= '0;
       next_first <= 1'b0;
       next_last_query <= scan_queries == 5'd1;
       next_batch <= cur_batch;
-      next_base <= cur_base + BLOCK_CODES;
+      next_block <= cur_block + 1'b1;
     end else if (define_batch) begin
       next_half <= next_block_half;
       next_query <= '0;
       next_first <= 1'b1;
       next_last_query <= built_queries == 5'd1;
       next_batch <= built_batch;
-      next_base <= '0;
+      next_block <= '0;
     end
   end
 
@@ -317,7 +318,7 @@ module pqs_ctrl #(
   assign unit_valid = next_valid && !next_announced && !(next_first && readout_wait);
   assign unit_tag = {next_half, next_query};
   assign unit_first_block = next_first;
-  assign unit_code_base = next_base;
+  assign unit_code_base = 24'(next_block) * BLOCK_CODES;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

@@ -107,7 +107,8 @@ module pqs_lut_quarter #(
     );
   end
 
-  // Partial sums: compress the 8 entries to a sum and a carry word, then add the two
+  // Partial sums: compress the 8 entries to a sum and a carry word, then add the two.
+  // Only sum bits 9:0 and carry bits 9:2 can be set, so only those are kept.
   function automatic logic [1:0][10:0] add3(input logic [10:0] a, input logic [10:0] b, input logic [10:0] c);
     logic [1:0][10:0] result;
     result[0] = a ^ b ^ c;
@@ -115,7 +116,7 @@ module pqs_lut_quarter #(
     return result;
   endfunction
 
-  function automatic logic [1:0][10:0] compress(input logic [7:0][7:0] value);
+  function automatic logic [17:0] compress(input logic [7:0][7:0] value);
     logic [1:0][10:0] first;
     logic [1:0][10:0] second;
     logic [1:0][10:0] third;
@@ -128,10 +129,10 @@ module pqs_lut_quarter #(
     fourth = add3(second[1], 11'(value[6]), 11'(value[7]));
     fifth = add3(third[0], third[1], fourth[0]);
     result = add3(fifth[0], fifth[1], fourth[1]);
-    return result;
+    return {result[1][9:2], result[0][9:0]};
   endfunction
 
-  logic [LANES-1:0][1:0][10:0] carry_save;
+  logic [LANES-1:0][17:0] carry_save;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_sum
     logic [7:0][7:0] lane_entry;
@@ -145,7 +146,7 @@ module pqs_lut_quarter #(
     end
 
     always_ff @(posedge pipe_clk) begin
-      partial_sum[lane] <= carry_save[lane][0] + carry_save[lane][1];
+      partial_sum[lane] <= 11'(carry_save[lane][9:0]) + {1'b0, carry_save[lane][17:10], 2'b00};
     end
   end
 
