@@ -56,23 +56,30 @@ synth-unit:
 
 .PHONY: synth-unit
 
-# Equivalence of the flow's last netlist with the RTL
-EQUIV_NETLIST ?= build/synth/pqs.v
+# Equivalence of the flow's last netlist with the RTL: the netlist of the
+# latest layout stage, else the synthesized one
+LAYOUT_DIR ?= build/layout
+EQUIV_DB ?= $(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/,11_final.odb 10_eco.odb 9_route.odb 8_groute.odb 7_cts.odb 6_place.odb)))
 EQUIV_WALL_S ?= 3600
 EQUIV_THREADS ?= 4
 EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+EQUIV_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_L)
 
 # The checker refuses links and inputs in its own folder, so it runs in the
-# real folder with every input one level below.
-equiv: $(EQUIV_NETLIST)
+# real folder with every input one level below. It takes the layout as it
+# stands and never starts a layout stage.
+equiv: $(if $(EQUIV_DB),,build/synth/pqs.v)
 	rm -rf build/equiv
 	mkdir -p build/equiv/in/lib
+	$(if $(EQUIV_DB),LAYOUT_DB=$(EQUIV_DB) LAYOUT_NETLIST=build/equiv/flow.v $(PNR) -exit tools/write_netlist.tcl,cp build/synth/pqs.v build/equiv/flow.v)
+	@echo "equiv: $(or $(EQUIV_DB),build/synth/pqs.v) against the RTL"
 	cp $(EQUIV_LIBS) build/equiv/in/lib/
 	gunzip -f build/equiv/in/lib/*.gz
 	$(SYNTH) ref --top pqs $(foreach lib,$(notdir $(EQUIV_LIBS:.gz=)),--lib build/equiv/in/lib/$(lib)) \
 	  --remove-port scan_out --findings build/equiv/in/findings.txt -o build/equiv/in/ref.v $(RTL_FILES)
-	python3 tools/remove_ports.py $(EQUIV_NETLIST) build/equiv/in/pqs.v scan_out
+	python3 tools/remove_ports.py build/equiv/flow.v build/equiv/in/pqs.v scan_out
 	cp -r build/synth/stages build/equiv/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -80,6 +87,7 @@ equiv: $(EQUIV_NETLIST)
 	  echo "verilog_design1_top: 'pqs'"; \
 	  echo "verilog_design2_top: 'pqs'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(notdir $(EQUIV_LIBS:.gz=)),'in/lib/$(lib)'))]"; \
+	  echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(EQUIV_PHYSICAL_CELLS))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \

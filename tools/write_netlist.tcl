@@ -1,0 +1,4 @@
+# Netlist of a layout stage
+
+read_db $::env(LAYOUT_DB)
+write_verilog $::env(LAYOUT_NETLIST)
