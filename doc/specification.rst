@@ -22,11 +22,11 @@ Parameters
 ============================  ===============================================
 Parameter                     Value
 ============================  ===============================================
-``LANES``                     8 (accepted 3 to 9, fixed at the first
+``LANES``                     4 (accepted 3 to 9, set at the first
                               synthesis)
 Subspaces, centroids, dims    32, 16, 128 (4 dims a subspace, INT8)
 Table                         32 x 16 entries of 8 bits, 4,096 bits a query
-Block                         128 rows of ``LANES`` codes, 1,024 codes
+Block                         128 rows of ``LANES`` codes, 512 codes
 Queries a batch               1 to 16, throughput given for 4 to 16
 Lane sum                      13 bits (32 entries of at most 255)
 Distance                      32 bits, always below 2^29
@@ -119,7 +119,7 @@ threshold is the lower of two bounds:
   while the list holds fewer than 16 entries or is not yet loaded, and
   which reaches every lane within 4 cycles of an insert;
 * the local bound. Each lane keeps its ``ceil(16/LANES)`` smallest
-  sums of the current unit (2 with 8 lanes). Once every lane has that
+  sums of the current unit (4 with 4 lanes). Once every lane has that
   many, the largest of them is a bound, because at least 16 codes of the
   unit lie at or below it.
 
@@ -145,10 +145,10 @@ controller issues no row read while any FIFO has fewer free entries than
 the rows in flight, including the one it would issue.
 
 The depth was chosen with the scan cycle model (Survivor FIFO sizing run
-record). On 20 seeds of uniformly random data, 32 entries kept every block
-at the stall-free 2,176 cycles with a peak of 16 entries in one FIFO, also
-with a 12-cycle pipeline and slower threshold and bound paths. With 16
-entries the batch's first block took up to 2,273 cycles.
+record). At 4 lanes, on 20 seeds of uniformly random data, 32 entries kept
+every block at the stall-free 2,176 cycles with a peak of 16 to 19 entries
+in one FIFO, also with a 12-cycle pipeline and slower threshold and bound
+paths. With 16 entries the batch's first block took up to 2,369 cycles.
 
 Memories and wrappers
 ---------------------
@@ -156,7 +156,7 @@ Memories and wrappers
 ==================  ===================  =====  ============  =================================
 Instance            Macro                Count  Size (um)     Contents
 ==================  ===================  =====  ============  =================================
-lane code buffers   ``fakeram_256x128``  8      16.72 x 84.0  two blocks of the lane's 128
+lane code buffers   ``fakeram_256x128``  4      16.72 x 84.0  two blocks of the lane's 128
                                                               codes, block ``b`` in rows
                                                               ``128 (b mod 2)`` on
 codebooks           ``fakeram_256x64``   2      16.72 x 42.0  one codebook each, row
@@ -166,6 +166,13 @@ LUT stores          ``fakeram7_64x256``  4      33.25 x 46.8  store ``k``: subsp
 top-k store         ``fakeram_256x64``   1      16.72 x 42.0  the batch's lists, row
                                                               ``16q + rank``
 ==================  ===================  =====  ============  =================================
+
+The block therefore has 11 SRAMs as placed, against the 15 that the plan
+counted at 8 lanes. The lane count is the sizing parameter, and the first
+full-size synthesis (First synthesis run record) gave 119,772 cells at 8
+lanes, over the 110,000 that the sign-off machine fits in one level, and
+82,979 at 4 lanes, the count nearest the planned 85,000. Its rerun on the
+later RTL gave 86,004 cells at 4 lanes.
 
 Every SRAM is single-port and is instantiated only through its wrapper
 (``pqs_sram_256x128``, ``pqs_sram_256x64``, ``pqs_sram_64x256``), whose
@@ -222,11 +229,12 @@ A block of a 16-query batch takes 16 x 128 = 2,048 row reads and the 128
 row writes of the next block on the single-port lane buffers, 2,176 cycles
 in all. The controller writes each row that ``pqs_code_in`` has completed
 in the next cycle, in place of a read. With a source that offers codes
-without a gap, a row is complete every 4 beats, so the writes take one
-cycle in four over the first 512 cycles of a scan, after which
-``code_ready`` stays low until the scan ends. The spare 24 cycles to the specification's limit of 2,200 are
-for read stalls. A batch of ``N`` queries takes ``N`` x 128 + 128 cycles a
-block without stalls, 640 cycles for 4 queries.
+without a gap, a row of 4 codes is complete every 2 beats, so the writes
+take one cycle in two over the first 256 cycles of a scan, after which
+``code_ready`` stays low until the scan ends. The spare 24 cycles to the
+specification's limit of 2,200 are for read stalls. A batch of ``N``
+queries takes ``N`` x 128 + 128 cycles a block without stalls, 640 cycles
+for 4 queries.
 
 Beside the scan, each query's table moves from the LUT stores into the load
 bank in 4 cycles and is copied into the active bank at the query boundary,
@@ -240,22 +248,24 @@ Throughput
 Pruning makes a block's time depend on the data. For uniformly random
 codes, queries and codebooks, with each query's shift the smallest that
 leaves its table unsaturated, every block of a 16-query batch, the batch's
-first block included, ends its scan within 2,200 cycles of its start. The
-scan cycle model gave 2,176 cycles for every block of 20 seeds (Survivor
-FIFO sizing run record), and the testbench's workload run measures it on
-the RTL as ``FIGURE block_cycles``, the longest block of a sustained
-workload of 16-query batches of at least 4 blocks.
+first block included, ends its scan within 2,200 cycles of its start. At 4
+lanes the scan cycle model gave 2,176 cycles for every block of 20 seeds
+(Survivor FIFO sizing run record). The testbench's workload run measures
+it on the RTL as ``FIGURE block_cycles``, the longest block of a sustained
+workload of 16-query batches of at least 4 blocks, and gave 2,179 cycles
+on the RTL of commits d47ff09 and 28519f7.
 
 The first block of a batch is the hardest, because every list starts empty.
 The local bound limits the survivors there. Without it, the model's first
-block took up to 2,338 cycles, and one shared 32-entry buffer instead of
-the per-lane FIFOs took about 5,400.
+block took up to 2,186 cycles at 4 lanes with a FIFO peak of 28 entries
+(2,338 at 8 lanes), and one shared 32-entry buffer instead of the per-lane
+FIFOs took about 3,000 (about 5,400 at 8 lanes).
 
 Data in which every code improves every list defeats any design that
-inserts one candidate a cycle. Every one of the 1,024 codes of a block must
-then be inserted for each of the 16 queries, so such a block takes at least
-16,384 cycles. The read stall holds the scan back, and the results are still
-exact.
+inserts one candidate a cycle. Every one of the 512 codes of a block must
+then be inserted for each of the 16 queries, 8,192 inserts, so such a block
+takes at least 8,192 cycles. The read stall holds the scan back, and the
+results are still exact.
 
 Batch schedule
 ~~~~~~~~~~~~~~
@@ -269,7 +279,7 @@ Drain of the last block's FIFOs           about 8
 Readout (``result_ready`` high)           256, beside the next build
 ========================================  =============================
 
-A batch of 4 blocks therefore repeats every 12,800 cycles or so, with 4,096
+A batch of 4 blocks therefore repeats every 12,800 cycles or so, with 2,048
 codes an instance scanned against 16 queries.
 
 Chain
@@ -418,32 +428,35 @@ top-k store SRAM                    for list reads, writes and the readout
 Scan
 ~~~~
 
-The design is full scan. Every flop, about 25,000 in the plan's count, is
-on one of 16 chains of equal length, stitched by location after the first
-global placement, with ``scan_in`` and ``scan_out`` on the west edge. A
-chain of about 1,560 flops shifts in about 7.8 us at 200 MHz.
+The design is full scan. Every flop, 25,611 in the synthesis at 4 lanes
+(First synthesis run record, rerun), is on one of 16 chains of equal
+length, stitched by location after the first global placement, with
+``scan_in`` and ``scan_out`` on the west edge. A chain of about 1,600 flops
+shifts in about 8.0 us at 200 MHz.
 
 Power
 -----
 
 The kit's SRAM Liberty charges 1.345 pJ on each rising and each falling
-clock edge, about 4.0 mW for an SRAM clocked at 1.475 GHz, or about 60 mW
-for all 15 if none were gated. Sign-off power adds the specification's
-figures of 2.0 mW for each 256x128 SRAM and 1.2 mW for each other SRAM,
-24.4 mW in all, on top of it. The gates above therefore stop every SRAM
-clock that a scan does not need, and the power grid is sized for the
-Liberty power and the specification's figures together.
+clock edge, about 4.0 mW for an SRAM clocked at 1.475 GHz, or about 44 mW
+for all 11 if none were gated. Sign-off power adds the specification's
+figures of 2.0 mW for each of the 4 256x128 SRAMs and 1.2 mW for each of
+the 7 others, 16.4 mW in all, on top of it. The gates above therefore stop
+every SRAM clock that a scan does not need, and the power grid is sized for
+the Liberty power and the specification's figures together.
 
 ==================  =====  =========================  ================
 SRAM                Count  Clocked during a scan      Liberty, mW
 ==================  =====  =========================  ================
-lane code buffers   8      every cycle                31.7
+lane code buffers   4      every cycle                15.9
 LUT stores          4      4 cycles in 136            0.5
 top-k store         1      32 cycles in 136           0.9
 codebooks           2      only for a codebook load   0
 ==================  =====  =========================  ================
 
-These figures are estimates from typical views. Cell power comes from the
+During a scan the Liberty power of the SRAMs is therefore about 17.3 mW,
+and with the specification's figures about 33.7 mW. These figures are
+estimates from typical views. Cell power comes from the
 sign-off run on the workload's activity. The static IR drop must be at most
 2% of the supply on each rail, VDD and VSS, with those SRAM figures. The
 block is signed off as one level, and the 2% is its own budget.
@@ -464,25 +477,49 @@ Outline
 ~~~~~~~
 
 The outline is sized for 62% utilization, cells and SRAMs together, over
-the L-shaped core. The plan's estimate is about 14,500 um2 of cells, of
-which about 9,100 um2 are the 25,000 scan flops, and 19,567 um2 of SRAMs.
-The outline is recomputed from the first synthesis.
+the L-shaped core, once layout has added its own cells. The synthesis at 4
+lanes (First synthesis run record, rerun after the RTL changes) gives
+13,333 um2 of logic. Layout adds to it:
+
+* the scan twins of the 25,611 flops, each SDFHx1 0.27 um wider than its
+  DFFHQNx1, 1,867 um2 or 14% of the logic;
+* the scan enable and clock trees, the tap cells, the hold buffers at the
+  fast corner, and the buffers that repair the high-fanout nets synthesis
+  leaves to layout (the carry-save load enable reaches 144 pins).
+
+A margin of 25% on the logic covers both, 14% for the scan twins and 11%
+for the rest, so the estimate is 16,666 um2 of cells. The SRAMs take
+13,949 um2 as placed (4 x 1,404.5 + 3 x 702.2 + 4 x 1,556.1 from their
+LEF outlines).
 
 ==========================================  ===========================
 Quantity                                    Value
 ==========================================  ===========================
-core area at 62%                            (14,500 + 19,567) / 0.62
-                                            = 54,947 um2
-die, W by 1.2 W, core margin 1.08 um        228.4 x 274.3 um
-notch (35% by 30%)                          80.0 x 82.4 um
-L core                                      54,993 um2, 61.9%
-cell density outside the SRAMs              41%
+core area at 62%                            (16,666 + 13,949) / 0.62
+                                            = 49,380 um2
+die, W by 1.2 W, core margin 1.08 um        216.6 x 260.0 um
+notch (35% by 30%)                          75.9 x 78.0 um
+L core                                      49,386 um2, 62.0%
+cell density outside the SRAMs              47%
 ==========================================  ===========================
 
 The die's width follows from
-``1.2 (1 - 0.35 x 0.30) W^2 - 4.75 W + 4.7 = 54,947``,
+``1.2 (1 - 0.35 x 0.30) W^2 - 4.75 W + 4.67 = 49,380``,
 and both sides are snapped to the site width (0.054 um) and row height
-(0.27 um).
+(0.27 um). At the plan's 8 lanes the same rule gave 228.4 x 274.3 um with a
+notch of 80.0 x 82.4 um, from the plan's 14,500 um2 of cells and 19,567 um2
+of SRAMs.
+
+The layout flow derives its outline with the same equation in its
+floorplan script (``CORE_UTILIZATION``, ``ASPECT_RATIO`` and the notch
+shares in its settings), but from the cell area of the netlist that it
+reads, the synthesized one, with no margin. At 4 lanes that gives
+(13,333 + 13,949) / 0.62 = 44,003 um2 of core, a die of about 204.7 x
+245.7 um and a notch of about 71.7 x 73.7 um, with an array band of about
+39 um. That smaller outline is the one that is built. If layout adds the
+25% above, its utilization ends near 69.5%, over the 62% target, so the
+outline must be taken from this derivation or the flow given the margin.
+Neither outline has been placed at 4 lanes.
 
 Rows from north to south
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,24 +528,25 @@ Rows from north to south
 Row                Height (um)   Contents
 =================  ============  ===========================================
 north row          46.8          the four LUT stores as two mirrored pairs,
-                                 the chain gap with the north chain pins and
-                                 stage 1, load-bank flops in the channels
-array band         about 59      load and active banks and the lookup slices
+                                 the chain gap with stage 1, load-bank flops
+                                 in the channels
+array band         about 49      load and active banks and the lookup slices
                                  in four quarters under their stores
-lane row           84.0          the 8 lane buffers as four mirrored pairs,
+lane row           84.0          the 4 lane buffers as two mirrored pairs,
                                  each pair's two lanes in its channel, chain
-                                 stage 2 in the channel of lanes 2 and 3, the
-                                 code port logic above the notch
-south-west part    82.4          stage 3 and the south chain pins, receive
+                                 stage 2 in the channel of lanes 0 and 1, the
+                                 code port logic in the channel of lanes 2
+                                 and 3 above the notch
+south-west part    78.0          stage 3 and the south chain pins, receive
                                  buffer and decoder, builder, the two
                                  codebooks, the top-k unit and its store
 =================  ============  ===========================================
 
 The lane row sits just above the notch's south-facing edge, so the array
-band takes what remains: 274.3 - 2 x 1.08 - 82.4 - 84.0 - 46.8 is
-about 59 um. This band is the congestion risk, since every lane's selects
-draw on all 4,096 bits of the active bank, and its local density and
-overflow are read at the first placement.
+band takes what remains: 260.0 - 2 x 1.08 - 78.0 - 84.0 - 46.8 is about
+49 um. This band is the congestion risk, since every lane's selects draw on
+all 4,096 bits of the active bank, and its local density and overflow are
+read at the first placement.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -522,12 +560,13 @@ shared vertical channel.
 =====================  ======================================================
 SRAMs                  Placement
 =====================  ======================================================
-LUT stores 0, 1        west pair against the west core edge, 10.8 um channel,
-                       x 1.1 to 78.4 um
-LUT stores 2, 3        east pair against the east core edge, x 150.0 to
-                       227.3 um
-lane buffers 0 to 7    four pairs across the full width, backs abutted
-                       between pairs, channels of about 23 um
+LUT stores 0, 1        west pair against the west core edge, 8.64 um channel,
+                       x 1.1 to 76.2 um
+LUT stores 2, 3        east pair against the east core edge, x 140.4 to
+                       215.6 um
+lane buffers 0 to 3    two pairs across the full width, lanes 1 and 2
+                       back to back, channels of about 74 um (x 17.8 to
+                       91.5 um and 125.0 to 198.7 um)
 codebooks              mirrored pair in the south-west corner, 10.8 um
                        channel
 top-k store            R0 against the notch's east-facing edge, pins west
@@ -539,7 +578,7 @@ Pins
 ==================================================  ========================  ========
 Ports                                               Edge                      Layers
 ==================================================  ========================  ========
-``chain_in_*``                                      north, x below 89.1 um    M5, M7
+``chain_in_*``                                      north, x below 84.5 um    M5, M7
 ``chain_out_*``                                     south, same x as north    M5, M7
 ``code_*``                                          notch, south-facing       M5, M7
 ``result_*``                                        notch, east-facing        M4, M6
@@ -549,18 +588,23 @@ Ports                                               Edge                      La
 The chain pins of the north and the south edge lie at identical x offsets,
 so that instances abut. The south edge is only 65% of the full width, so the
 window that both edges share is the west 60% of the south edge, 39% of the
-full width (89.1 um for the estimate). The north row is arranged so that
-the chain gap between the LUT store pairs starts inside that window. With
-the west pair ending at 78.4 um, the gap holds about 10.7 um of the window
-for stage 1. The 258 north chain pins (256 data bits, valid and credit)
-need 12.4 um on every M5 track, or 6.2 um of M5 and 8.3 um of M7 with half
-on each. They fit over the gap only on every track of both layers. Pins
-further west can run over store 1 on M5 and M7, which the stores do not
-obstruct, or a narrower store channel widens the gap.
+full width (84.5 um for the estimate). The 258 north chain pins (256 data
+bits, valid and credit) need 12.4 um on every M5 track, or 6.2 um of M5 and
+8.3 um of M7 with half on each.
+
+At 4 lanes the window no longer holds them in the chain gap alone. With the
+west LUT pair ending at 76.2 um and its halo of 1.08 um, the gap inside the
+window is about 7.2 um, whose free M5 and M7 tracks between the supply
+straps number about 245 to 255, short of the 258 pins. With the flow's
+smaller outline the window ends at 79.8 um and the gap is about 2.5 um.
+The pins therefore extend west over store 1 on M5 and M7, which the stores
+do not obstruct, and stage 1 sits in the gap and in the array band below
+it. The layout flow's pin placement takes the gap alone, and it has not
+been run at 4 lanes.
 
 The chain bus crosses the block on M5 and M7 over the SRAMs, with stage 2
-at mid-height in the lane row, where the channel of lanes 2 and 3 (x 74.3
-to 97.4 um) lies under the window. The builder's 256-bit bus to the LUT
+at mid-height in the lane row, where the channel of lanes 0 and 1 (x 17.8
+to 91.5 um) lies under the window. The builder's 256-bit bus to the LUT
 stores crosses the array band on M5 to M7 with a register stage, and the
 code path runs from the notch edge along the lane row with a register
 stage in each half.
@@ -580,8 +624,10 @@ replacement for the testbench's runs on the RTL.
 Status
 ------
 
-RTL freeze is not declared. The outline above rests on the plan's cell
-estimate, and the floorplan figures will be recomputed from the first
-synthesis and placement. The throughput, FIFO and power figures are model
-estimates until the testbench's workload run and the sign-off run measure
-them.
+RTL freeze is not declared. The lane count was set at the first synthesis,
+and the outline above rests on its cell area with an estimated margin for
+layout. It will be recomputed from the first placement at 4 lanes. The
+FIFO and power figures are model and typical-view estimates until the
+sign-off run measures them. The block time has been measured once on the
+RTL by the testbench's workload run (2,179 cycles, commits d47ff09 and
+28519f7).
