@@ -8,8 +8,13 @@ test or run that covers it. Rows R1 to R10 come from the design review and
 rows S1 to S4 from a second review of the fixed plan. A row stays open until
 its test or run exists and has passed.
 
-Test names are runs of the testbench (``+test=NAME``). ``pqs_column_tb``
-is the column testbench of 16 instances with straps 0 to 15.
+Test names are runs of the testbench (``+test=NAME``). ``pqs_column_tb`` is
+the column testbench of 16 instances with straps 0 to 15. A row marked
+passed names the run in which its test was seen to pass. The ten runs of
+the testbench passed in ``signoff run signoff/pqs.toml --only
+design,bench`` on the RTL and testbench of commit d47ff09 and again of
+commit 28519f7, at ``LANES = 4``. The cases below were found with the
+plan's 8 lanes. They are restated for 4 lanes where the figures differ.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +39,9 @@ is the column testbench of 16 instances with straps 0 to 15.
        at no cost.
      - ``test=workload`` (``FIGURE block_cycles``, every block printed);
        Survivor FIFO sizing run record
-     - open: the sizing run gave 2,176 cycles for every block at DEPTH 32
-       in the cycle model; ``test=workload`` has not run
+     - passed: ``test=workload`` gave ``FIGURE block_cycles 2179``, the
+       first block of its first batch; the sizing run at 4 lanes gave
+       2,176 cycles for every block at DEPTH 32 in the cycle model
    * - R2
      - At a query boundary the rows of query q+1 were compared with the
        threshold of query q. With entry 15 of q at 1,000,000 and the list
@@ -49,20 +55,23 @@ is the column testbench of 16 instances with straps 0 to 15.
      - ``test=prune`` (small threshold on q, empty or large list on q+1,
        results against the reference model; kills a mutant that uses the
        other query's threshold)
-     - open
+     - open: ``test=prune`` passed; no mutant run was read, so the kill of
+       the other-threshold mutant is not shown
    * - R3
-     - A short last block scanned rows that were never written. With
-       1,500 codes and 8 lanes, row 59 from lane 4 on and rows 60 to 127
-       of the second block hold old or undefined codes, which can enter
-       the results as code IDs 1,500 to 2,047. An odd code count leaves
-       the upper code of the last beat undefined.
+     - A short last block scanned rows that were never written. At 4
+       lanes, 1,500 codes are two full blocks and 476 codes, which fill
+       rows 0 to 118 of the last block exactly. Rows 119 to 127 then hold
+       old or undefined codes, which can enter the results as code IDs
+       1,500 to 1,535. A count that is not a multiple of 4 also leaves a
+       short row (777 codes end at row 66, lane 0), and an odd count
+       leaves the upper code of the last beat undefined.
      - high
      - ``code_keep`` marks the valid codes of the last beat.
        ``pqs_code_in`` records the last row and lane, and no code past
        them becomes a candidate.
-     - ``test=short_block`` (1,500 codes and an odd count, after a batch
-       that filled the same rows with smaller distances)
-     - open
+     - ``test=short_block`` (1,500, 777 and 7 codes, after batches that
+       filled the same rows with smaller distances)
+     - passed (``test=short_block``)
    * - R4
      - The kit's simulation models of the 256x128 and 256x64 SRAMs OR a
        write into the old word, so a rewritten buffer half, a reloaded
@@ -75,7 +84,8 @@ is the column testbench of 16 instances with straps 0 to 15.
      - ``test=sram_rewrite`` (a row rewritten with a different value and
        read back, on each model); ``test=workload`` over more than two
        blocks
-     - open
+     - passed (``test=sram_rewrite``, ``test=workload`` with 4-block
+       batches)
    * - R5
      - Stalling the lanes through their pipeline clock gates lost read
        data. A read issued in the cycle the stall asserts returns into a
@@ -87,7 +97,7 @@ is the column testbench of 16 instances with straps 0 to 15.
        is never gated for a stall.
      - ``test=stall`` (stall in the cycle of a read, stall over a row
        write, code back-pressure)
-     - open
+     - passed (``test=stall``)
    * - R6
      - The chain port budgets do not compose across an abutment. Each
        instance may spend 677.9 - 305 - 20 = 352.9 ps on its output path
@@ -113,7 +123,13 @@ is the column testbench of 16 instances with straps 0 to 15.
        rate of the column and the codebook reload time.
      - ``pqs_column_tb`` (credit round trip and beat rate, build time of a
        16-query batch that follows a batch)
-     - open
+     - open: ``pqs_column_tb`` passed at commit d47ff09, built and run by
+       the simulator outside sign-off, with a credit round trip of 81
+       cycles and 16 codebooks in 10,628 cycles. Its build time (5,946
+       cycles from the end of one batch's scan to the end of the next
+       batch's first block) is printed, not checked, and is shorter than
+       a 4,096-cycle build and a 2,176-cycle block together, so it does
+       not yet measure the build
    * - R8
      - The LUT stores cannot be turned so that their pins face south. The
        pins are on M4, which runs horizontally, and at R90 each pin would
@@ -134,16 +150,22 @@ is the column testbench of 16 instances with straps 0 to 15.
        smallest NAND2.
      - medium
      - The floorplan uses about 14,500 um2 of cells and is recomputed from
-       the first synthesis.
+       the first synthesis. That synthesis gave 119,772 cells at 8 lanes,
+       over the 110,000 that the sign-off machine fits in one level, so the
+       lane count was set to 4 (82,979 cells, nearest the planned 85,000).
      - First synthesis (cell count and area, outline derived again in the
        specification's Floorplan section)
-     - open
+     - closed: First synthesis run record; the outline is derived from
+       its 4-lane logic area plus a 25% layout margin. The layout flow
+       still sizes its outline without that margin, and no outline is
+       placed at 4 lanes yet
    * - R10
      - The SRAM power was underbudgeted. The kit's Liberty charges
        1.345 pJ on each clock edge, about 4 mW for each free-running SRAM
-       and about 60 mW for all 15, sign-off adds the specification's 2.0
-       and 1.2 mW figures, and no SRAM clock was gated. The typical-only
-       SRAMs are also derated by 10%, so a read takes about 240 ps at SS.
+       and about 60 mW for all 15 at 8 lanes (about 44 mW for the 11 at 4
+       lanes), sign-off adds the specification's 2.0 and 1.2 mW figures,
+       and no SRAM clock was gated. The typical-only SRAMs are also
+       derated by 10%, so a read takes about 240 ps at SS.
      - medium
      - Clock gates on the codebooks, LUT stores and top-k store, a grid
        sized for the Liberty power and the specification's figures, and a
@@ -151,7 +173,8 @@ is the column testbench of 16 instances with straps 0 to 15.
      - Sign-off run (power and IR on the workload's activity);
        ``test=basic`` and ``test=workload`` for SRAMs that read and write
        after their clock was stopped
-     - open
+     - open: ``test=basic`` and ``test=workload`` passed; the sign-off
+       power and IR run has not been made
    * - S1
      - After reset the plan let the head hold 8 credits again, while each
        instance's freed-slot counter also starts at 8. Once the column
@@ -164,7 +187,10 @@ is the column testbench of 16 instances with straps 0 to 15.
      - ``pqs_column_tb`` (reset with beats and credits in flight, no
        overflow, first credit at the head only after the last instance
        leaves reset); ``test=reset``
-     - open
+     - open: ``test=reset`` and ``pqs_column_tb`` passed, but the column
+       testbench resets only from power-up, with no beat or credit in
+       flight. It saw 8 credits at the head, the first 35 cycles after
+       reset, and never more than 8
    * - S2
      - The network stop's code source and result sink were outside the
        column's reset. A code source that went on in mid-batch after a
@@ -175,7 +201,7 @@ is the column testbench of 16 instances with straps 0 to 15.
        code source restarts with a batch's first beat.
      - ``test=reset`` (reset in mid-traffic, a transfer in the first cycle
        after reset, reset at the minimum length, code source restart)
-     - open
+     - passed (``test=reset``)
    * - S3
      - A codebook packet for this instance that arrived after a batch's
        first query packet, while that query waited for the builder,
@@ -187,7 +213,7 @@ is the column testbench of 16 instances with straps 0 to 15.
        A codebook packet for this instance that arrives while that query
        waits is held in the receive buffer until the swap.
      - ``test=codebook_order``
-     - open
+     - passed (``test=codebook_order``)
    * - S4
      - The plan put the chain pins in the west 60% of each edge. The south
        edge is only 65% of the full width, so the north window (up to

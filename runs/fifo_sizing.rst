@@ -143,7 +143,7 @@ peak entries in one FIFO          16 to 17      16 to 19
 
 The testbench's workload run on the 4-lane RTL of commit d47ff09
 (``signoff run signoff/pqs.toml --only design,bench``) printed ``FIGURE
-block_cycles 2179``. The first block of the first batch took 2,179 cycles,
+block_cycles 2179``, and so did the same run at commit 28519f7. The first block of the first batch took 2,179 cycles,
 timed from its last code beat, and every other block that follows a block
 of its batch took 2,176::
 
