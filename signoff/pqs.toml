@@ -1,12 +1,18 @@
 # pqs sign-off
 
 include = "signoff/pqs.limits.toml"
+name = "pqs-$stage"
 design = "design.json"
 patience = 3
 
+# The routed layout, or an earlier stage's DEF with -D stage=NAME -D layout_def=FILE
+[vars]
+stage = "final"
+layout_def = "build/layout/11_final.def"
+
 [files]
 synth = "build/synth/pqs.v"
-def = "build/layout/11_final.def"
+def = "$layout_def"
 gds = "build/layout/11_final.gds"
 
 # Modes
