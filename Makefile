@@ -38,6 +38,10 @@ EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),build/synth/pqs.v)
 early: $(if $(wildcard $(PLACED_DEF)),,build/synth/pqs.v)
 	$(SIGNOFF_RUN) --early $(EARLY_INPUT) --out build/signoff/early
 
+# Power bump feed points for sign-off, from the power grid as laid out
+bumps:
+	python3 signoff/bumps.py --def $(LAYOUT_DIR)/3_pdn.def --output signoff/pqs.bumps.toml
+
 # Whole sign-off and the project's own sign-off scripts
 SIGNOFF_SCRIPTS :=
 
@@ -48,4 +52,4 @@ signoff: $(SIGNOFF_SCRIPTS)
 ci:
 	bash .ci/run
 
-.PHONY: synth bench test model-test early signoff ci $(SIGNOFF_SCRIPTS)
+.PHONY: synth bench test model-test early bumps signoff ci $(SIGNOFF_SCRIPTS)

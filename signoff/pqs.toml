@@ -1,6 +1,6 @@
 # pqs sign-off
 
-include = "signoff/pqs.limits.toml"
+include = ["signoff/pqs.limits.toml", "signoff/pqs.bumps.toml"]
 name = "pqs-$stage"
 design = "design.json"
 patience = 3
