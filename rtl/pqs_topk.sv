@@ -42,7 +42,6 @@ module pqs_topk #(
 
   localparam int LANE_BITS = $clog2(LANES);
   localparam int TREE_LEVELS = $clog2(LANES);
-  localparam int TREE_WIDTH = 1 << TREE_LEVELS;
   localparam int END_DELAY = 3;
   localparam logic [12:0] NO_SUM = 13'h1fff;
 
@@ -265,7 +264,7 @@ module pqs_topk #(
   logic        store_enable_q;
   logic        store_write_q;
   logic [7:0]  store_address_q;
-  logic [63:0] store_data_q;
+  logic [55:0] store_data_q;
   logic [31:0] store_distance;
   logic        store_clock;
 
@@ -287,7 +286,7 @@ module pqs_topk #(
   always_ff @(posedge clk) begin
     store_write_q <= command_write_q;
     store_address_q <= command_address_q;
-    store_data_q <= {8'h00, command_entry_q ? command_code_q : '1, store_distance};
+    store_data_q <= {command_entry_q ? command_code_q : '1, store_distance};
   end
 
   pqs_clock_gate u_store_gate (
@@ -302,7 +301,7 @@ module pqs_topk #(
     .chip_enable  (store_enable_q),
     .write_enable (store_write_q),
     .address      (store_address_q),
-    .write_data   (store_data_q),
+    .write_data   ({8'h00, store_data_q}),
     .read_data    (store_read_data)
   );
 
@@ -455,7 +454,7 @@ module pqs_topk #(
   logic [1:0]            any_request;
   logic                  use_slot_one;
   logic [LANES-1:0]      grant;
-  logic [LANES-1:0]      round_mask_q;
+  logic [LANES-1:1]      round_mask_q;
   logic [LANES-1:0]      head_pop_q;
 
   function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
@@ -479,7 +478,7 @@ module pqs_topk #(
         head_match[s][i] = head_unit[i] == slot_tag[s];
         request[s][i] = head_valid[i] && !head_pop_q[i] && head_match[s][i] && slot_active[s];
       end
-      masked[s] = request[s] & round_mask_q;
+      masked[s] = request[s] & {round_mask_q, 1'b0};
       any_request[s] = |request[s];
       slot_grant[s] = (|masked[s]) ? lowest_one(masked[s]) : lowest_one(request[s]);
       head_of_slot[s] = |(head_valid & head_match[s]);
@@ -496,7 +495,7 @@ module pqs_topk #(
     end else begin
       head_pop_q <= grant;
       if (|grant) begin
-        for (int i = 0; i < LANES; i++) begin
+        for (int i = 1; i < LANES; i++) begin
           round_mask_q[i] <= |(grant & LANES'((1 << i) - 1));
         end
       end
@@ -631,11 +630,14 @@ module pqs_topk #(
   end
 
   // Global bound tree over the lane bounds
-  logic [TREE_WIDTH-1:0][12:0] tree_input;
-  logic                        lanes_agree;
+  function automatic int tree_count(input int level);
+    return (LANES + (1 << level) - 1) >> level;
+  endfunction
+
+  logic [LANES-1:0][12:0] tree_input;
+  logic                   lanes_agree;
 
   always_comb begin
-    tree_input = '0;
     lanes_agree = 1'b1;
     for (int i = 0; i < LANES; i++) begin
       tree_input[i] = lane_bound_sum[i];
@@ -645,30 +647,43 @@ module pqs_topk #(
     end
   end
 
-  logic [TREE_LEVELS:0][TREE_WIDTH-1:0][12:0] tree_q;
-  logic [TREE_LEVELS:0]                       tree_valid_q;
-  logic [TREE_LEVELS:0][4:0]                  tree_unit_q;
-
-  assign tree_q[0] = tree_input;
-  assign tree_valid_q[0] = lanes_agree;
-  assign tree_unit_q[0] = lane_bound_unit[0];
-
+  // Take the larger of each pair, and pass an odd one through
   for (genvar level = 1; level <= TREE_LEVELS; level++) begin : g_tree
+    localparam int COUNT = tree_count(level);
+    localparam int BELOW = tree_count(level - 1);
+
+    logic [BELOW-1:0][12:0] below_sum;
+    logic                   below_valid;
+    logic [4:0]             below_unit;
+    logic [COUNT-1:0][12:0] sum_q;
+    logic                   valid_q;
+    logic [4:0]             unit_q;
+
+    if (level == 1) begin : g_first
+      assign below_sum = tree_input;
+      assign below_valid = lanes_agree;
+      assign below_unit = lane_bound_unit[0];
+    end else begin : g_next
+      assign below_sum = g_tree[level - 1].sum_q;
+      assign below_valid = g_tree[level - 1].valid_q;
+      assign below_unit = g_tree[level - 1].unit_q;
+    end
+
     always_ff @(posedge clk) begin
       if (reset_q) begin
-        tree_valid_q[level] <= 1'b0;
+        valid_q <= 1'b0;
       end else begin
-        tree_valid_q[level] <= tree_valid_q[level - 1];
+        valid_q <= below_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      tree_unit_q[level] <= tree_unit_q[level - 1];
-      for (int i = 0; i < (TREE_WIDTH >> level); i++) begin
-        if (tree_q[level - 1][2 * i] > tree_q[level - 1][2 * i + 1]) begin
-          tree_q[level][i] <= tree_q[level - 1][2 * i];
+      unit_q <= below_unit;
+      for (int i = 0; i < COUNT; i++) begin
+        if (2 * i + 1 >= BELOW || below_sum[2 * i] > below_sum[2 * i + 1]) begin
+          sum_q[i] <= below_sum[2 * i];
         end else begin
-          tree_q[level][i] <= tree_q[level - 1][2 * i + 1];
+          sum_q[i] <= below_sum[2 * i + 1];
         end
       end
     end
@@ -678,9 +693,9 @@ module pqs_topk #(
   logic [4:0]  global_unit;
   logic [12:0] global_sum;
 
-  assign global_valid = tree_valid_q[TREE_LEVELS];
-  assign global_unit = tree_unit_q[TREE_LEVELS];
-  assign global_sum = tree_q[TREE_LEVELS][0];
+  assign global_valid = g_tree[TREE_LEVELS].valid_q;
+  assign global_unit = g_tree[TREE_LEVELS].unit_q;
+  assign global_sum = g_tree[TREE_LEVELS].sum_q[0];
 
   // Arm a slot's bound only after the lanes have left any earlier unit with its tag
   logic [1:0]       armed_q;
