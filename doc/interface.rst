@@ -192,7 +192,7 @@ shift the smallest for which no entry of its table saturates, every block
 of a 16-query batch, the batch's first included, ends its scan within 2,200
 cycles of its start. The candidates of a block are limited by one insert a
 cycle, so data in which every code improves every list needs at least one
-cycle for each code and query, 16,384 cycles a block. Pruning only changes
+cycle for each code and query, 8,192 cycles a block. Pruning only changes
 the time: the results are exactly those defined above for any data.
 
 The block's time is seen at the code port. With the source offering codes
