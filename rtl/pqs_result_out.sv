@@ -112,7 +112,7 @@ module pqs_result_out (
     end
   end
 
-  // Port register, loaded from the oldest buffered word
+  // Load the port register from the oldest word
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer_q <= '0;

@@ -37,14 +37,14 @@ module pqs_survivor #(
   localparam logic [SEEN_BITS-1:0] KEEP_COUNT = SEEN_BITS'(KEEP);
   localparam logic [12:0] NO_SUM = 13'h1fff;
 
-  // Local reset
+  // Register the local reset
   logic reset_q;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
-  // Threshold registers beside the compare
+  // Register the bounds beside the compare
   logic [1:0]       threshold_valid_q;
   logic [1:0][4:0]  threshold_unit_q;
   logic [1:0][12:0] threshold_sum_q;
@@ -69,7 +69,7 @@ module pqs_survivor #(
     bound_sum_q <= bound_sum;
   end
 
-  // Compare rows and heads with every bound of their own unit
+  // Compare rows and heads with their own bounds
   logic [2:0] row_over;
   logic [2:0] head_over;
   logic [24:0] head_q;
@@ -86,7 +86,7 @@ module pqs_survivor #(
 
   assign push = row_valid && row_candidate && row_over == '0;
 
-  // Storage and pointers
+  // Write survivors into the storage
   logic [24:0]             storage [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
@@ -98,7 +98,7 @@ module pqs_survivor #(
     end
   end
 
-  // Head register
+  // Load and drop the head
   logic        head_valid_q;
   logic        head_fresh_q;
   logic        head_drop;
@@ -160,7 +160,8 @@ module pqs_survivor #(
   assign head_sum = head_q[12:0];
   assign free_entries = 7'(FULL_COUNT - count_q);
 
-  // Lane bound over the unit's candidates
+  // Restart the lane bound at each unit's row 0, also when the tag repeats
+  // across a batch boundary, because the tag alone cannot tell the two apart
   logic                  unit_start;
   logic                  take;
   logic [4:0]            lane_unit_q;

@@ -60,14 +60,14 @@ module pqs_topk #(
     PORT_READOUT
   } port_state_t;
 
-  // Local reset
+  // Register the local reset
   logic reset_q;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
-  // Shift and summed minimum of each query
+  // Keep each query's shift and summed minimum
   logic [15:0][3:0]  query_shift;
   logic [15:0][22:0] query_min_sum;
 
@@ -78,7 +78,7 @@ module pqs_topk #(
     end
   end
 
-  // Slot registers
+  // Hold the two units' slots
   slot_state_t            slot_state [2];
   logic [1:0][4:0]        slot_tag;
   logic [1:0][23:0]       slot_code_base;
@@ -108,7 +108,7 @@ module pqs_topk #(
   logic [1:0][31:0]       candidate_excess;
   logic [1:0][23:0]       candidate_code;
 
-  // Unit handshake
+  // Accept a unit into a free slot
   logic       batch_pending_q;
   logic       load_slot;
   logic       unit_accept;
@@ -120,7 +120,7 @@ module pqs_topk #(
   assign load_now[0] = unit_accept && !load_slot;
   assign load_now[1] = unit_accept && load_slot;
 
-  // Store port
+  // Schedule the store port
   port_state_t port_state_q;
   logic        port_slot_q;
   logic [3:0]  port_count_q;
@@ -259,8 +259,9 @@ module pqs_topk #(
     command_excess_q <= list_excess[port_slot_q][port_count_q];
   end
 
-  // Restore the distance of a written entry. The slot's minimum still holds,
-  // because a freed slot takes its next unit one cycle after its last write.
+  // Restore the distance of a written entry. The slot's minimum can be read
+  // here, because a freed slot takes its next unit at the earliest on the edge
+  // that registers its last word.
   logic        store_enable_q;
   logic        store_write_q;
   logic [7:0]  store_address_q;
@@ -347,7 +348,7 @@ module pqs_topk #(
   assign load_return[0] = load_valid_q && !load_slot_q;
   assign load_return[1] = load_valid_q && load_slot_q;
 
-  // Slot state
+  // Step each slot through load, inserts and write-back
   logic [1:0] load_done;
   logic [1:0] write_done;
   logic [1:0] free_next;
@@ -446,7 +447,7 @@ module pqs_topk #(
     end
   end
 
-  // Head check and pick
+  // Check the heads and pick one
   logic [1:0][LANES-1:0] head_match;
   logic [1:0][LANES-1:0] request;
   logic [1:0][LANES-1:0] masked;
@@ -555,7 +556,7 @@ module pqs_topk #(
   assign rescaled_excess = 32'(pick_sum_q) << slot_shift[pick_slot_q];
   assign rescaled_code = slot_code_base[pick_slot_q] + 24'(pick_row_q) * 24'(LANES) + 24'(pick_lane_q);
 
-  // Candidates come from the pick or from a list load
+  // Take candidates from the pick or from a list load
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (reset_q) begin
@@ -629,7 +630,7 @@ module pqs_topk #(
     end
   end
 
-  // Global bound tree over the lane bounds
+  // Reduce the lane bounds to the global bound
   function automatic int tree_count(input int level);
     return (LANES + (1 << level) - 1) >> level;
   endfunction
@@ -746,7 +747,7 @@ module pqs_topk #(
     bound_sum <= global_sum;
   end
 
-  // List threshold in sum scale
+  // Scale entry 15 back to a sum
   logic [1:0]       scaled_valid_q;
   logic [1:0][31:0] scaled_q;
   logic [1:0][12:0] list_threshold;
@@ -799,7 +800,7 @@ module pqs_topk #(
     end
   end
 
-  // Batch end and readout
+  // Read the store out after the batch end
   logic [4:0] batch_query_count_q;
 
   always_ff @(posedge clk) begin
