@@ -92,7 +92,11 @@ module pqs_lut_builder (
   logic [3:0]            table_index;
   logic [3:0]            table_shift;
   logic                  table_last;
-  logic                  table_end;
+  logic                  row_done;
+  logic [1:0]            row_store;
+  logic [5:0]            row_address;
+  logic                  row_end;
+  logic                  write_end;
 
   always_ff @(posedge clk) begin
     reset_local <= reset;
@@ -299,28 +303,41 @@ module pqs_lut_builder (
       table_shift <= offset_shift;
       table_last  <= work_last;
     end
-  end
-
-  assign lut_write_data = row_entries;
-
-  // Write a row after its 16th pair
-  always_ff @(posedge clk) begin
-    if (reset_local) begin
-      lut_write_valid <= 1'b0;
-      meta_valid      <= 1'b0;
-    end else begin
-      lut_write_valid <= shifted_valid && (shifted_row[3:0] == 4'hf);
-      meta_valid      <= lut_write_valid && table_end;
+    if (shifted_valid && (shifted_row == 8'd255)) begin
+      meta_query <= table_index;
+      meta_shift <= table_shift;
+      meta_last  <= table_last;
     end
   end
 
+  // Mark a row complete after its 16th pair
   always_ff @(posedge clk) begin
-    lut_write_store <= shifted_row[7:6];
-    lut_write_row   <= {table_index, shifted_row[5:4]};
-    table_end       <= shifted_row[7:4] == 4'hf;
-    meta_query      <= table_index;
-    meta_shift      <= table_shift;
-    meta_last       <= table_last;
+    row_store   <= shifted_row[7:6];
+    row_address <= {table_index, shifted_row[5:4]};
+    row_end     <= shifted_row[7:4] == 4'hf;
+  end
+
+  // Register the row once more on its way across the array to the stores
+  always_ff @(posedge clk) begin
+    if (row_done) begin
+      lut_write_data <= row_entries;
+    end
+    lut_write_store <= row_store;
+    lut_write_row   <= row_address;
+    write_end       <= row_end;
+  end
+
+  // Report the table after its last row is written
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      row_done        <= 1'b0;
+      lut_write_valid <= 1'b0;
+      meta_valid      <= 1'b0;
+    end else begin
+      row_done        <= shifted_valid && (shifted_row[3:0] == 4'hf);
+      lut_write_valid <= row_done;
+      meta_valid      <= lut_write_valid && write_end;
+    end
   end
 
   assign meta_min_sum = table_minimum;
