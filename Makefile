@@ -42,14 +42,18 @@ early: $(if $(wildcard $(PLACED_DEF)),,build/synth/pqs.v)
 bumps:
 	python3 signoff/bumps.py --def $(LAYOUT_DIR)/3_pdn.def --output signoff/pqs.bumps.toml
 
-# Whole sign-off and the project's own sign-off scripts
-SIGNOFF_SCRIPTS :=
+# Whole sign-off of the final layout, then the project's own sign-off
+# scripts; every part runs, and any failure fails the target
+SIGNOFF_SCRIPTS := layout-check
 
-signoff: $(SIGNOFF_SCRIPTS)
-	$(SIGNOFF_RUN) --out build/signoff/pqs
+signoff: build/synth/pqs.v layout
+	status=0; \
+	$(SIGNOFF_RUN) --out build/signoff/pqs || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # Continuous integration, as on a landing
 ci:
 	bash .ci/run
 
-.PHONY: synth bench test model-test early bumps signoff ci $(SIGNOFF_SCRIPTS)
+.PHONY: synth bench test model-test early bumps signoff ci
