@@ -141,6 +141,19 @@ The carry-save words of each quarter (``carry_save``) are loaded by one
 enable that reaches 144 register pins at 8 lanes and 199 at 9, and
 synthesis leaves its buffer tree to layout.
 
+At 4 lanes
+----------
+
+The RTL was then set to ``LANES = 4``. The fresh-clone CI run at commit
+bbd63f5 synthesized it at 83,405 cells, 25,653 registers and 26,902 um2,
+11.9% of the cells LVT and none SLVT, with 10 ps to spare by the estimate.
+The latest paths are the top-k store command (``command_slot_q`` to
+``store_data_q``, 582.7 ps against 593.2), the survivor bound
+(``lane_sum`` to ``smallest_q``), the top-k insert and the chain credit
+count (``u_chain_rx.read_pointer`` to ``u_chain.freed_count``). The same
+netlist passed the early sign-off run (constraints, exceptions and port
+budgets in both modes) and was proved equal to the RTL in 24 s.
+
 Units
 -----
 
