@@ -134,9 +134,11 @@ Batches and queries
 A batch is 1 to 16 queries, sent in order with indices 0 to N-1. The last
 has its ``last`` bit set, and no other does. Throughput is specified for 4
 to 16 queries. A batch's tables are built at 256 cycles a query, 4,096
-cycles for 16 queries. The tables of the next batch are built once the
-current batch has finished scanning; until then its query packets wait in
-the query register and the receive buffer, and credits stop.
+cycles for 16 queries. The next batch's build starts once the current
+batch's last table has been read into the lookup array, which is during
+the scan of the current batch's last query of its last block. Until then
+the next batch's query packets wait in the query register and the receive
+buffer, and credits stop when the buffer is full.
 
 Codebooks
 ~~~~~~~~~
