@@ -29,12 +29,13 @@ module pqs_chain_rx (
   logic               reset_local;
   logic [255:0]       buffer [0:7];
   logic [2:0]         write_pointer;
-  logic [2:0]         read_pointer;
+  logic [7:0]         read_select;
   logic [3:0]         buffer_count;
   logic               head_valid;
   logic [255:0]       head_data;
-  logic [3:0]         head_kind;
-  logic [3:0]         head_field;
+  logic [7:0]         entry_query;
+  logic [7:0]         entry_book;
+  logic [7:0]         entry_match;
   logic               head_is_query;
   logic               head_is_book;
   logic               head_book_match;
@@ -54,37 +55,50 @@ module pqs_chain_rx (
     reset_local <= reset;
   end
 
-  // Buffer write, one slot for every beat
+  // Buffer write, one slot for every beat. The header kind and target
+  // are decoded on the way in, to keep the compares off the pop path.
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      buffer[write_pointer] <= beat_data;
+      buffer[write_pointer]       <= beat_data;
+      entry_query[write_pointer]  <= beat_data[3:0] == 4'd1;
+      entry_book[write_pointer]   <= beat_data[3:0] == 4'd2;
+      entry_match[write_pointer]  <= beat_data[7:4] == inst_id;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_local) begin
       write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      read_select   <= 8'd1;
       buffer_count  <= 4'd0;
     end else begin
       if (beat_valid) begin
         write_pointer <= write_pointer + 3'd1;
       end
       if (head_pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_select <= {read_select[6:0], read_select[7]};
       end
       buffer_count <= buffer_count + {3'd0, beat_valid} - {3'd0, head_pop};
     end
   end
 
-  // Head beat fields
-  assign head_valid      = buffer_count != 4'd0;
-  assign head_data       = buffer[read_pointer];
-  assign head_kind       = head_data[3:0];
-  assign head_field      = head_data[7:4];
-  assign head_is_query   = head_kind == 4'd1;
-  assign head_is_book    = head_kind == 4'd2;
-  assign head_book_match = head_field == inst_id;
+  // Select the head beat. The read pointer is kept one-hot because it
+  // selects 256 bits of eight entries, and a decoder would add its depth to
+  // the codebook write path.
+  always_comb begin
+    head_data       = '0;
+    head_is_query   = 1'b0;
+    head_is_book    = 1'b0;
+    head_book_match = 1'b0;
+    for (int entry = 0; entry < 8; entry++) begin
+      head_data       = head_data | ({256{read_select[entry]}} & buffer[entry]);
+      head_is_query   = head_is_query | (read_select[entry] & entry_query[entry]);
+      head_is_book    = head_is_book | (read_select[entry] & entry_book[entry]);
+      head_book_match = head_book_match | (read_select[entry] & entry_match[entry]);
+    end
+  end
+
+  assign head_valid = buffer_count != 4'd0;
 
   // Hold a codebook for this instance while a batch's first query waits
   assign book_hold = query_valid && (query_index == 4'd0);
