@@ -152,25 +152,25 @@ module pqs_lut_builder (
   // Absolute differences of the 8 dims of two centroids. Both orders are
   // subtracted at once to keep the negation off the path.
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      dim_value[lane]      = {fetch_dims[8 * (lane % 4) + 7], fetch_dims[8 * (lane % 4) +: 8]};
-      centroid_value[lane] = {fetch_centroids[8 * lane + 7], fetch_centroids[8 * lane +: 8]};
-      forward[lane]        = dim_value[lane] - centroid_value[lane];
-      backward[lane]       = centroid_value[lane] - dim_value[lane];
+    for (int term = 0; term < 8; term++) begin
+      dim_value[term]      = {fetch_dims[8 * (term % 4) + 7], fetch_dims[8 * (term % 4) +: 8]};
+      centroid_value[term] = {fetch_centroids[8 * term + 7], fetch_centroids[8 * term +: 8]};
+      forward[term]        = dim_value[term] - centroid_value[term];
+      backward[term]       = centroid_value[term] - dim_value[term];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      magnitude[lane] <= forward[lane][8] ? backward[lane][7:0] : forward[lane][7:0];
+    for (int term = 0; term < 8; term++) begin
+      magnitude[term] <= forward[term][8] ? backward[term][7:0] : forward[term][7:0];
     end
     magnitude_row <= fetch_row;
   end
 
   // Squares
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      square[lane] <= {8'd0, magnitude[lane]} * {8'd0, magnitude[lane]};
+    for (int term = 0; term < 8; term++) begin
+      square[term] <= {8'd0, magnitude[term]} * {8'd0, magnitude[term]};
     end
     square_row <= magnitude_row;
   end
