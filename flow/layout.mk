@@ -46,12 +46,20 @@ $(L)/10_eco.odb: $(L)/9_route.odb flow/eco.tcl $(LAYOUT_COMMON)
 $(L)/11_final.odb: $(L)/10_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,final)
 
+$(L)/11_final.def: $(L)/11_final.odb
+
+# Stream the layout with the cells' GDS; the kit has no GDS of the SRAMs,
+# which stay as empty cells
+$(L)/11_final.gds: $(L)/11_final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(L)/11_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --tech $(LAYER_MAP) --top $(TOP) --output $@
+
 # Stage targets
 layout-floorplan: $(L)/4_pins.odb
 layout-place: $(L)/6_place.odb
 layout-cts: $(L)/7_cts.odb
 layout-route: $(L)/9_route.odb
-layout: $(L)/11_final.odb
+layout: $(L)/11_final.gds
 
 # Floorplan and scan check on the placed layout
 layout-check: $(L)/6_place.def

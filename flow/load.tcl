@@ -21,21 +21,62 @@ proc read_stage {stage} {
 }
 
 # Times each mode at the slow corner for setup and the fast one for hold.
+# The scenes come before the constraints, so that the port budgets can find
+# the mean clock arrival of each corner once the tree is built.
 proc setup_timing {} {
-  read_sdc -mode func $::env(SDC_FUNC)
-  read_sdc -mode shift $::env(SDC_SHIFT)
-  # Hold scan_en low in the functional mode, as sign-off does. The shift
-  # mode's scenes carry the scan paths, hold repair on them included.
-  set_mode func
-  set_case_analysis 0 [get_ports scan_en]
   foreach mode {func shift} {
+    set_mode $mode
     foreach corner $::env(CORNERS) {
       define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
     }
   }
-  set_mode func
+  read_constraints
   source $::env(RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Reads both modes' constraints, again once the clock tree is built. The
+# functional mode holds scan_en low, as sign-off does, and the shift mode's
+# scenes carry the scan paths, their hold repair included.
+proc read_constraints {} {
+  foreach mode {func shift} {
+    read_sdc -mode $mode $::env([string toupper SDC_$mode])
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Reports the clock arrival at the registers and at the SRAM clock pins
+proc report_clock_arrivals {stage} {
+  set report $::layout_dir/reports/$stage.clock.rpt
+  set text ""
+  foreach scene {func_slow func_fast} {
+    with_output_to_variable latency [list report_clock_latency -scenes $scene -digits 1]
+    append text $latency
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      with_output_to_variable output [list report_arrival -scene $scene -digits 3 [get_pins [$inst getName]/clk]]
+      set at [string first "(clk ^) r " $output]
+      if {$at >= 0 && [scan [string range $output [expr {$at + 10}] end] %f:%f early late] == 2} {
+        lappend arrivals [expr {($early + $late) / 2}]
+      }
+    }
+    if {[llength $arrivals]} {
+      append text [format "%s: SRAM clock pins %d, arrival %.1f to %.1f ps\n" $scene [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+  with_output_to_variable skew [list report_clock_skew -scenes func_slow -digits 1]
+  append text $skew
+  puts $text
+  set handle [open $report w]
+  puts $handle $text
+  close $handle
 }
 
 proc write_stage {stage} {

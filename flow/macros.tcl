@@ -14,6 +14,9 @@ set die_height [dict get $outline height]
 set notch_x [dict get $outline notch_x]
 set notch_height [dict get $outline notch_height]
 set core_left $margin
+# Keep a corridor along the west edge free of macros for the chain: its
+# pins, its three stages and the bus between them
+set macro_left [expr {$core_left + $::env(CHAIN_CORRIDOR) + $halo}]
 set core_right [expr {$die_width - $margin}]
 set core_bottom $margin
 set core_top [expr {$die_height - $margin}]
@@ -70,24 +73,34 @@ proc place_sram {inst x y orientation} {
 }
 
 # Place the LUT stores: two mirrored pairs flush with the north edge, one
-# pair over each half of the array, their pins facing the pair's channel
+# pair over each half of the array east of the corridor, their pins facing
+# the pair's channel
 lassign [size_of [lindex $luts 0]] lut_width lut_height
 set lut_y [expr {floor(($core_top - $lut_height) / $pin_pitch) * $pin_pitch}]
 set channel $::env(LUT_CHANNEL)
-place_sram [lindex $luts 0] $core_left $lut_y MY
-place_sram [lindex $luts 1] [expr {$core_left + $lut_width + $channel}] $lut_y R0
+place_sram [lindex $luts 0] $macro_left $lut_y MY
+place_sram [lindex $luts 1] [expr {$macro_left + $lut_width + $channel}] $lut_y R0
 place_sram [lindex $luts 2] [expr {$core_right - 2 * $lut_width - $channel}] $lut_y MY
 place_sram [lindex $luts 3] [expr {$core_right - $lut_width}] $lut_y R0
 
-# Place the lane buffers: mirrored pairs across the full width just above
-# the notch, backs abutted, each pair's channel holding its two lanes
+# Place the lane buffers: mirrored pairs just above the notch, each pair's
+# channel holding its two lanes. The channels take the width up to a cap,
+# and what is left opens between the west and east halves of the row, so
+# that wires between the south-west part and the lanes over the notch pass
+# there rather than through the slot beside the notch's corner.
 lassign [size_of [lindex $lanes 0]] lane_width lane_height
 set lane_count [llength $lanes]
 set pair_count [expr {($lane_count + 1) / 2}]
 set lane_y [expr {ceil(($notch_height + $margin) / $pin_pitch) * $pin_pitch}]
-set lane_channel [expr {(floor(($core_right - $core_left - $lane_count * $lane_width) / $pair_count / $site_width) - 1) * $site_width}]
-set x $core_left
+set row_width [expr {$core_right - $macro_left}]
+set lane_channel [expr {(floor(($row_width - $lane_count * $lane_width) / $pair_count / $site_width) - 1) * $site_width}]
+set lane_channel [expr {min($lane_channel, $::env(LANE_CHANNEL_MAX))}]
+set lane_gap [expr {$row_width - $lane_count * ($lane_width + $site_width) - $pair_count * $lane_channel}]
+set x $macro_left
 for {set lane 0} {$lane < $lane_count} {incr lane} {
+  if {$lane == 2 * ($pair_count / 2)} {
+    set x [expr {$x + $lane_gap}]
+  }
   set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
   if {$lane % 2 == 0} {
     place_sram [lindex $lanes $lane] $x $lane_y MY
@@ -97,12 +110,14 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     set x [expr {$x + $lane_width}]
   }
 }
+puts [format "macros: lane channels %.2f um, gap between the halves %.2f um" $lane_channel $lane_gap]
 
-# Place the codebooks as a mirrored pair in the south-west corner
+# Place the codebooks as a mirrored pair in the south-west corner, east of
+# the corridor
 lassign [size_of [lindex $codebooks 0]] book_width book_height
 set book_y [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
-place_sram [lindex $codebooks 0] $core_left $book_y MY
-place_sram [lindex $codebooks 1] [expr {$core_left + $book_width + $::env(CODEBOOK_CHANNEL)}] $book_y R0
+place_sram [lindex $codebooks 0] $macro_left $book_y MY
+place_sram [lindex $codebooks 1] [expr {$macro_left + $book_width + $::env(CODEBOOK_CHANNEL)}] $book_y R0
 
 # Place the top-k store against the notch's east-facing edge, pins west
 lassign [size_of $list_store] list_width list_height

@@ -14,6 +14,10 @@ set height [dict get $outline height]
 set notch_x [dict get $outline notch_x]
 set notch_height [dict get $outline notch_height]
 set pin_length 0.4
+# The router takes the notch for a wide obstruction, so a pin that touches
+# the notch's edge shorts to it, and one closer than 0.072 um breaks the
+# wide-metal spacing. Set the notch pins back from that edge.
+set setback $::env(NOTCH_PIN_SETBACK)
 
 # Returns the tracks of a layer between two coordinates, in microns, that
 # keep a pitch clear of the supply straps on that layer
@@ -60,16 +64,10 @@ proc layer_width {layer_name} {
   expr {double([[[ord::get_db_tech] findLayer $layer_name] getWidth]) / [[ord::get_db_block] getDefUnits]}
 }
 
-# Place the chain pins in the gap east of the west LUT pair, within the
-# west share of the full width: bit i of the north and south buses at the
-# same x, on M5 tracks first and on M7 tracks for the rest
-set window_low 0.0
-foreach box [macro_boxes fakeram7_64x256] {
-  if {[lindex $box 2] < $width / 2} {
-    set window_low [expr {max($window_low, [lindex $box 2] + $halo)}]
-  }
-}
-set window_high [expr {$::env(CHAIN_PIN_SHARE) * $width}]
+# Place the chain pins in the west corridor: bit i of the north and south
+# buses at the same x, on M5 tracks first and on M7 tracks for the rest
+set window_low $margin
+set window_high [expr {min($margin + $::env(CHAIN_CORRIDOR), $::env(CHAIN_PIN_SHARE) * $width)}]
 set north_pins [list chain_in_valid]
 set south_pins [list chain_out_valid]
 for {set bit 0} {$bit < 256} {incr bit} {
@@ -135,7 +133,7 @@ set first [expr {[lsearch -bisect -real $tracks $code_centre] - [llength $code_p
 set first [expr {max(0, min($first, [llength $tracks] - 2 * [llength $code_pins]))}]
 foreach pin $code_pins {
   place_pin -pin_name $pin -layer $layer -pin_size [list [layer_width $layer] $pin_length] \
-    -location [list [lindex $tracks $first] [expr {$notch_height + $pin_length / 2}]]
+    -location [list [lindex $tracks $first] [expr {$notch_height + $setback + $pin_length / 2}]]
   incr first 2
 }
 puts [format "pins: %d code pins on %s around x %.1f um" [llength $code_pins] $layer $code_centre]
@@ -161,7 +159,7 @@ if {$spare < 0} {
 set index [expr {$spare / 2}]
 foreach pin $result_pins {
   place_pin -pin_name $pin -layer $layer -pin_size [list $pin_length [layer_width $layer]] \
-    -location [list [expr {$notch_x - $pin_length / 2}] [lindex $tracks $index]]
+    -location [list [expr {$notch_x - $setback - $pin_length / 2}] [lindex $tracks $index]]
   incr index 2
 }
 puts [format "pins: %d result pins on %s from y %.1f um" [llength $result_pins] $layer $low]

@@ -71,7 +71,8 @@ foreach inst $fed_by_north {
 puts "place: chain registers north [llength $north], middle [llength $middle], south [llength $south]"
 
 # Guide each stage into a region under its pins: the chain's own columns,
-# as deep as the stage needs at half density
+# as deep as the stage needs at a quarter density, to leave room for the
+# bus that turns there
 set pin_low 1e9
 set pin_high 0
 foreach bterm [$block getBTerms] {
@@ -108,9 +109,9 @@ proc guide {name insts x0 y0 x1 y1} {
 }
 set guide_width [expr {$pin_high - $pin_low + 2.0}]
 set guide_x [expr {$pin_low - 1.0}]
-set north_depth [expr {2.0 * [cell_area $north] / $guide_width + 2.0}]
-set south_depth [expr {2.0 * [cell_area $south] / $guide_width + 2.0}]
-set middle_depth [expr {2.0 * [cell_area $middle] / $guide_width + 2.0}]
+set north_depth [expr {4.0 * [cell_area $north] / $guide_width + 2.0}]
+set south_depth [expr {4.0 * [cell_area $south] / $guide_width + 2.0}]
+set middle_depth [expr {4.0 * [cell_area $middle] / $guide_width + 2.0}]
 guide chain_stage1 $north $guide_x [expr {$height - $margin - $north_depth}] [expr {$guide_x + $guide_width}] [expr {$height - $margin}]
 guide chain_stage3 $south $guide_x $margin [expr {$guide_x + $guide_width}] [expr {$margin + $south_depth}]
 guide chain_stage2 $middle $guide_x [expr {($height - $middle_depth) / 2}] [expr {$guide_x + $guide_width}] [expr {($height + $middle_depth) / 2}]
@@ -169,4 +170,7 @@ foreach {band low high} $bands {
 }
 
 # Route globally once to read the congestion, without keeping the routes
+foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $::layout_dir/reports/6_place.congestion.rpt

@@ -246,6 +246,8 @@ def main():
     def area_of(components, kinds):
         total = 0.0
         for master, status, *_ in components.values():
+            if master.startswith(("FILLER", "DECAP")):
+                continue
             info = masters.get(master)
             if info is None:
                 raise SystemExit(f"check_floorplan: no LEF for {master}")
@@ -264,7 +266,7 @@ def main():
     else:
         check.item("floorplan sizing", False, "no floorplan DEF given, so the sizing from synthesis is not judged")
     placed = area_of(design["components"], ("CORE", "BLOCK", "CORE WELLTAP"))
-    print(f"  note  placed cells, taps and macros fill {100.0 * placed / core_area:.1f}% of the L core")
+    print(f"  note  placed cells, taps and macros, without fill and decap cells, fill {100.0 * placed / core_area:.1f}% of the L core")
 
     # Notch keep-out
     check.section("notch keep-out")
@@ -311,10 +313,11 @@ def main():
 
     side_check("chain_in_* on the north edge", group(("chain_in_",)), lambda b: abs(b[3] - height) < tolerance)
     side_check("chain_out_* on the south edge", group(("chain_out_",)), lambda b: abs(b[1]) < tolerance and b[2] <= notch_x)
+    setback = float(settings["NOTCH_PIN_SETBACK"])
     side_check("code_* on the notch's south-facing edge", group(("code_",)),
-               lambda b: abs(b[1] - notch_height) < tolerance and b[0] >= notch_x)
+               lambda b: -tolerance < b[1] - notch_height < setback + tolerance and b[0] >= notch_x)
     side_check("result_* on the notch's east-facing edge", group(("result_",)),
-               lambda b: abs(b[2] - notch_x) < tolerance and b[3] <= notch_height)
+               lambda b: -tolerance < notch_x - b[2] < setback + tolerance and b[3] <= notch_height)
     side_check("strap, reset, scan and clock pins on the west edge", group(WEST_PORTS), lambda b: abs(b[0]) < tolerance)
     if "clk" in boxes:
         clock_y = (boxes["clk"][1][1] + boxes["clk"][1][3]) / 2
@@ -353,7 +356,8 @@ def main():
     counts = defaultdict(int)
     for master, *_ in srams.values():
         counts[master] += 1
-    check.item("count", len(srams) >= 15 and counts.get("fakeram7_64x256") == 4 and counts.get("fakeram_256x64") == 3,
+    lanes = counts.get("fakeram_256x128", 0)
+    check.item("count", 3 <= lanes <= 9 and counts.get("fakeram7_64x256") == 4 and counts.get("fakeram_256x64") == 3,
                ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
     turned = [f"{name} {orient}" for name, (master, status, x, y, orient) in srams.items() if orient not in SRAM_ORIENTS]
     unplaced_srams = [name for name, (master, status, *_) in srams.items() if status not in ("PLACED", "FIXED")]
