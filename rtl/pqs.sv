@@ -125,6 +125,7 @@ module pqs #(
   pqs_lut_builder u_builder (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .query_valid         (query_valid),
     .query_index         (query_index),
     .query_shift         (query_shift),

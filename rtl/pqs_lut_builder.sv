@@ -3,6 +3,7 @@
 module pqs_lut_builder (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_en,
   input  logic          query_valid,
   input  logic [3:0]    query_index,
   input  logic [3:0]    query_shift,
@@ -29,6 +30,8 @@ module pqs_lut_builder (
   localparam int DELAY_STAGES = 9;
 
   logic                  reset_local;
+  logic                  datapath_enable;
+  logic                  datapath_clk;
 
   logic                  reading;
   logic [7:0]            read_row;
@@ -107,9 +110,20 @@ module pqs_lut_builder (
   assign query_take    = take;
   assign codebook_swap = take && (query_index == 4'd0);
 
+  // Gate the datapath clock while no table is being built. Registers with
+  // a reset stay on the free clock, so reset never waits on the gate.
+  assign datapath_enable = take || reading || select_valid || fetch_valid || magnitude_valid || square_valid || distance_valid || (|delay_valid) || minimum_new || offset_valid || shifted_valid || row_done || lut_write_valid;
+
+  pqs_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
   // Copy the query, then rotate one subspace down after each eighth row,
   // so that the dims being read are always in the low 32 bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (take) begin
       work_dims  <= query_dims;
       work_index <= query_index;
@@ -141,7 +155,7 @@ module pqs_lut_builder (
   assign codebook_read_row   = read_row;
 
   // Capture the subspace's four dims beside the read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     select_dims <= work_dims[31:0];
     select_row  <= read_row;
     fetch_dims      <= select_dims;
@@ -160,7 +174,7 @@ module pqs_lut_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int term = 0; term < 8; term++) begin
       magnitude[term] <= forward[term][8] ? backward[term][7:0] : forward[term][7:0];
     end
@@ -168,7 +182,7 @@ module pqs_lut_builder (
   end
 
   // Squares
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int term = 0; term < 8; term++) begin
       square[term] <= {8'd0, magnitude[term]} * {8'd0, magnitude[term]};
     end
@@ -176,7 +190,7 @@ module pqs_lut_builder (
   end
 
   // Distances of the two centroids
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int centroid = 0; centroid < 2; centroid++) begin
       distance[centroid] <= {2'd0, square[4 * centroid]} + {2'd0, square[4 * centroid + 1]} + {2'd0, square[4 * centroid + 2]} + {2'd0, square[4 * centroid + 3]};
     end
@@ -210,7 +224,7 @@ module pqs_lut_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     delay_row[0]      <= distance_row;
     delay_distance[0] <= distance;
     for (int stage = 1; stage < DELAY_STAGES; stage++) begin
@@ -220,14 +234,14 @@ module pqs_lut_builder (
   end
 
   // Pair minimum
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     pair_minimum <= (distance[1] < distance[0]) ? distance[1] : distance[0];
   end
 
   // Running minimum over the 8 rows of a subspace
   assign merged_minimum = ((delay_row[0][2:0] == 3'd0) || (pair_minimum < running_minimum)) ? pair_minimum : running_minimum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (delay_valid[0]) begin
       running_minimum <= merged_minimum;
     end
@@ -249,7 +263,7 @@ module pqs_lut_builder (
   // Sum of the 32 minima
   assign minimum_total_next = (minimum_first ? 23'd0 : minimum_total) + {5'd0, subspace_minimum};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (minimum_new) begin
       minimum_total <= minimum_total_next;
     end
@@ -259,7 +273,7 @@ module pqs_lut_builder (
   end
 
   // Subtract the minimum
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int centroid = 0; centroid < 2; centroid++) begin
       offset[centroid] <= delay_distance[DELAY_STAGES-1][centroid] - subspace_minimum;
     end
@@ -270,7 +284,7 @@ module pqs_lut_builder (
   end
 
   // Shift
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int centroid = 0; centroid < 2; centroid++) begin
       shifted[centroid] <= offset[centroid] >> offset_shift;
     end
@@ -294,7 +308,7 @@ module pqs_lut_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (shifted_valid) begin
       row_entries <= {entry[1], entry[0], row_entries[255:16]};
     end
@@ -311,14 +325,14 @@ module pqs_lut_builder (
   end
 
   // Mark a row complete after its 16th pair
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     row_store   <= shifted_row[7:6];
     row_address <= {table_index, shifted_row[5:4]};
     row_end     <= shifted_row[7:4] == 4'hf;
   end
 
   // Register the row once more on its way across the array to the stores
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (row_done) begin
       lut_write_data <= row_entries;
     end
