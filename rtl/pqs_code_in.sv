@@ -288,10 +288,25 @@ module pqs_code_in #(
     end
   end
 
+  // Arm the checks only after reset_q has been high for four cycles in a row,
+  // since a random start can show three from the reset pipeline alone. Only the
+  // checks read these registers, so synthesis drops them and their start values
+  // serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_q === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  assign checks_armed = reset_q === 1'b0 && (reset_seen || &reset_history);
+
   // Checks
-  keep_lower: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(accept && !code_keep[0]));
-  keep_upper_last: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(accept && !code_keep[1] && !code_last));
-  no_carry_at_block_end: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(accept && carry && row_pos == 7'd127));
-  one_write: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(row_done && carry_write));
+  keep_lower: assert property (@(posedge clk) disable iff (!checks_armed) !(accept && !code_keep[0]));
+  keep_upper_last: assert property (@(posedge clk) disable iff (!checks_armed) !(accept && !code_keep[1] && !code_last));
+  no_carry_at_block_end: assert property (@(posedge clk) disable iff (!checks_armed) !(accept && carry && row_pos == 7'd127));
+  one_write: assert property (@(posedge clk) disable iff (!checks_armed) !(row_done && carry_write));
 
 endmodule

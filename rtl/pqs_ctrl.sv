@@ -423,9 +423,24 @@ module pqs_ctrl #(
     unit_end_last <= line_last[END_STAGE];
   end
 
+  // Arm the checks only after reset_q has been high for four cycles in a row,
+  // since a random start can show three from the reset pipeline alone. Only the
+  // checks read these registers, so synthesis drops them and their start values
+  // serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_q === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  assign checks_armed = reset_q === 1'b0 && (reset_seen || &reset_history);
+
   // Checks
-  flight_bound: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) flight <= 5'(FREE_STAGE + 1));
-  scan_full_half: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(cur_valid && !half_full[cur_half]));
-  load_in_order: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(table_load_valid && tables_building));
+  flight_bound: assert property (@(posedge clk) disable iff (!checks_armed) flight <= 5'(FREE_STAGE + 1));
+  scan_full_half: assert property (@(posedge clk) disable iff (!checks_armed) !(cur_valid && !half_full[cur_half]));
+  load_in_order: assert property (@(posedge clk) disable iff (!checks_armed) !(table_load_valid && tables_building));
 
 endmodule

@@ -163,7 +163,22 @@ module pqs_lane #(
     .free_entries     (free_entries)
   );
 
+  // Arm the checks only after reset_q has been high for four cycles in a row,
+  // since a random start can show three from the reset pipeline alone. Only the
+  // checks read these registers, so synthesis drops them and their start values
+  // serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_q === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  assign checks_armed = reset_q === 1'b0 && (reset_seen || &reset_history);
+
   // Checks
-  no_push_into_full: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(row_valid_q && row_candidate_q && free_entries == '0));
+  no_push_into_full: assert property (@(posedge clk) disable iff (!checks_armed) !(row_valid_q && row_candidate_q && free_entries == '0));
 
 endmodule

@@ -216,7 +216,22 @@ module pqs_survivor #(
   assign lane_bound_unit = lane_unit_q;
   assign lane_bound_sum = smallest_q[KEEP-1];
 
+  // Arm the checks only after reset_q has been high for four cycles in a row,
+  // since a random start can show three from the reset pipeline alone. Only the
+  // checks read these registers, so synthesis drops them and their start values
+  // serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_q === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  assign checks_armed = reset_q === 1'b0 && (reset_seen || &reset_history);
+
   // Checks
-  no_push_when_full: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(push && count_q == FULL_COUNT));
+  no_push_when_full: assert property (@(posedge clk) disable iff (!checks_armed) !(push && count_q == FULL_COUNT));
 
 endmodule

@@ -844,15 +844,30 @@ module pqs_topk #(
 
   assign result_done = readout_done;
 
+  // Arm the checks only after reset_q has been high for four cycles in a row,
+  // since a random start can show three from the reset pipeline alone. Only the
+  // checks read these registers, so synthesis drops them and their start values
+  // serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_q === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
+  end
+
+  assign checks_armed = reset_q === 1'b0 && (reset_seen || &reset_history);
+
   // Checks
   for (genvar s = 0; s < 2; s++) begin : g_check
-    one_candidate_source: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(load_return[s] && pick_valid_q && pick_slot_q == 1'(s)));
+    one_candidate_source: assert property (@(posedge clk) disable iff (!checks_armed) !(load_return[s] && pick_valid_q && pick_slot_q == 1'(s)));
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_head_check
-    head_has_slot: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !head_valid[i] || (head_match[0][i] && slot_occupied[0]) || (head_match[1][i] && slot_occupied[1]));
+    head_has_slot: assert property (@(posedge clk) disable iff (!checks_armed) !head_valid[i] || (head_match[0][i] && slot_occupied[0]) || (head_match[1][i] && slot_occupied[1]));
   end
 
-  distinct_tags: assert property (@(posedge clk) disable iff (reset_q !== 1'b0) !(slot_occupied[0] && slot_occupied[1] && slot_tag[0] == slot_tag[1]));
+  distinct_tags: assert property (@(posedge clk) disable iff (!checks_armed) !(slot_occupied[0] && slot_occupied[1] && slot_tag[0] == slot_tag[1]));
 
 endmodule
