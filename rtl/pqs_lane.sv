@@ -179,6 +179,7 @@ module pqs_lane #(
   assign checks_armed = reset_q === 1'b0 && (reset_seen || &reset_history);
 
   // Checks
-  no_push_into_full: assert property (@(posedge clk) disable iff (!checks_armed) !(row_valid_q && row_candidate_q && free_entries == '0));
+  // A row that pruning drops takes no entry, so check the FIFO's own push
+  no_push_into_full: assert property (@(posedge clk) disable iff (!checks_armed) !(u_survivor.push && free_entries == '0));
 
 endmodule
