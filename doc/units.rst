@@ -120,10 +120,25 @@ Survivor FIFO and top-k
 -----------------------
 
 Each lane holds a ``pqs_survivor``, which makes the pruning compare, keeps
-the lane's local bound and holds the survivors. The arbiter in
-``pqs_topk`` pops every head that fails its scan unit's threshold and
-inserts one passing head a cycle. A threshold or bound applies only to rows
-whose tag equals its own; any other row sees no bound.
+the lane's local bound and holds the survivors. The survivor registers
+``threshold_*`` and ``bound_*`` once and compares both the arriving row and
+its own head with those copies. A head that fails is dropped by the survivor
+itself, at no cost and without the arbiter, and the next entry takes its
+place at the same edge. The arbiter in ``pqs_topk`` therefore only picks
+among the heads that it sees and inserts one a cycle. A threshold or bound
+applies only to rows and heads whose tag equals its own. Any other row sees
+no bound.
+
+``head_pop`` is registered in ``pqs_topk`` and refers to the head that the
+survivor showed in the cycle before. If the survivor loaded a new head at the
+last edge, because it dropped the old one, it ignores the pop, so the new
+head stays. The arbiter skips a lane while its ``head_pop`` is high, since
+that lane still shows the popped head.
+
+The lane bound counts every candidate row, whether or not it passes the
+compare, and no other row. It restarts at row 0 of every unit and at any row
+whose tag differs from the last one, so that two units of different batches
+that carry the same tag never share a bound.
 
 .. code-block:: systemverilog
 
@@ -199,6 +214,16 @@ The code ID of a candidate is ``unit_code_base + row x LANES + lane``. The
 controller announces a scan unit before its first row read, and may issue
 its rows from the cycle after the handshake. Until the unit's list is
 loaded its threshold is not valid, so its rows see no bound.
+
+The list registers hold each entry's distance less the query's summed
+minimum ``M``, so entry 15 shifted right by the query's shift is the list
+threshold in the sum's scale with no subtraction. A threshold of 2^13 or
+more is sent as 0x1FFF, which no sum exceeds. The top-k store holds the
+whole distance: ``M`` is added back as a list is written and taken off
+again as it is loaded. An empty slot (distance 0xFFFFFFFF, code ID
+0xFFFFFF) therefore loads as an entry of excess 0xFFFFFFFF less ``M``,
+which ranks after every real candidate and is written back as an empty
+slot.
 
 Lookup path and control
 -----------------------
@@ -295,9 +320,7 @@ Lookup bank and slices
 
 Slice ``i`` of quarter ``k`` holds subspace ``8k + i``, loaded by group
 ``i / 2`` from bits ``128 (i mod 2) + 127`` to ``128 (i mod 2)`` of store
-``k``. Each quarter has 4 load-group clock gates, one active-bank gate and
-one gate for its lookup pipeline, which runs while any of its stages holds
-a row.
+``k``. The clock gates of the quarters are listed under Clock gates.
 
 Lanes
 ~~~~~
@@ -328,8 +351,8 @@ Lanes
    );
 
 The lane passes its ``reset`` input to its ``pqs_survivor``, which registers
-it like every unit. The code buffer's clock is gated off in cycles without
-an access, and the row slot's clock in cycles without a load.
+it like every unit. The read capture, partial-sum and lane-sum registers
+run on the free clock.
 
 Code port
 ~~~~~~~~~
@@ -415,3 +438,41 @@ before it, and ``batch_queries`` changes only when that unit is accepted.
 ``unit_end_valid`` rises at the edge at which the survivor FIFOs take the
 unit's last row, and ``batch_end`` one edge after the ``unit_end_valid`` of
 the batch's last unit.
+
+Clock gates
+-----------
+
+Every gate is a ``pqs_clock_gate``. At 4 lanes the block has 40 gates. The
+carry register of ``pqs_code_in`` and its gate exist only with an odd
+``LANES``.
+
+=====================================  ===============================  ================================
+Gate                                   Enabled when                     Clocks
+=====================================  ===============================  ================================
+``pqs_lut_quarter.u_gate`` (4 each)    ``load_valid_q`` for group       load bank of the group's two
+                                       ``j``                            slices
+``pqs_lut_quarter.u_active_gate``      ``capture_first``, at a          active bank of the 8 slices
+                                       unit's first row
+``pqs_lut_quarter.u_pipe_gate``        any stage of the quarter's       code register, selects,
+                                       pipeline holds a row             carry-save words, partial sums
+``pqs_lane.u_buffer_gate``             ``buffer_enable``, a read or     the lane's code buffer SRAM
+                                       write registered at the macro
+``pqs_lane.u_slot_gate``               ``slot_load``                    the lane's 128-bit row slot
+``pqs_code_in.u_carry_gate``           ``carry_capture``                the carried upper code
+``pqs_topk.u_store_gate``              ``store_enable_q``               the top-k store SRAM
+``pqs_codebook.u_gate`` (2)            a write or read of the bank      one codebook SRAM
+``pqs_lut_store.u_gate`` (4)           a write of the store, or a       one LUT store SRAM
+                                       read of all four
+``pqs_lut_builder.u_datapath_gate``    a query is taken, or a table     the builder's registers without
+                                       is in the build pipeline         reset
+=====================================  ===============================  ================================
+
+Checks
+------
+
+The units carry concurrent assertions, which synthesis drops. Each unit
+enables its assertions only after its local reset has been high for 4
+cycles in a row and then fallen, from the first cycle out of reset on. From
+a random two-state start the reset pipeline alone can show up to 3 cycles of
+local reset, so a shorter run does not prove a reset. The registers that
+count it are read only by the assertions and start at zero in simulation.
