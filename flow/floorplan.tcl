@@ -26,15 +26,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the L from the area at the target utilization over the L-shaped core.
+# Size the L for the target utilization over the L-shaped core once layout
+# has added its cells: scan twins, trees, taps, hold and repair buffers.
 # With the die W by aspect*W, the notch a*W by b*aspect*W and a margin m all
 # round, the core is (W-2m)(aspect*W-2m) - a*b*aspect*W^2.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set grown_area [expr {$cell_area * (1.0 + $::env(LAYOUT_CELL_GROWTH) / 100.0)}]
 set aspect $::env(ASPECT_RATIO)
 set notch_x_share $::env(NOTCH_WIDTH_SHARE)
 set notch_y_share $::env(NOTCH_HEIGHT_SHARE)
 set margin $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_target [expr {($grown_area + $macro_area) / $utilization}]
 set quad_a [expr {$aspect * (1.0 - $notch_x_share * $notch_y_share)}]
 set quad_b [expr {-2.0 * $margin * (1.0 + $aspect)}]
 set quad_c [expr {4.0 * $margin * $margin - $core_target}]
@@ -83,9 +85,10 @@ foreach inst [$block getInsts] {
   if {$name eq "fakeram_256x128"} { set lane_height [expr {max($lane_height, $height_um)}] }
 }
 set array_band [expr {$height - $notch_height - 2 * $margin - $lut_height - $lane_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2" $cell_area $macro_area $core_target]
+puts [format "floorplan: cells %.0f um2, %.0f um2 after layout, macros %.0f um2, core target %.0f um2" \
+  $cell_area $grown_area $macro_area $core_target]
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L core %.0f um2, utilization %.1f%%" \
-  $width $height $notch_width $notch_height $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  $width $height $notch_width $notch_height $core_area [expr {100.0 * ($grown_area + $macro_area) / $core_area}]]
 puts [format "floorplan: north row %.1f um, array band %.1f um, lane row %.1f um, south-west part %.1f um" \
   $lut_height $array_band $lane_height [expr {$notch_height + $margin}]]
 if {$array_band < 30.0} {

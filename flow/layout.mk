@@ -11,48 +11,48 @@ define layout_stage
 	set -o pipefail; $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(L)/logs/$(1).log
 endef
 
-$(L)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+$(L)/1_floorplan.odb $(L)/1_floorplan.def &: $(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,floorplan)
 
-$(L)/2_macros.odb: $(L)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
+$(L)/2_macros.odb $(L)/2_macros.def &: $(L)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,macros)
 
-$(L)/3_pdn.odb: $(L)/2_macros.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(L)/3_pdn.odb $(L)/3_pdn.def &: $(L)/2_macros.odb flow/pdn.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,pdn)
 
-$(L)/4_pins.odb: $(L)/3_pdn.odb flow/pins.tcl $(LAYOUT_COMMON)
+$(L)/4_pins.odb $(L)/4_pins.def &: $(L)/3_pdn.odb flow/pins.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,pins)
 
-$(L)/5_scan.odb: $(L)/4_pins.odb flow/scan.tcl $(LAYOUT_COMMON)
+$(L)/5_scan.odb $(L)/5_scan.def &: $(L)/4_pins.odb flow/scan.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,scan)
 
-$(L)/6_place.def: $(L)/6_place.odb
-
-$(L)/6_place.odb: $(L)/5_scan.odb flow/place.tcl flow/stitch.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_COMMON)
+$(L)/6_place.odb $(L)/6_place.def &: $(L)/5_scan.odb flow/place.tcl flow/stitch.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_COMMON)
 	$(call layout_stage,place)
 
-$(L)/7_cts.odb: $(L)/6_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(L)/7_cts.odb $(L)/7_cts.def &: $(L)/6_place.odb flow/cts.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,cts)
 
-$(L)/8_groute.odb: $(L)/7_cts.odb flow/groute.tcl $(LAYOUT_COMMON)
+$(L)/8_groute.odb $(L)/8_groute.def &: $(L)/7_cts.odb flow/groute.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,groute)
 
-$(L)/9_route.odb: $(L)/8_groute.odb flow/route.tcl $(LAYOUT_COMMON)
+$(L)/9_route.odb $(L)/9_route.def &: $(L)/8_groute.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,route)
 
-$(L)/10_eco.odb: $(L)/9_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+$(L)/10_eco.odb $(L)/10_eco.def &: $(L)/9_route.odb flow/eco.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,eco)
 
-$(L)/11_final.odb: $(L)/10_eco.odb flow/final.tcl $(LAYOUT_COMMON)
+$(L)/11_final.odb $(L)/11_final.def &: $(L)/10_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,final)
-
-$(L)/11_final.def: $(L)/11_final.odb
 
 # Stream the layout with the cells' GDS; the kit has no GDS of the SRAMs,
 # which stay as empty cells
 $(L)/11_final.gds: $(L)/11_final.def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $(L)/11_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --gds $(CELL_GDS) --tech $(LAYER_MAP) --top $(TOP) --output $@
+
+# Static IR drop of the final layout
+layout-power: $(L)/11_final.odb flow/power.tcl
+	$(call layout_stage,power)
 
 # Stage targets
 layout-floorplan: $(L)/4_pins.odb
@@ -72,7 +72,7 @@ layout-picture:
 	python3 scripts/layout_picture.py --def $(PICTURE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --output $(L)/layout.png
 
-.PHONY: layout-floorplan layout-place layout-cts layout-route layout layout-check layout-picture
+.PHONY: layout-power layout-floorplan layout-place layout-cts layout-route layout layout-check layout-picture
 
 # The check must refuse the hand-written bad layout
 layout-check-case:

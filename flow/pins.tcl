@@ -20,7 +20,8 @@ set pin_length 0.4
 set setback $::env(NOTCH_PIN_SETBACK)
 
 # Returns the tracks of a layer between two coordinates, in microns, that
-# keep a pitch clear of the supply straps on that layer
+# keep two pitches clear of the supply straps on that layer, for the 0.072 um
+# that a wide strap asks of a pin's end
 proc free_tracks {layer_name low high} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -35,9 +36,9 @@ proc free_tracks {layer_name low high} {
       foreach wire [$swire getWires] {
         if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
         if {$vertical} {
-          lappend straps [list [expr {double([$wire xMin]) / $dbu - $pitch}] [expr {double([$wire xMax]) / $dbu + $pitch}]]
+          lappend straps [list [expr {double([$wire xMin]) / $dbu - 2 * $pitch}] [expr {double([$wire xMax]) / $dbu + 2 * $pitch}]]
         } else {
-          lappend straps [list [expr {double([$wire yMin]) / $dbu - $pitch}] [expr {double([$wire yMax]) / $dbu + $pitch}]]
+          lappend straps [list [expr {double([$wire yMin]) / $dbu - 2 * $pitch}] [expr {double([$wire yMax]) / $dbu + 2 * $pitch}]]
         }
       }
     }

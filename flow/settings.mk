@@ -39,6 +39,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*
 
 # Floorplan
 export CORE_UTILIZATION = 62
+export LAYOUT_CELL_GROWTH = 27
 export ASPECT_RATIO = 1.2
 export NOTCH_WIDTH_SHARE = 0.35
 export NOTCH_HEIGHT_SHARE = 0.30
@@ -56,15 +57,20 @@ export TAP_DISTANCE = 25
 # Power grid
 export PDN_RAIL_WIDTH = 0.018
 export PDN_M5_WIDTH = 0.12
-export PDN_M5_PITCH = 5.4
+export PDN_M5_PITCH = 2.7
 export PDN_M6_WIDTH = 0.288
-export PDN_M6_PITCH = 5.4
+export PDN_M6_PITCH = 2.7
 export PDN_M7_WIDTH = 0.544
-export PDN_M7_PITCH = 21.6
+export PDN_M7_PITCH = 5.4
 export PDN_M8_WIDTH = 1.6
-export PDN_M8_PITCH = 10.8
+export PDN_M8_PITCH = 5.4
 export PDN_M9_WIDTH = 1.6
-export PDN_M9_PITCH = 10.8
+export PDN_M9_PITCH = 5.4
+export M8_RESISTANCE = 8.4e-3
+export M9_RESISTANCE = 8.9e-3
+export BUMP_PITCH = 43.2
+export BUMP_SIZE = 1.6
+export SUPPLY_VOLTAGE = 0.63
 
 # Pins
 export CHAIN_PIN_LAYERS = M5 M7
@@ -82,6 +88,7 @@ export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.62
 export HOLD_MARGIN = 10
 export SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
 
 # Clock tree
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -259,10 +259,11 @@ def main():
         floorplan = read_def(args.floorplan_def)
         cells = area_of(floorplan["components"], ("CORE",))
         macros = area_of(floorplan["components"], ("BLOCK",))
-        sized = 100.0 * (cells + macros) / core_area
+        growth = float(settings["LAYOUT_CELL_GROWTH"])
+        sized = 100.0 * (cells * (1 + growth / 100) + macros) / core_area
         check.item("floorplan sizing", abs(sized - target) <= 1.0,
-                   f"synthesized cells {cells:.0f} um2 and macros {macros:.0f} um2 over the L core {core_area:.0f} um2: "
-                   f"{sized:.1f}% against {target:.0f}%")
+                   f"synthesized cells {cells:.0f} um2 grown by {growth:.0f}% and macros {macros:.0f} um2 "
+                   f"over the L core {core_area:.0f} um2: {sized:.1f}% against {target:.0f}%")
     else:
         check.item("floorplan sizing", False, "no floorplan DEF given, so the sizing from synthesis is not judged")
     placed = area_of(design["components"], ("CORE", "BLOCK", "CORE WELLTAP"))

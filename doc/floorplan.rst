@@ -1,0 +1,264 @@
+Floorplan
+=========
+
+The ``pqs`` block is an L: a rectangle about 1:1.2 wide to tall whose
+south-east corner, 35% of the width by 30% of the height, is cut away for
+the column's network stop. Rows run east to west in four bands, from north
+to south: the LUT stores, the lookup array, the lane buffers and, beside the
+notch, the south-west part with the chain's receive side, the builder, the
+codebooks and the top-k unit. A corridor along the west edge carries the
+chain through all four bands. The figures below are those of run R5 (Layout
+runs table), at 4 lanes, unless a run is named.
+
+You build the layout with ``make layout`` and check it with
+``make layout-check``. Each stage writes its database and DEF to
+``build/layout`` (``1_floorplan`` to ``11_final``), so a stage can start
+again from the one before it. The settings of every stage are in
+``flow/settings.mk``, in the order of the stages.
+
+Outline
+-------
+
+The outline is sized for 62% utilization, cells, taps and SRAMs over the
+L-shaped core, once layout has added its own cells: the scan twins of the
+flops, the scan-enable and clock trees, taps, and the hold and repair
+buffers. At 4 lanes the synthesized cells take 13,419 um2 and layout adds
+27% to them (run R3, from 13,419 to 17,042 um2 of placed cells and taps),
+so the floorplan stage sizes the core for 17,042 um2 of cells and 13,949
+um2 of SRAMs.
+
+With the die W by 1.2 W, the notch 0.35 W by 0.30 of the height and a core
+margin m of 1.08 um on every edge, the core is
+
+.. code-block:: text
+
+   (W - 2m)(1.2 W - 2m) - 0.35 x 0.30 x 1.2 W^2 = (17,042 + 13,949) / 0.62
+
+which gives W, and both sides are then rounded up to the site width (0.054
+um) and the row height (0.27 um). The notch's inner corner lands on the
+same grid.
+
+==================================  =======================
+Quantity                            Value
+==================================  =======================
+synthesized cells                   13,419 um2
+cells after layout (+27%)           17,042 um2
+SRAMs                               13,949 um2
+core target                         49,986 um2
+die                                 218.0 x 261.6 um
+notch                               76.3 x 78.6 um
+L-shaped core                       50,008 um2
+utilization, sized                  62.0%
+utilization, final layout (R5)      61.6%
+==================================  =======================
+
+The core margin of 1.08 um (four rows) keeps the rows of abutted instances
+apart. The notch has no rows and no grid, and a routing blockage covers it
+on every layer. The LEF that the final stage writes states the L by that
+blockage, an obstruction over the notch on every layer, since the platform's
+technology has no overlap layer. The DEF's die area is the L itself.
+
+Bands
+-----
+
+===============  ===========  =======  ================================================
+Band             Height (um)  Density  Contents
+===============  ===========  =======  ================================================
+north row        47.9         23.1%    the four LUT stores as two mirrored pairs,
+                                       chain stage 1 in the corridor
+array band       50.1         54.1%    load and active banks and the lookup slices
+lane row         84.0         41.7%    the lane buffers in two mirrored pairs, each
+                                       pair's lanes in its channel, chain stage 2 in
+                                       the corridor
+south-west part  79.7         52.5%    chain stage 3 and the receive buffer, the
+                                       builder, the codebooks, the top-k unit and store
+===============  ===========  =======  ================================================
+
+Density is the cell area whose origin lies in the band over the band's row
+area, after placement. The array band is 50.1 um tall because the lane row
+sits just above the notch and the LUT stores against the north edge:
+261.6 - 2 x 1.08 - 78.6 - 84.0 - 46.8. Run R5's trial global route found
+no overflow, and its densest spot was 120% of what detailed routing can fill
+over 3.5% of the die, at the pin edges of the LUT stores (Congestion at 4
+lanes).
+
+Chain corridor
+--------------
+
+The chain pins must lie within the west 60% of the south edge, which is
+65% of the full width, so within the west 39% of the width (85.0 um). At
+4 lanes the gap between the two LUT pairs, which the plan gave to the
+chain, lies east of that line, so the chain runs in a corridor along the
+west edge instead (``CHAIN_CORRIDOR``, 18.9 um, 350 sites). No SRAM enters
+it, in any band. Its width comes from the 258 pins of each chain edge on
+M5 at one track each, the tracks under the M5 straps left out, and from the
+global route, whose overflow at the turn of the bus into stage 3 fell from
+78 to 24 when the corridor grew from 14.04 to 18.9 um.
+
+The flow finds the three stages by tracing the netlist from the chain
+ports: stage 1 and the north credit register are the registers within a
+few gates of ``chain_in_*``, stage 3 and the south credit register those
+of ``chain_out_*``, and stage 2 the registers fed by the first and feeding
+the second. Each stage is guided into a region of the corridor sized for a
+quarter density: stage 1 under the north pins, stage 2 at mid-height and
+stage 3 over the south pins.
+
+SRAM placement
+--------------
+
+Every SRAM is at R0 or MY, since their signal pins are on M4, which runs
+horizontally, along the west edge at R0. The flow finds them by master and
+instance path (the lane, store and bank numbers in the path), in mirrored
+pairs: the west one at MY, the east one at R0, their pins facing the
+pair's channel. Each origin sits on the M4 pitch, so the pins stay on
+their tracks.
+
+=====================  ======  =======================  =========================================
+SRAMs                  Orient  x (um)                   Placement
+=====================  ======  =======================  =========================================
+LUT stores 0, 1        MY, R0  21.06, 68.36             west pair east of the corridor, against
+                                                        the north core edge, 14.04 um channel
+LUT stores 2, 3        MY, R0  136.40, 183.65           east pair against the north-east corner
+lane buffers 0, 1      MY, R0  21.06, 77.81             west pair, 40 um channel, y 79.68
+lane buffers 2, 3      MY, R0  143.32, 200.07           east pair over the notch, 40 um channel
+codebooks 0, 1         MY, R0  21.06, 48.60             south-west corner, 10.8 um channel
+top-k store            R0      123.88                   against the notch's east-facing edge
+=====================  ======  =======================  =========================================
+
+The lane channels are capped at 40 um (``LANE_CHANNEL_MAX``), and what is
+left of the row, 48.8 um, opens between its halves. That gap carries the
+wires between the south-west part and the lanes over the notch. With the
+pairs across the full width, lanes 1 and 2 stood back to back and those
+wires met in a 6 um slot beside the notch's corner (Congestion at 4 lanes).
+
+Rows are cut 1.08 um (four rows, 20 sites) from every SRAM, and taps stand
+at both ends of every row and every 25 um in it, so short rows beside a
+macro have theirs too. The LUT channels are 14.04 um wide, for the hold
+buffers of the 263 inputs of each store: a fakeram input needs about 50 ps
+of hold, about five buffers.
+
+Pins
+----
+
+==============================================  ==========================  ======  ===============
+Ports                                           Edge                        Layer   Spacing
+==============================================  ==========================  ======  ===============
+``chain_in_*`` (258)                            north, x 1.08 to 19.98 um   M5      one free track
+``chain_out_*`` (258)                           south, same x and layer     M5      one free track
+``code_*`` (261)                                notch, south-facing         M5      two tracks
+``result_*`` (67)                               notch, east-facing          M4      two tracks
+``clk``                                         west, y 170.1 um            M6
+``rst_n``, ``inst_id``, ``scan_*`` (38)         west                        M4, M6  four tracks
+==============================================  ==========================  ======  ===============
+
+Bit i of ``chain_in_data`` and ``chain_out_data`` share x and layer, as do
+the valid and credit pins, so abutted instances meet pin to pin. The chain
+pins take M5 tracks first and M7 tracks for the rest, and every pin keeps
+two tracks from the supply straps of its layer. The code pins are centred
+under the channel of the lanes over the notch, the result pins sit above
+the top-k store, and the clock is at mid-height of the full-width part.
+
+The code and result pins stand 0.096 um inside the notch's edges
+(``NOTCH_PIN_SETBACK``), because the router takes the notch for a wide
+obstruction: a pin on its edge shorts to it, and one closer than 0.072 um
+breaks the spacing to it (Notch pins). A top that places the network stop in
+the notch reaches each of these pins with a wire of that length.
+
+Power grid
+----------
+
+===========  ===========  ==========  ============================================
+Layer        Width (um)   Pitch (um)  Role
+===========  ===========  ==========  ============================================
+M1, M2       0.018        0.54        rails along the rows
+M5           0.12         2.7         straps, also over the SRAMs' M4 supply pins
+M6           0.288        2.7         straps
+M7           0.544        5.4         straps
+M8           1.6          5.4         power only
+M9           1.6          5.4         power only, the block's supply pins
+===========  ===========  ==========  ============================================
+
+Each pitch holds one VDD and one VSS strap. The SRAMs' M4 supply pins are
+joined to every M5 strap that crosses them. V6 cuts between M6 and M7 stand
+at 0.078 um and V8 cuts at 0.114 um, since the default arrays break the
+cut spacing. The bumps of the column are taken at a 43.2 um pitch, one
+source on an M9 strap of each net at every bump.
+
+The static drop was estimated by ``make layout-power`` on the final layout
+at the slow corner (0.63 V), with the flow's default activity (0.1 a cycle
+on every net), M8 and M9 given the extraction rules' resistance, and
+without the specification's added SRAM power.
+
+======================================  =========  ============  ============
+Grid (M5, M6, M7, M8, M9 pitch in um)   Power      Drop of VDD   Drop of VSS
+======================================  =========  ============  ============
+5.4, 5.4, 21.6, 10.8, 10.8 (run R3)     181 mW     5.93%         5.59%
+2.7, 2.7, 5.4, 5.4, 5.4 (run R5)        183 mW     1.93%         1.83%
+======================================  =========  ============  ============
+
+With sources on every M9 strap the first grid still dropped 5.2%, so the
+drop lay below M9, and the denser M5 to M9 straps took it under 2%. The
+margin is small, and the sign-off drop, which runs the workload's activity
+at the typical corner with the SRAM figures added, has not been run.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop becomes its SDFH twin, with the
+same D, CLK and QN, and every SE pin joins ``scan_en``. Registers without a
+twin stop the flow. After a first global placement the flops are cut into
+16 horizontal bands of equal count, one a chain; each chain runs east along
+the lower half of its band and back west along the upper half, so that both
+ends lie by the west edge, and its last QN drives ``scan_out`` through a
+buffer. The chains are 1,621 or 1,622 flops long. SDFH has QN only, so each
+chain inverts at every stage. No chain ends on a synchronizer's first
+stage; the design has none. ``scan_en`` gets its buffer tree from the
+design repair (about 1,700 buffers).
+
+Clock tree
+----------
+
+The clock enters on M6 at mid-height of the west edge. The tree is built
+with clock wires priced on M5 (19 ohm/um against the platform's average
+51), 24 sinks a cluster within 40 um, and a skew bound of 30 ps. Every SRAM
+clock pin and every clock gate is in the tree. In run R5 the SRAM clock
+pins arrived at 292 to 300 ps at the slow corner, within the registers'
+265 to 330 ps (derates included), so they are not on a tree of their own.
+The insertion of 330 ps stays under the 380 ps of the specification. After
+the tree the constraints are read again with ``::clock_tree_built`` set,
+so that the port budgets count from the mean clock arrival, and timing is
+repaired.
+
+Timing and routing
+------------------
+
+The flow times the functional and shift modes at the slow corner (SS) for
+setup and the fast corner (FF) for hold, each with the SRAMs' typical
+views. In the functional mode it holds ``scan_en`` low, as sign-off does.
+Signal routing uses M2 to M7 and the clock M4 to M7, M1 only for pin
+access, and M8 and M9 carry power only. The global route keeps 25% of M2
+and M3 and 10% of M4 to M7 in hand. Detailed routing starts only when the
+slow corner misses by less than 5% of the period, and a scripted ECO on
+the routed database repairs what extraction shows and reroutes.
+
+Check
+-----
+
+``make layout-check`` holds the placed layout and the settings to this
+plan: the L and its shares, the sizing, the notch's rows, cells, grid and
+blockages, every pin's edge and the chain pins' shared x within the west
+39%, the SRAMs' count and orientation, the 16 chains traced from
+``scan_in`` to ``scan_out`` with equal lengths and every flop on one, the
+``scan_en`` tree, and signal layers up to M7. ``make layout-check-case``
+shows it refusing a hand-written bad layout.
+
+Open points
+-----------
+
+* The static drop is estimated with a default activity and without the
+  specification's SRAM power; the sign-off drop has not been run.
+* The clock skew at port registers has not been measured against the
+  specification's limit.
+* The SRAMs have no GDS in the kit: the merged GDS holds them as empty
+  cells under their names.
+* The flow has not been run at 8 lanes past placement.

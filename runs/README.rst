@@ -1,0 +1,42 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow (``make layout-place`` and on) at
+full size. WNS and TNS are setup at the slow corner (SS) in the functional
+mode, hold is the worst hold slack over both corners, with ideal clocks up
+to placement and the built tree from the clock tree on. Overflow is the
+global router's total over its derated capacity, and DRC the router's
+violations left after detailed routing. Utilization is cells, taps and SRAMs
+over the L-shaped core. The SRAMs have a typical view only, so every slack
+on an SRAM path is an estimate. The records that decided something are
+listed under the table.
+
+=====  =====  =========  =================  ==========  =========  =======  ========  =====  =================
+Run    Lanes  Registers  Stage reached      WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Die (um), util.
+=====  =====  =========  =================  ==========  =========  =======  ========  =====  =================
+P1     8      32,624     placement          -96.1       -1,255,917 -7.8     n/m       n/m    241.0 x 289.4
+P2     8      32,890     placement          -2.8        -7.3       -6.5     n/m       n/m    241.5 x 290.0
+P3     8      33,052     placement          +16.3       0          -6.7     0 (1)     n/m    241.5 x 290.0, 67.3%
+P4     8      33,183     placement          +22.3       0          -7.8     0 (1)     n/m    241.8 x 290.3, 67.3%
+P5     4      25,919     pins (failed)      n/m         n/m        n/m      n/m       n/m    204.9 x 246.0
+G1     4      25,919     global route       +8.2        0          +10.9    267       n/m    204.9 x 246.0
+G2     4      25,910     global route       +13.4       0          +10.0    109       n/m    205.0 x 246.2
+G3     4      25,910     global route       +19.4       0          +10.2    78        n/m    205.0 x 246.2
+G4     4      25,910     global route       +12.2       0          +10.4    24        n/m    205.0 x 246.2
+G5     4      25,910     global route       +15.5       0          +10.2    41        n/m    205.0 x 246.2
+R1     4      25,910     detailed route     +30.5       0          +5.4     0         1,315  205.0 x 246.2
+R2     4      25,910     detailed route     +34.1       0          +7.0     0         656    205.0 x 246.2
+R3     4      25,910     detailed route     +19.6       0          -0.3     0         2      205.0 x 246.2
+=====  =====  =========  =================  ==========  =========  =======  ========  =====  =================
+
+(1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
+and 0.10 on M4 to M7. n/m: not measured in that run.
+
+Records
+-------
+
+* First placement (runs P1 to P5): scan_en in the functional mode, the
+  chains' ends, the band densities and the worst paths.
+* Congestion at 4 lanes (runs G1 to G5): the notch corner, the chain
+  corridor and the SRAM pin edges.
+* Notch pins (runs R1 to R3): the router's spacing to the notch.
