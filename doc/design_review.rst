@@ -225,4 +225,5 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
        gap and stage 1 lie inside it.
      - First placement (pin sides and offsets checked by the floorplan
        check in CI)
-     - open
+     - passed (floorplan check on the placed layout of run R6: 258 chain
+       pairs at equal x, all west of 85.02 um, 39% of the width)
