@@ -194,6 +194,7 @@ Grid (M5, M6, M7, M8, M9 pitch in um)   Power      Drop of VDD   Drop of VSS
 ======================================  =========  ============  ============
 5.4, 5.4, 21.6, 10.8, 10.8 (run R3)     181 mW     5.93%         5.59%
 2.7, 2.7, 5.4, 5.4, 5.4 (run R5)        183 mW     1.93%         1.83%
+2.7, 2.7, 5.4, 5.4, 5.4 (run R6)        183 mW     1.94%         1.93%
 ======================================  =========  ============  ============
 
 With sources on every M9 strap the first grid still dropped 5.2%, so the
@@ -237,9 +238,14 @@ setup and the fast corner (FF) for hold, each with the SRAMs' typical
 views. In the functional mode it holds ``scan_en`` low, as sign-off does.
 Signal routing uses M2 to M7 and the clock M4 to M7, M1 only for pin
 access, and M8 and M9 carry power only. The global route keeps 25% of M2
-and M3 and 10% of M4 to M7 in hand. Detailed routing starts only when the
-slow corner misses by less than 5% of the period, and a scripted ECO on
-the routed database repairs what extraction shows and reroutes.
+and M3 and 10% of M4 to M7 in hand. The router stops on overflow only where
+edges are short of real tracks, so runs R5 and R6 went on with 3 and 2
+tracks over the derated capacity and none over the real one. Detailed
+routing starts only when the slow corner misses by less than 5% of the
+period. A scripted ECO on the routed database repairs what extraction shows
+and reroutes; a design that meets timing on extracted wires, as run R6 did
+(23.1 ps of setup slack at SS, 6.3 ps of hold at FF, no router marker), is
+left as it is.
 
 Check
 -----

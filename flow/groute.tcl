@@ -7,7 +7,7 @@ setup_timing
 
 # Route with a margin on each layer: the platform's on M2 and M3, less above,
 # where over the SRAMs the pin edges' gcells overflowed by a track at 0.25.
-# Without -allow_congestion the route stops on overflow.
+# Without -allow_congestion the route stops where edges lack real tracks.
 foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }

@@ -5,9 +5,9 @@ read_stage 8_groute
 set ::clock_tree_built 1
 setup_timing
 
-# Route in detail only from a global route without overflow, which stops
-# with an error, and with timing nearly met, since the router spends hours
-# on a design that is still moving
+# Route in detail only from a global route without overflow (it stops
+# where edges lack real tracks) and with timing nearly met, since the router
+# spends hours on a design that is still moving
 foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }

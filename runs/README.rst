@@ -26,7 +26,10 @@ G4     4      25,910     global route       +12.2       0          +10.4    24  
 G5     4      25,910     global route       +15.5       0          +10.2    41        n/m    205.0 x 246.2
 R1     4      25,910     detailed route     +30.5       0          +5.4     0         1,315  205.0 x 246.2
 R2     4      25,910     detailed route     +34.1       0          +7.0     0         656    205.0 x 246.2
-R3     4      25,910     detailed route     +19.6       0          -0.3     0         2      205.0 x 246.2
+R3     4      25,910     final              +19.6       0          +12.3    0         2      205.0 x 246.2, 70.1%
+R4     4      25,910     final              +20.7       0          +11.3    0         2      218.0 x 261.6, 61.6%
+R5     4      25,939     final              +18.9       0          +11.7    3         9      218.0 x 261.6, 61.6%
+R6     4      25,939     final              +23.1       0          +6.3     2         0      218.0 x 261.6, 61.6%
 =====  =====  =========  =================  ==========  =========  =======  ========  =====  =================
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
@@ -40,3 +43,11 @@ Records
 * Congestion at 4 lanes (runs G1 to G5): the notch corner, the chain
   corridor and the SRAM pin edges.
 * Notch pins (runs R1 to R3): the router's spacing to the notch.
+* Power grid (runs R3 to R6): the static drop and the denser straps.
+
+From run R4 the outline is sized for the cells after layout (27% over the
+synthesized ones, measured in run R3), from run R5 the grid has the denser
+straps, and from run R6 the pins keep two tracks from the straps and the
+ECO leaves a design that meets timing as it is. Figures of runs R3 to R6 are
+at the final stage on extracted wires. Hold of run R3 to R5 is after an ECO
+that padded hold to 10 ps (R3) or 2 ps.
