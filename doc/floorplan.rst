@@ -213,8 +213,8 @@ the lower half of its band and back west along the upper half, so that both
 ends lie by the west edge, and its last QN drives ``scan_out`` through a
 buffer. The chains are 1,621 or 1,622 flops long. SDFH has QN only, so each
 chain inverts at every stage. No chain ends on a synchronizer's first
-stage; the design has none. ``scan_en`` gets its buffer tree from the
-design repair (about 1,700 buffers).
+stage; the design has none. ``scan_en`` gets its tree from the
+design repair (1,399 buffers and inverters after placement in run R6).
 
 Clock tree
 ----------
@@ -263,8 +263,9 @@ Open points
 
 * The static drop is estimated with a default activity and without the
   specification's SRAM power; the sign-off drop has not been run.
-* The clock skew at port registers has not been measured against the
-  specification's limit.
+* The clock skew at the port registers, which the sign-off timing judges,
+  has not been through a sign-off run. An early sign-off run on the placed
+  layout (constraints and taps) passed.
 * The SRAMs have no GDS in the kit: the merged GDS holds them as empty
   cells under their names.
 * The flow has not been run at 8 lanes past placement.
