@@ -214,7 +214,7 @@ ends lie by the west edge, and its last QN drives ``scan_out`` through a
 buffer. The chains are 1,621 or 1,622 flops long. SDFH has QN only, so each
 chain inverts at every stage. No chain ends on a synchronizer's first
 stage; the design has none. ``scan_en`` gets its tree from the
-design repair (1,399 buffers and inverters after placement in run R6).
+design repair (1,399 buffers and inverters at 4 lanes).
 
 Clock tree
 ----------
