@@ -189,11 +189,22 @@ module pqs_chain_rx (
     end
   end
 
-  // Check that credits keep the buffer from overflowing
-  always_ff @(posedge clk) begin
-    if (!reset_local) begin
-      assert (!(beat_valid && (buffer_count == 4'd8)));
-    end
+  // Arm the checks only after reset_local has been high for four cycles in a
+  // row, since a random start can show three from the reset pipeline alone.
+  // Only the checks read these registers, so synthesis drops them and their
+  // start values serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_local === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
   end
+
+  assign checks_armed = reset_local === 1'b0 && (reset_seen || &reset_history);
+
+  // Check that credits keep the buffer from overflowing
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_armed) !(beat_valid && (buffer_count == 4'd8)));
 
 endmodule

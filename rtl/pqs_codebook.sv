@@ -83,11 +83,22 @@ module pqs_codebook (
     end
   end
 
-  // Check that a swap never meets a load
-  always_ff @(posedge clk) begin
-    if (!reset_local) begin
-      assert (!(swap && (write_valid || standby_loading)));
-    end
+  // Arm the checks only after reset_local has been high for four cycles in a
+  // row, since a random start can show three from the reset pipeline alone.
+  // Only the checks read these registers, so synthesis drops them and their
+  // start values serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_local === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
   end
+
+  assign checks_armed = reset_local === 1'b0 && (reset_seen || &reset_history);
+
+  // Check that a swap never meets a load
+  no_swap_during_load: assert property (@(posedge clk) disable iff (!checks_armed) !(swap && (write_valid || standby_loading)));
 
 endmodule

@@ -47,11 +47,22 @@ module pqs_lut_store (
     );
   end
 
-  // Check that builds and scans never overlap
-  always_ff @(posedge clk) begin
-    if (!reset_local) begin
-      assert (!(read_valid && write_valid));
-    end
+  // Arm the checks only after reset_local has been high for four cycles in a
+  // row, since a random start can show three from the reset pipeline alone.
+  // Only the checks read these registers, so synthesis drops them and their
+  // start values serve simulation alone.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+  logic       checks_armed;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_local === 1'b1};
+    reset_seen <= reset_seen || &reset_history;
   end
+
+  assign checks_armed = reset_local === 1'b0 && (reset_seen || &reset_history);
+
+  // Check that builds and scans never overlap
+  no_read_with_write: assert property (@(posedge clk) disable iff (!checks_armed) !(read_valid && write_valid));
 
 endmodule
