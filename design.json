@@ -36,7 +36,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=basic", "+test=prune", "+test=short_block", "+test=sram_rewrite", "+test=stall", "+test=backpressure", "+test=reset", "+test=codebook_order", "+test=xcheck"]
+    "plusargs": ["+test=workload", "+test=basic", "+test=prune", "+test=short_block", "+test=sram_rewrite", "+test=stall", "+test=backpressure", "+test=reset", "+test=codebook_order", "+test=xcheck", "+test=reset_random"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pqs_model.py",

@@ -59,4 +59,4 @@ workload = "test=workload"
 top = "pqs_column_tb"
 files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x256.sv", "tb/pqs_tb_pkg.sv", "tb/pqs_column_tb.sv"]
 inc = ["tb"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+test=reset_mid +seed=1"]

@@ -54,6 +54,7 @@ module pqs_column_tb;
   end
 
   // Run state
+  string  test_name = "column";
   real    period_ns = 0.6779;
   int     seed = 1;
   int     cycle = 0;
@@ -62,6 +63,11 @@ module pqs_column_tb;
   bit     ending = 1'b0;
   int     reset_left = 0;
   bit     reset_acted = 1'b0;
+  bit     rst_ring [16] = '{default: 1'b0};
+  bit     code_offer_in_reset = 1'b0;
+  bit     result_ready_in_reset = 1'b0;
+  bit     chain_junk_in_reset = 1'b0;
+  int     chain_junk_sent = 0;
   pqs_random data_random = new(1);
   pqs_random timing_random = new(2);
 
@@ -72,6 +78,9 @@ module pqs_column_tb;
   int     first_credit_cycle = -1;
   int     ring_valid [COLUMN+1][8];
   logic [255:0] ring_data [COLUMN+1][8];
+  int     link_beats [COLUMN];
+  int     link_credits [COLUMN];
+  int     last_chain_cycle = -1;
 
   code_beat_t code_queue [COLUMN][$];
   bit     ready_before [COLUMN];
@@ -80,6 +89,9 @@ module pqs_column_tb;
   int     blocks_written [COLUMN];
   int     blocks_ended [COLUMN];
   int     beats_in_block [COLUMN];
+  int     first_code_cycle [COLUMN];
+  int     last_code_cycle = -1;
+  int     last_result_cycle = -1;
 
   typedef struct packed {
     logic [63:0] word;
@@ -107,8 +119,31 @@ module pqs_column_tb;
     end
   endfunction
 
+  // rst_n as driven in a cycle; the edge before cycle 1 also saw it low
+  function automatic bit rst_seen(int at);
+    if (at < 1) return 1'b0;
+    return rst_ring[at % 16];
+  endfunction
+
+  // Reset the head's chain source, the code sources and the result sinks with the column
+  function automatic void reset_sources();
+    chain_queue.delete();
+    chain_credits = 0;
+    first_credit_cycle = -1;
+    for (int i = 0; i < COLUMN; i++) begin
+      code_queue[i].delete();
+      expected[i].delete();
+      ready_rises[i].delete();
+      blocks_written[i] = 0;
+      blocks_ended[i] = 0;
+      beats_in_block[i] = 0;
+      first_code_cycle[i] = -1;
+    end
+  endfunction
+
   function automatic void drive_inputs();
     if (reset_left > 0) begin
+      if (rst_n) reset_sources();
       rst_n = 1'b0;
       reset_left--;
     end else begin
@@ -124,14 +159,24 @@ module pqs_column_tb;
       chain_beats_sent++;
     end
 
+    // Headers without credits while the column is in reset, which it must drop
+    if (chain_junk_in_reset && !rst_seen(cycle - 3)) begin
+      link_valid[0] = 1'b1;
+      link_data[0][3:0] = 4'(1 + timing_random.below(2));
+      chain_junk_sent++;
+    end
+
+    // Code sources may offer in the last cycles of reset and result sinks take while the column is in reset
     for (int i = 0; i < COLUMN; i++) begin
-      code_valid[i] = rst_n && code_queue[i].size() > 0;
+      code_valid[i] = (rst_n || (code_offer_in_reset && reset_left < 8)) && code_queue[i].size() > 0;
       {code_last[i], code_keep[i], code_data[i]} = code_queue[i].size() > 0 ? code_queue[i][0] : '0;
-      result_ready[i] = rst_n;
+      result_ready[i] = rst_n || (result_ready_in_reset && !rst_seen(cycle - 4));
     end
   endfunction
 
   function automatic void sample_outputs();
+    bit in_reset;
+    rst_ring[cycle % 16] = rst_n;
     if (cycle >= 5 && !rst_n) reset_acted = 1'b1;
     for (int i = 0; i <= COLUMN; i++) begin
       ring_valid[i][cycle % 8] = link_valid[i] === 1'b1;
@@ -139,15 +184,46 @@ module pqs_column_tb;
     end
     if (!reset_acted) return;
 
-    // Every instance forwards every beat 3 cycles later, unchanged
+    // The column is in reset 3 cycles after rst_n, so outputs show it one cycle later
+    in_reset = !rst_seen(cycle - 4);
     for (int i = 0; i < COLUMN; i++) begin
-      if (cycle >= 3 && rst_n) begin
-        if (ring_valid[i + 1][cycle % 8] != ring_valid[i][(cycle - 3) % 8])
-          fail($sformatf("instance %0d: chain_out_valid %b, beat sent at cycle %0d valid %b",
-                         i, link_valid[i + 1], cycle - 3, ring_valid[i][(cycle - 3) % 8]));
+      if ($isunknown({code_ready[i], result_valid[i], link_credit[i], link_valid[i + 1]}))
+        fail($sformatf("instance %0d: unknown control output: code_ready %b result_valid %b chain_in_credit %b chain_out_valid %b",
+                       i, code_ready[i], result_valid[i], link_credit[i], link_valid[i + 1]));
+      if (in_reset && (code_ready[i] !== 1'b0 || result_valid[i] !== 1'b0 || link_credit[i] !== 1'b0 || link_valid[i + 1] !== 1'b0))
+        fail($sformatf("instance %0d: port active in reset: code_ready %b result_valid %b chain_in_credit %b chain_out_valid %b",
+                       i, code_ready[i], result_valid[i], link_credit[i], link_valid[i + 1]));
+    end
+
+    // Every instance forwards every beat 3 cycles later, unchanged, unless one of the 3 edges was in reset
+    for (int i = 0; i < COLUMN; i++) begin
+      if (cycle >= 3) begin
+        bit due;
+        due = ring_valid[i][(cycle - 3) % 8] && rst_seen(cycle - 6) && rst_seen(cycle - 5) && rst_seen(cycle - 4);
+        if (ring_valid[i + 1][cycle % 8] != due)
+          fail($sformatf("instance %0d: chain_out_valid %b, beat sent at cycle %0d valid %b, expected %b",
+                         i, link_valid[i + 1], cycle - 3, ring_valid[i][(cycle - 3) % 8], due));
         else if (ring_valid[i + 1][cycle % 8] && ring_data[i + 1][cycle % 8] !== ring_data[i][(cycle - 3) % 8])
           fail($sformatf("instance %0d: chain beat of cycle %0d changed", i, cycle - 3));
       end
+      if (ring_valid[i][cycle % 8]) last_chain_cycle = cycle;
+    end
+
+    // Credits on every link since reset: at most 8 and the beats taken, and never more than came from below
+    for (int i = 0; i < COLUMN; i++) begin
+      if (in_reset) begin
+        link_beats[i] = 0;
+        link_credits[i] = 0;
+      end else begin
+        if (ring_valid[i][cycle % 8] && rst_seen(cycle - 3)) link_beats[i]++;
+        if (link_credit[i] === 1'b1) link_credits[i]++;
+      end
+    end
+    for (int i = 0; i < COLUMN; i++) begin
+      if (link_credits[i] > 8 + link_beats[i])
+        fail($sformatf("instance %0d: %0d credits returned for %0d beats since reset", i, link_credits[i], link_beats[i]));
+      if (i < COLUMN - 1 && link_credits[i] > link_credits[i + 1])
+        fail($sformatf("instance %0d: %0d credits returned, %0d came from below", i, link_credits[i], link_credits[i + 1]));
     end
 
     // Credits at the head
@@ -169,6 +245,8 @@ module pqs_column_tb;
       valid_before[i] = code_valid[i];
       if (code_valid[i] && code_ready[i] === 1'b1) begin
         code_beat_t beat;
+        if (first_code_cycle[i] < 0) first_code_cycle[i] = cycle;
+        last_code_cycle = cycle;
         beat = code_queue[i].pop_front();
         beats_in_block[i]++;
         if (beat.last || beats_in_block[i] == BLOCK_BEATS) begin
@@ -179,6 +257,7 @@ module pqs_column_tb;
 
       if (result_valid[i] === 1'b1 && result_ready[i]) begin
         results_received++;
+        last_result_cycle = cycle;
         if (expected[i].size() == 0) begin
           fail($sformatf("instance %0d: unexpected result %h", i, result_data[i]));
         end else begin
@@ -230,8 +309,9 @@ module pqs_column_tb;
     end
   endtask
 
-  // Queue one batch: the same queries for the column, own codes for every instance
-  task automatic queue_batch(int queries, int codes, codebook_t codebooks [COLUMN]);
+  // Queue one batch: the same queries for the column, own codes for every instance.
+  // A codebook packet for one instance can follow one of the query packets.
+  task automatic queue_batch(int queries, int codes, codebook_t codebooks [COLUMN], int book_after = -1, int book_target = 0);
     dims_t dims [16];
     int shifts [16];
     pqs_batch batch;
@@ -243,7 +323,12 @@ module pqs_column_tb;
       batch = new(i, queries, codebooks[i]);
       for (int q = 0; q < queries; q++) batch.set_query(q, dims[q], i == 0 ? -1 : shifts[q]);
       if (i == 0) for (int q = 0; q < queries; q++) shifts[q] = batch.shift[q];
-      if (i == 0) for (int q = 0; q < queries; q++) for (int b = 0; b < 5; b++) chain_queue.push_back(batch.query_beat(q, b));
+      if (i == 0) begin
+        for (int q = 0; q < queries; q++) begin
+          for (int b = 0; b < 5; b++) chain_queue.push_back(batch.query_beat(q, b));
+          if (q == book_after) queue_codebook(book_target, data_random.codebook());
+        end
+      end
       for (int n = 0; n < codes; n++) batch.add_code(data_random.code());
       batch.finish(data_random.code());
       foreach (batch.beats[k]) code_queue[i].push_back(batch.beats[k]);
@@ -253,30 +338,58 @@ module pqs_column_tb;
     end
   endtask
 
-  initial begin : main
+  function automatic void queue_codebook(int target, codebook_t codebook);
+    chain_queue.push_back(codebook_header(target));
+    for (int b = 0; b < 64; b++) chain_queue.push_back(codebook[256*b +: 256]);
+  endfunction
+
+  // Queue a new codebook for every instance
+  task automatic queue_codebooks(output codebook_t codebooks [COLUMN]);
+    for (int i = 0; i < COLUMN; i++) begin
+      codebooks[i] = data_random.codebook();
+      queue_codebook(i, codebooks[i]);
+    end
+  endtask
+
+  task automatic wait_results(int count, int limit);
+    int waited;
+    waited = 0;
+    while (results_received < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("timeout: %0d of %0d results", results_received, count));
+        end_run();
+      end
+    end
+  endtask
+
+  // Check that every instance has returned all its slots and the head holds its 8 credits
+  task automatic check_credits_back();
+    int waited;
+    bit back;
+    waited = 0;
+    back = 1'b0;
+    while (!back && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      back = chain_credits == 8;
+      for (int i = 0; i < COLUMN; i++) back &= link_credits[i] == 8 + link_beats[i];
+    end
+    repeat (16) @(posedge clk);
+    if (chain_credits != 8) fail($sformatf("the head holds %0d credits at the end, expected 8", chain_credits));
+    for (int i = 0; i < COLUMN; i++)
+      if (link_credits[i] != 8 + link_beats[i])
+        fail($sformatf("instance %0d: %0d credits returned for %0d beats since reset, expected %0d",
+                       i, link_credits[i], link_beats[i], 8 + link_beats[i]));
+    $display("cycle %0d: every instance returned 8 credits and one for each beat since reset", cycle);
+  endtask
+
+  // Credits after power-up, a credit's round trip, 16 codebooks and the build of a batch that follows a batch
+  task automatic test_column();
     codebook_t codebooks [COLUMN];
     int sent_at;
     int waited;
     int released;
-    void'($value$plusargs("seed=%d", seed));
-    data_random = new(seed);
-    timing_random = new(seed + 7919);
-    for (int i = 0; i < COLUMN; i++) begin
-      ready_before[i] = 1'b0;
-      valid_before[i] = 1'b0;
-      code_valid[i] = 1'b0;
-      code_data[i] = '0;
-      code_keep[i] = '0;
-      code_last[i] = 1'b0;
-      result_ready[i] = 1'b0;
-      blocks_written[i] = 0;
-      blocks_ended[i] = 0;
-      beats_in_block[i] = 0;
-    end
-    link_valid[0] = 1'b0;
-    link_data[0] = '0;
-    for (int i = 0; i <= COLUMN; i++) for (int k = 0; k < 8; k++) ring_valid[i][k] = 0;
-    $display("column of %0d instances, seed %0d, period %0.4f ns", COLUMN, seed, period_ns);
 
     // Reset the column and its head together
     reset_left = 20;
@@ -302,11 +415,7 @@ module pqs_column_tb;
     $display("cycle %0d: credit round trip %0d cycles", cycle, cycle - sent_at);
 
     // A codebook for every instance
-    for (int i = 0; i < COLUMN; i++) begin
-      codebooks[i] = data_random.codebook();
-      chain_queue.push_back(codebook_header(i));
-      for (int b = 0; b < 64; b++) chain_queue.push_back(codebooks[i][256*b +: 256]);
-    end
+    queue_codebooks(codebooks);
     sent_at = cycle;
     while (chain_queue.size() > 0) @(posedge clk);
     $display("cycle %0d: 16 codebooks sent in %0d cycles", cycle, cycle - sent_at);
@@ -314,14 +423,7 @@ module pqs_column_tb;
     // A 4-query batch, then a 16-query batch whose build follows it
     queue_batch(4, BLOCK_CODES - 156, codebooks);
     queue_batch(16, 2 * BLOCK_CODES + 10, codebooks);
-    waited = 0;
-    while (results_received < COLUMN * (4 + 16) * 16) begin
-      @(posedge clk);
-      if (++waited > 30000) begin
-        fail($sformatf("timeout: %0d of %0d results", results_received, COLUMN * 20 * 16));
-        end_run();
-      end
-    end
+    wait_results(COLUMN * (4 + 16) * 16, 30000);
 
     // The rise at the end of the 4-query batch, then the rise at the end of the next batch's first block
     for (int i = 0; i < COLUMN; i++) begin
@@ -334,6 +436,135 @@ module pqs_column_tb;
     end
     for (int i = 0; i < COLUMN; i++)
       if (expected[i].size() != 0) fail($sformatf("instance %0d: %0d results missing", i, expected[i].size()));
+    check_credits_back();
+  endtask
+
+  // Reset of the whole column at the specification's minimum length, in the readout of one batch while the
+  // next batch's query packets, a codebook packet and its codes are in transfer; new traffic from the first cycle
+  task automatic test_reset_mid();
+    codebook_t codebooks [COLUMN];
+    int results_before;
+    int threshold;
+    int waited;
+    int reset_cycle;
+    int released;
+    int links_busy;
+    int first_code;
+    int last_code;
+    cycle_limit = 40000;
+    code_offer_in_reset = 1'b1;
+    result_ready_in_reset = 1'b1;
+
+    reset_left = 20;
+    @(posedge clk);
+    while (!rst_n) @(posedge clk);
+    wait_until_credits(8, 400);
+    $display("cycle %0d: 8 credits at the head after power-up", cycle);
+
+    // Load the column, then one batch to read out and one to build behind it
+    queue_codebooks(codebooks);
+    while (chain_queue.size() > 0) @(posedge clk);
+    $display("cycle %0d: 16 codebooks sent", cycle);
+    queue_batch(4, BLOCK_CODES - 40, codebooks);
+    queue_batch(4, 2 * BLOCK_CODES + 50, codebooks, 1, timing_random.below(COLUMN));
+    results_before = results_received;
+    $display("cycle %0d: a 4-query batch of one block, then a 4-query batch of 3 blocks with a codebook packet after its query 1",
+             cycle);
+
+    // Wait for a random point of the readout at which every kind of transfer was seen in the last 4 cycles
+    threshold = results_before + 1 + timing_random.below(COLUMN * 4 * 16 - 2 * COLUMN);
+    waited = 0;
+    while (results_received < threshold || cycle - last_chain_cycle > 4 || cycle - last_code_cycle > 4 ||
+           cycle - last_result_cycle > 4) begin
+      @(posedge clk);
+      if (++waited > 8000) begin
+        fail($sformatf("bench: no cycle after %0d results with chain, code and result transfers together", threshold));
+        end_run();
+      end
+    end
+    links_busy = 0;
+    for (int i = 0; i <= COLUMN; i++) links_busy += link_valid[i] === 1'b1;
+    $display("cycle %0d: %0d results of the first batch taken, %0d chain links busy, %0d chain beats in the head's queue",
+             cycle, results_received - results_before, links_busy, chain_queue.size());
+
+    // Assert rst_n for the minimum length with junk headers on the chain
+    chain_junk_in_reset = 1'b1;
+    reset_left = 16;
+    @(posedge clk);
+    while (rst_n) @(posedge clk);
+    reset_cycle = cycle;
+    results_before = results_received;
+    $display("cycle %0d: rst_n low for 16 cycles", cycle);
+
+    // Queue the traffic after reset while it is held, so that codes are offered from its last cycles
+    queue_codebooks(codebooks);
+    queue_batch(4, BLOCK_CODES + 77, codebooks);
+    while (!rst_n) @(posedge clk);
+    released = cycle;
+    $display("cycle %0d: rst_n high after %0d cycles, the column leaves reset 3 cycles later", cycle, released - reset_cycle);
+    repeat (8) @(posedge clk);
+    chain_junk_in_reset = 1'b0;
+    $display("cycle %0d: %0d junk headers driven while the column was in reset", cycle, chain_junk_sent);
+
+    // First transfers after reset
+    waited = 0;
+    while (first_credit_cycle < 0) begin
+      @(posedge clk);
+      if (++waited > 400) begin
+        fail("no credit at the head after reset");
+        end_run();
+      end
+    end
+    $display("cycle %0d: first credit at the head %0d cycles after rst_n rose", cycle, first_credit_cycle - released);
+    first_code = -1;
+    last_code = -1;
+    for (int i = 0; i < COLUMN; i++) begin
+      if (first_code_cycle[i] < 0) begin
+        fail($sformatf("instance %0d: no code beat taken after reset", i));
+      end else begin
+        if (first_code < 0 || first_code_cycle[i] < first_code) first_code = first_code_cycle[i];
+        if (first_code_cycle[i] > last_code) last_code = first_code_cycle[i];
+      end
+    end
+    $display("cycle %0d: first code beat taken %0d to %0d cycles after rst_n rose", cycle, first_code - released, last_code - released);
+
+    wait_results(results_before + COLUMN * 4 * 16, 20000);
+    for (int i = 0; i < COLUMN; i++)
+      if (expected[i].size() != 0) fail($sformatf("instance %0d: %0d results missing", i, expected[i].size()));
+    $display("cycle %0d: every instance's results after reset checked", cycle);
+    check_credits_back();
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    data_random = new(seed);
+    timing_random = new(seed + 7919);
+    for (int i = 0; i < COLUMN; i++) begin
+      ready_before[i] = 1'b0;
+      valid_before[i] = 1'b0;
+      code_valid[i] = 1'b0;
+      code_data[i] = '0;
+      code_keep[i] = '0;
+      code_last[i] = 1'b0;
+      result_ready[i] = 1'b0;
+      blocks_written[i] = 0;
+      blocks_ended[i] = 0;
+      beats_in_block[i] = 0;
+      first_code_cycle[i] = -1;
+      link_beats[i] = 0;
+      link_credits[i] = 0;
+    end
+    link_valid[0] = 1'b0;
+    link_data[0] = '0;
+    for (int i = 0; i <= COLUMN; i++) for (int k = 0; k < 8; k++) ring_valid[i][k] = 0;
+    $display("column of %0d instances, test %s, seed %0d, period %0.4f ns", COLUMN, test_name, seed, period_ns);
+
+    case (test_name)
+      "column":    test_column();
+      "reset_mid": test_reset_mid();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
     end_run();
   end
 

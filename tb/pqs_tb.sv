@@ -89,6 +89,9 @@ module pqs_tb;
   logic [255:0] chain_data_ring [8] = '{default: '0};
   int     downstream_mode = 0;
   int     downstream_delay_max = 8;
+  int     downstream_wake_min = 5;
+  int     downstream_wake_span = 24;
+  int     downstream_credit_percent = 60;
   int     downstream_returnable = 0;
   int     downstream_wake = -1;
   bit     downstream_busy [8] = '{default: 1'b0};
@@ -98,6 +101,7 @@ module pqs_tb;
   int     dut_credits_returned = 0;
   int     credit_latency_checks = 0;
   int     credit_latency_seen = 0;
+  int     last_chain_cycle = -1;
 
   // Code source
   code_beat_t code_queue [$];
@@ -111,6 +115,7 @@ module pqs_tb;
   bit     code_pause = 1'b0;
   bit     code_offer_in_reset = 1'b0;
   int     code_beats_accepted = 0;
+  int     last_code_cycle = -1;
   bit     code_ready_before = 1'b0;
   bit     code_valid_before = 1'b0;
 
@@ -128,6 +133,7 @@ module pqs_tb;
   bit     result_hold = 1'b0;
   bit     result_ready_in_reset = 1'b0;
   int     results_received = 0;
+  int     last_result_cycle = -1;
   int     batches_done = 0;
   bit     result_waiting = 1'b0;
   logic [63:0] result_data_before = '0;
@@ -140,6 +146,14 @@ module pqs_tb;
   logic [3:0] inst_id_next = 4'd5;
   logic [3:0] inst_id_seen = 4'd5;
   int     strap_hold = 0;
+
+  // Beats and credit pulses without credit, driven only while the block is in reset
+  bit     chain_junk_in_reset = 1'b0;
+  bit     credit_junk_in_reset = 1'b0;
+  bit     chain_junk = 1'b0;
+  bit     credit_junk = 1'b0;
+  int     chain_junk_sent = 0;
+  int     credit_junk_sent = 0;
 
   // Scoreboard state of the chain stream
   codebook_t stream_codebook = '0;
@@ -230,7 +244,7 @@ module pqs_tb;
       reset_left--;
       inst_id = inst_id_next;
     end else begin
-      if (!rst_n) downstream_wake = cycle + 5 + timing_random.below(24);
+      if (!rst_n) downstream_wake = cycle + downstream_wake_min + timing_random.below(downstream_wake_span);
       rst_n = 1'b1;
     end
 
@@ -243,6 +257,16 @@ module pqs_tb;
       chain_in_data = chain_queue.pop_front();
       chain_credits--;
       chain_beats_sent++;
+    end
+
+    // A header with no credit at every edge that the block spends in reset
+    chain_junk = 1'b0;
+    if (chain_junk_in_reset && !rst_at(3)) begin
+      chain_in_valid = 1'b1;
+      chain_in_data[3:0] = 4'(1 + timing_random.below(2));
+      chain_in_data[7:4] = inst_id_next;
+      chain_junk = 1'b1;
+      chain_junk_sent++;
     end
 
     // Credits of the instance below
@@ -260,13 +284,19 @@ module pqs_tb;
           downstream_returnable++;
         end
       end
-      if (rst_n && downstream_returnable > 0 && timing_random.below(100) < 60) begin
+      if (rst_n && downstream_returnable > 0 && timing_random.below(100) < downstream_credit_percent) begin
         chain_out_credit = 1'b1;
         downstream_returnable--;
         downstream_credits_given++;
       end
     end
-    downstream_pulse_ring[cycle % 8] = chain_out_credit;
+    credit_junk = 1'b0;
+    if (credit_junk_in_reset && !rst_at(3) && !chain_out_credit) begin
+      chain_out_credit = 1'b1;
+      credit_junk = 1'b1;
+      credit_junk_sent++;
+    end
+    downstream_pulse_ring[cycle % 8] = chain_out_credit && !credit_junk;
 
     // Code beat, held until taken
     if (!rst_n && !(code_offer_in_reset && reset_left < 8)) code_presenting = 1'b0;
@@ -313,11 +343,12 @@ module pqs_tb;
     bit in_reset;
     bit near_reset;
     rst_ring[cycle % 32] = rst_n;
-    in_reset = cycle >= 4 && !rst_at(3) && !rst_at(4);
+    // The block is in reset from 3 cycles after rst_n falls until 3 cycles after it rises, seen one cycle later
+    in_reset = cycle >= 4 && !rst_at(4);
     near_reset = 1'b0;
     for (int i = 0; i < 8; i++) near_reset |= !rst_at(i);
     if (!reset_acted && in_reset) reset_acted = 1'b1;
-    chain_in_ring[cycle % 8] = chain_in_valid;
+    chain_in_ring[cycle % 8] = chain_in_valid && !chain_junk;
     chain_data_ring[cycle % 8] = chain_in_data;
 
     // Strap rule: inst_id changes only in a reset of at least 16 cycles
@@ -361,6 +392,7 @@ module pqs_tb;
           fail($sformatf("chain beat of cycle %0d forwarded changed: sent %h seen %h",
                          cycle - 3, chain_data_ring[(cycle - 3) % 8], chain_out_data));
         chain_beats_forwarded++;
+        last_chain_cycle = cycle;
       end else if (chain_in_ring[(cycle - 3) % 8] && !near_reset) begin
         fail($sformatf("chain beat sent at cycle %0d was not forwarded 3 cycles later", cycle - 3));
       end
@@ -418,6 +450,7 @@ module pqs_tb;
       void'(code_delay_queue.pop_front());
       code_presenting = 1'b0;
       code_beats_accepted++;
+      last_code_cycle = cycle;
       if (blocks_written < TIMED_BLOCKS && beats_in_block == 0) begin
         block_batch[blocks_written] = batch;
         block_number[blocks_written] = block_in_batch;
@@ -451,6 +484,7 @@ module pqs_tb;
 
     if (result_valid === 1'b1 && result_ready && rst_n) begin
       results_received++;
+      last_result_cycle = cycle;
       if (expected.size() == 0) begin
         fail($sformatf("unexpected result %s, last %b", describe(result_data), result_last));
       end else begin
@@ -636,6 +670,7 @@ module pqs_tb;
       "stall":          test_stall();
       "backpressure":   test_backpressure();
       "reset":          test_reset();
+      "reset_random":   test_reset_random();
       "codebook_order": test_codebook_order();
       "xcheck":         test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));

@@ -510,6 +510,121 @@
     finish_test(20000);
   endtask
 
+  // Wait for a cycle with a chain, a code and a result transfer in the last 4 cycles, past a number of results
+  task automatic wait_all_busy(int results_mark, bit with_held_result, int limit);
+    int waited;
+    waited = 0;
+    while (results_received < results_mark || cycle - last_chain_cycle > 4 || cycle - last_code_cycle > 4 ||
+           cycle - last_result_cycle > 4 || (with_held_result && !result_waiting)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("bench: no cycle past %0d results with chain, code and result transfers together", results_mark));
+        end_run();
+      end
+    end
+  endtask
+
+  // Check the first code beat after a reset, offered since the reset's last cycles
+  task automatic check_first_code(int released);
+    int mark;
+    mark = code_beats_accepted;
+    `WAIT_UNTIL(code_beats_accepted > mark, 64, "the first code beat after reset")
+    if (cycle - released < 3) fail($sformatf("code beat taken %0d cycles after rst_n rose, in reset", cycle - released));
+    $display("cycle %0d: first code beat taken %0d cycles after rst_n rose", cycle, cycle - released);
+  endtask
+
+  // Resets at the minimum length at random points of full traffic, with headers and credit pulses
+  // driven at every edge in reset. Each round finishes one batch, then resets in the readout of the
+  // next, at a cycle with chain, code and result transfers, while a third batch's packets and codes
+  // are in transfer. After the resets come, in turn: a credit from below at the first edge out of
+  // reset, the 8 credits awaited before any beat, a held result cut by the reset, and a second reset
+  // right after the first code beat.
+  task automatic test_reset_random();
+    pqs_batch batch;
+    int done;
+    int released;
+    int base;
+    cycle_limit = 80000;
+    downstream_mode = 1;
+    chain_gap_percent = 60;
+    code_offer_in_reset = 1'b1;
+    result_ready_in_reset = 1'b1;
+    reset_block(20);
+    wait_reset_credits();
+    chain_junk_in_reset = 1'b1;
+    credit_junk_in_reset = 1'b1;
+    send_codebook(inst_id_next, data_random.codebook());
+
+    for (int round = 0; round < 4; round++) begin
+      // Queue a batch to finish, one to cut and one behind it with codebook packets among its queries
+      run_batch(4, BLOCK_CODES - data_random.below(64), batch);
+      done = batches_done;
+      run_batch(4, BLOCK_CODES - data_random.below(64), batch);
+      batch = new_batch(4);
+      send_queries(batch, 0, 2);
+      send_codebook(inst_id_next, data_random.codebook());
+      send_foreign_codebook();
+      send_foreign_codebook();
+      send_queries(batch, 2, 2);
+      add_random_codes(batch, 2 * BLOCK_CODES + data_random.below(200));
+      close_batch(batch, data_random.code());
+      release_codes(batch);
+      describe_batch(batch, ", three codebook packets after its query 1");
+
+      // Check the accesses after the previous round's reset
+      if (round > 0) begin
+        wait_reset_end();
+        released = cycle;
+        check_first_code(released);
+        if (round == 1) begin
+          `WAIT_UNTIL(credit_latency_checks == 0, 400, "8 credits from below checked through")
+          $display("cycle %0d: credit from below in the first cycle out of reset returned 2 cycles later", cycle);
+          downstream_wake_min = 5;
+          downstream_wake_span = 24;
+          downstream_credit_percent = 60;
+        end
+        if (round == 2) begin
+          wait_reset_credits();
+          chain_pause = 1'b0;
+        end
+        if (round == 3) result_ready_percent = 100;
+      end
+
+      // Reset in the second batch's readout
+      wait_batches(done + 1, 20000);
+      if (round == 2) result_ready_percent = 40;
+      base = results_received;
+      wait_all_busy(base + 1 + timing_random.below(48), round == 2, 20000);
+      $display("cycle %0d: reset %0d after %0d results of the batch in readout%s", cycle, round,
+               results_received - base, round == 2 ? ", a result held" : "");
+      start_reset(16);
+      case (round)
+        0: begin
+          downstream_wake_min = 3;
+          downstream_wake_span = 1;
+          downstream_credit_percent = 100;
+        end
+        1: chain_pause = 1'b1;
+        default: ;
+      endcase
+      send_codebook(inst_id_next, data_random.codebook());
+    end
+
+    // A second reset right after the first code beat of the last one
+    run_batch(4, 300, batch);
+    wait_reset_end();
+    released = cycle;
+    check_first_code(released);
+    start_reset(16);
+    send_codebook(inst_id_next, data_random.codebook());
+    run_batch(4, BLOCK_CODES + 33, batch);
+    wait_reset_end();
+    released = cycle;
+    check_first_code(released);
+    finish_test(20000);
+    $display("%0d junk headers and %0d junk credit pulses driven while the block was in reset", chain_junk_sent, credit_junk_sent);
+  endtask
+
   // Codebook packets inside a batch's queries and behind the next batch's first query
   task automatic test_codebook_order();
     pqs_batch batch [3];
