@@ -143,8 +143,8 @@ Pins
 ==============================================  ==========================  ======  ===============
 Ports                                           Edge                        Layer   Spacing
 ==============================================  ==========================  ======  ===============
-``chain_in_*`` (258)                            north, x 1.08 to 19.98 um   M5      one free track
-``chain_out_*`` (258)                           south, same x and layer     M5      one free track
+``chain_in_*`` (258)                            north, x 1.08 to 19.98 um   M5      free tracks
+``chain_out_*`` (258)                           south, same x and layer     M5      free tracks
 ``code_*`` (261)                                notch, south-facing         M5      two tracks
 ``result_*`` (67)                               notch, east-facing          M4      two tracks
 ``clk``                                         west, y 170.1 um            M6
@@ -154,9 +154,11 @@ Ports                                           Edge                        Laye
 Bit i of ``chain_in_data`` and ``chain_out_data`` share x and layer, as do
 the valid and credit pins, so abutted instances meet pin to pin. The chain
 pins take M5 tracks first and M7 tracks for the rest, and every pin keeps
-two tracks from the supply straps of its layer. The code pins are centred
-under the channel of the lanes over the notch, the result pins sit above
-the top-k store, and the clock is at mid-height of the full-width part.
+two tracks from the supply straps of its layer. The chain pins are spread
+evenly over the free tracks of the corridor, so that most of them stand on
+neighbouring tracks. The code pins are centred under the channel of the
+lanes over the notch, the result pins sit above the top-k store, and the
+clock is at mid-height of the full-width part.
 
 The code and result pins stand 0.096 um inside the notch's edges
 (``NOTCH_PIN_SETBACK``), because the router takes the notch for a wide
@@ -219,16 +221,16 @@ design repair (1,399 buffers and inverters at 4 lanes).
 Clock tree
 ----------
 
-The clock enters on M6 at mid-height of the west edge. The tree is built
-with clock wires priced on M5 (19 ohm/um against the platform's average
-51), 24 sinks a cluster within 40 um, and a skew bound of 30 ps. Every SRAM
-clock pin and every clock gate is in the tree. In run R5 the SRAM clock
-pins arrived at 292 to 300 ps at the slow corner, within the registers'
-265 to 330 ps (derates included), so they are not on a tree of their own.
-The insertion of 330 ps stays under the 380 ps of the specification. After
-the tree the constraints are read again with ``::clock_tree_built`` set,
-so that the port budgets count from the mean clock arrival, and timing is
-repaired.
+The clock enters on M6 on the west edge, at mid-height of the full-width
+part. The tree is built with clock wires priced on M5 (19 ohm/um against the
+platform's average 51), 24 sinks a cluster within 40 um, and a skew bound of
+30 ps. Every SRAM clock pin and every clock gate is in the tree. In run R5
+the SRAM clock pins arrived at 292 to 300 ps at the slow corner, within the
+registers' 265 to 330 ps (derates included), so they are not on a tree of
+their own. The insertion of 330 ps stays under the 380 ps of the
+specification. After the tree the constraints are read again with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+clock arrival, and timing is repaired.
 
 Timing and routing
 ------------------

@@ -71,17 +71,20 @@ Each unit is one module, and the RTL has one module a file.
 Unit                  Function
 ====================  ========================================================
 ``pqs_chain``         3 register stages from ``chain_in_*`` to
-                      ``chain_out_*``, never stalled, and the credit path
-                      north with a register at each edge
-``pqs_chain_rx``      8-beat receive buffer, packet decoder, query register,
+                      ``chain_out_*``, never stalled, the credit path
+                      north with a register at each edge, and the
                       freed-slot and credit counters
+``pqs_chain_rx``      8-beat receive buffer, packet decoder and query
+                      register
 ``pqs_codebook``      two 256x64 codebooks, active and standby
 ``pqs_lut_builder``   table build, 2 entries a cycle
 ``pqs_lut_store``     four 64x256 stores of the batch's 16 tables
-``pqs_lut_bank``      load bank and active bank, 4,096 flops each
-``pqs_lut_slice``     one subspace's active entries and the ``LANES``
-                      16-to-1 selects that read them, with each quarter's
-                      partial sums
+``pqs_lut_bank``      load bank and active bank, 4,096 flops each, in
+                      four quarters
+``pqs_lut_quarter``   eight slices, their clock gates and each lane's
+                      partial sum of the quarter's 8 entries
+``pqs_lut_slice``     one subspace's load and active entries and the
+                      ``LANES`` 16-to-1 selects that read them
 ``pqs_lane``          code buffer, read pipeline, lane sum and the lane's
                       ``pqs_survivor`` (pruning compare, local bound, FIFO)
 ``pqs_code_in``       code port, row collection, short-block marking
@@ -95,11 +98,12 @@ Unit                  Function
 Lookup pipeline
 ~~~~~~~~~~~~~~~
 
-A row read takes about 8 cycles from the lane buffer to the pruning
-compare, through these registers in order: the read capture beside the
-buffer, the code register in the array quarter, the 16-to-1 selects, each
-quarter's partial sum of 8 entries, the lane sum, and the compare, whose
-survivors enter the FIFO. The stages are retimed from placed timing. The
+A row read takes 8 cycles from the lane buffer to the pruning compare,
+through these registers in order: the read capture beside the buffer, the
+code register in the array quarter, the 16-to-1 selects, two sums of four
+entries, each quarter's partial sum of 8 entries, the partial sums beside
+the lane, and the lane sum. The compare follows, and its survivors enter
+the FIFO. The Unit interfaces document gives the edge of every stage. The
 survivor FIFO depth holds for a pipeline of up to 12 cycles (see Survivor
 FIFOs).
 
@@ -137,12 +141,19 @@ Survivor FIFOs
 ~~~~~~~~~~~~~~
 
 Each lane has its own FIFO of 32 entries of ``{unit, row, sum}``
-(5 + 7 + 13 bits). Each cycle the arbiter drops every FIFO head that fails
-its unit's threshold at no cost, then inserts one passing head, oldest unit
-first. A unit's list is written back to the top-k store only after its last
-row has passed the compare and its last entry has left every FIFO. The
-controller issues no row read while any FIFO has fewer free entries than
-the rows in flight, including the one it would issue.
+(5 + 7 + 13 bits), and its head waits in a register of its own. The lane's
+``pqs_survivor`` registers the two list thresholds and the global bound
+(the largest of the lanes' local bounds) once, and compares both the
+arriving row and its head with these copies. A
+head whose sum is now above a bound of its own unit is dropped by the
+survivor itself, and the next entry becomes the head at the same edge, so
+a candidate that no longer passes costs no arbiter cycle. The arbiter in
+``pqs_topk`` sees only the heads that remain and inserts one a cycle, from
+the older unit first and from the lanes in turn. A unit's list is written
+back to the top-k store only after its last row has passed the compare and
+its last entry has left every FIFO. The controller issues no row read while
+any FIFO has fewer free entries than the rows in flight, including the one
+it would issue. The head register is not counted among the free entries.
 
 The depth was chosen with the scan cycle model (Survivor FIFO sizing run
 record). At 4 lanes, on 20 seeds of uniformly random data, 32 entries kept
@@ -286,7 +297,8 @@ Chain
 -----
 
 The chain forwards every beat exactly 3 cycles after it enters, in every
-instance, so the column stays aligned. Stage 1 sits along the north pins,
+instance, so the column stays aligned. The three stages sit in the chain
+corridor on the west edge (see Floorplan), stage 1 along the north pins,
 stage 2 at mid-height and stage 3 along the south pins. The chain's port
 budgets alone do not compose across an abutment. An instance's output path
 (stage 3 to ``chain_out_*``) and the next instance's input path
@@ -411,28 +423,32 @@ Clock gates
 ~~~~~~~~~~~
 
 Every gate is a ``pqs_clock_gate``, and ``scan_en`` is the test enable of
-every gate.
+every gate. At 4 lanes the block has 40 gates, listed by instance in the
+Unit interfaces document.
 
-==================================  ================================================
-Gate                                Enabled
-==================================  ================================================
-load bank, one per row group        while its rows load from the LUT stores
-active bank                         in the cycle of the copy at a query boundary
-lane pipeline stage groups          while rows are in flight, never cut for a stall
-LUT builder                         while a table is built
-codebook SRAMs (2)                  while the bank is read by the builder or written
-LUT store SRAMs (4)                 for table writes and the 4 reads of a query
-top-k store SRAM                    for list reads, writes and the readout
-==================================  ================================================
+====================================  ================================================
+Gate                                  Enabled
+====================================  ================================================
+load bank, one per row group (16)     while its rows load from the LUT stores
+active bank, one per quarter (4)      for the copy at a unit's first row
+quarter pipeline, one per quarter     while any stage of the quarter's pipeline holds a
+(4)                                   row, never cut for a stall
+lane code buffer SRAMs (4)            for a read or write of the buffer
+lane row slots (4)                    while the slot loads a row from the code port
+LUT builder                           while a query is taken or a table is built
+codebook SRAMs (2)                    while the bank is read by the builder or written
+LUT store SRAMs (4)                   for table writes and the 4 reads of a query
+top-k store SRAM                      for list reads, writes and the readout
+====================================  ================================================
 
 Scan
 ~~~~
 
-The design is full scan. Every flop, 25,611 in the synthesis at 4 lanes
-(First synthesis run record, rerun), is on one of 16 chains of equal
-length, stitched by location after the first global placement, with
-``scan_in`` and ``scan_out`` on the west edge. A chain of about 1,600 flops
-shifts in about 8.0 us at 200 MHz.
+The design is full scan. Every flop, 25,939 in the netlist of layout runs
+R5 and R6 (Layout runs table), is on one of 16 chains of equal length,
+stitched by location after the first global placement, with ``scan_in``
+and ``scan_out`` on the west edge. A chain of 1,621 or 1,622 flops shifts
+in about 8.1 us at 200 MHz.
 
 Power
 -----
@@ -461,9 +477,10 @@ sign-off run on the workload's activity. The static IR drop must be at most
 2% of the supply on each rail, VDD and VSS, with those SRAM figures. The
 block is signed off as one level, and the 2% is its own budget.
 
-The grid uses M1 and M2 rails, M5 and M6 straps that also cross each SRAM's
-M4 supply pins, and M8 and M9, which carry only power. Signal routing uses
-M1 to M7. The notch has no grid.
+The grid uses M1 and M2 rails, M5, M6 and M7 straps, with the M5 straps
+joined to each SRAM's M4 supply pins, and M8 and M9, which carry only
+power. Signal routing uses M2 to M7, and M1 only for pin access. The notch
+has no grid.
 
 Floorplan
 ---------
@@ -471,82 +488,45 @@ Floorplan
 The outline is an L about 1:1.2 wide to tall, with the south-east corner
 (35% of the width and 30% of the height) cut away for the column's network
 stop. The notch has no rows, no grid and a routing blockage on every layer,
-and the LEF states the L shape.
+and the LEF states the L shape. This section gives the arrangement, and the
+Floorplan document gives the layout as built, with its coordinates and the
+derivation of its sizes.
 
 Outline
 ~~~~~~~
 
-The outline is sized for 62% utilization, cells and SRAMs together, over
-the L-shaped core, once layout has added its own cells. The synthesis at 4
-lanes (First synthesis run record, rerun after the RTL changes) gives
-13,333 um2 of logic. Layout adds to it:
-
-* the scan twins of the 25,611 flops, each SDFHx1 0.27 um wider than its
-  DFFHQNx1, 1,867 um2 or 14% of the logic;
-* the scan enable and clock trees, the tap cells, the hold buffers at the
-  fast corner, and the buffers that repair the high-fanout nets synthesis
-  leaves to layout (the carry-save load enable reaches 144 pins).
-
-A margin of 25% on the logic covers both, 14% for the scan twins and 11%
-for the rest, so the estimate is 16,666 um2 of cells. The SRAMs take
-13,949 um2 as placed (4 x 1,404.5 + 3 x 702.2 + 4 x 1,556.1 from their
-LEF outlines).
-
-==========================================  ===========================
-Quantity                                    Value
-==========================================  ===========================
-core area at 62%                            (16,666 + 13,949) / 0.62
-                                            = 49,380 um2
-die, W by 1.2 W, core margin 1.08 um        216.6 x 260.0 um
-notch (35% by 30%)                          75.9 x 78.0 um
-L core                                      49,386 um2, 62.0%
-cell density outside the SRAMs              47%
-==========================================  ===========================
-
-The die's width follows from
-``1.2 (1 - 0.35 x 0.30) W^2 - 4.75 W + 4.67 = 49,380``,
-and both sides are snapped to the site width (0.054 um) and row height
-(0.27 um). At the plan's 8 lanes the same rule gave 228.4 x 274.3 um with a
-notch of 80.0 x 82.4 um, from the plan's 14,500 um2 of cells and 19,567 um2
-of SRAMs.
-
-The layout flow derives its outline with the same equation in its
-floorplan script (``CORE_UTILIZATION``, ``ASPECT_RATIO`` and the notch
-shares in its settings), but from the cell area of the netlist that it
-reads, the synthesized one, with no margin. At 4 lanes that gives
-(13,333 + 13,949) / 0.62 = 44,003 um2 of core, a die of about 204.7 x
-245.7 um and a notch of about 71.7 x 73.7 um, with an array band of about
-39 um. That smaller outline is the one that is built. If layout adds the
-25% above, its utilization ends near 69.5%, over the 62% target, so the
-outline must be taken from this derivation or the flow given the margin.
-Neither outline has been placed at 4 lanes.
+The outline is sized for 62% utilization, cells, taps and SRAMs together,
+over the L-shaped core, once layout has added its own cells (the scan
+twins of the flops, the scan-enable and clock trees, the taps, and the hold
+and repair buffers). The floorplan stage takes the cell area of the
+synthesized netlist, grows it by the 27% that layout added in run R3
+(``LAYOUT_CELL_GROWTH``), adds the 13,949 um2 of the SRAMs and solves for
+the width of a die W by 1.2 W with a core margin of 1.08 um. At 4 lanes
+the die is 218.0 x 261.6 um.
 
 Rows from north to south
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ============  ===========================================
-Row                Height (um)   Contents
-=================  ============  ===========================================
-north row          46.8          the four LUT stores as two mirrored pairs,
-                                 the chain gap with stage 1, load-bank flops
-                                 in the channels
-array band         about 49      load and active banks and the lookup slices
-                                 in four quarters under their stores
-lane row           84.0          the 4 lane buffers as two mirrored pairs,
-                                 each pair's two lanes in its channel, chain
-                                 stage 2 in the channel of lanes 0 and 1, the
-                                 code port logic in the channel of lanes 2
-                                 and 3 above the notch
-south-west part    78.0          stage 3 and the south chain pins, receive
-                                 buffer and decoder, builder, the two
-                                 codebooks, the top-k unit and its store
-=================  ============  ===========================================
+=================  ==========================================================
+Row                Contents
+=================  ==========================================================
+north row          the four LUT stores as two mirrored pairs against the
+                   north edge, chain stage 1 in the corridor
+array band         load and active banks and the lookup slices in four
+                   quarters under their stores
+lane row           the 4 lane buffers as two mirrored pairs, each pair's two
+                   lanes in its channel, the code port logic in the channel
+                   of lanes 2 and 3 above the notch, chain stage 2 in the
+                   corridor
+south-west part    receive buffer and decoder, builder, the two codebooks,
+                   the top-k unit and its store, chain stage 3 and the south
+                   chain pins in the corridor
+=================  ==========================================================
 
-The lane row sits just above the notch's south-facing edge, so the array
-band takes what remains: 260.0 - 2 x 1.08 - 78.0 - 84.0 - 46.8 is about
-49 um. This band is the congestion risk, since every lane's selects draw on
-all 4,096 bits of the active bank, and its local density and overflow are
-read at the first placement.
+The lane row sits just above the notch's south-facing edge and the LUT
+stores against the north edge, so the array band takes the height that
+remains, about 50 um. This band is the congestion risk, since every lane's
+selects draw on all 4,096 bits of the active bank.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -555,59 +535,55 @@ Every SRAM is placed at R0 or MY. The signal pins of all three macros are
 on M4 along the macro's west edge at R0, and M4 runs horizontally, so a
 turned macro's pins could not be reached. Macros therefore go in mirrored
 pairs, the west one at MY and the east one at R0, with their pins facing a
-shared vertical channel.
+shared vertical channel. No SRAM enters the chain corridor.
 
 =====================  ======================================================
 SRAMs                  Placement
 =====================  ======================================================
-LUT stores 0, 1        west pair against the west core edge, 8.64 um channel,
-                       x 1.1 to 76.2 um
-LUT stores 2, 3        east pair against the east core edge, x 140.4 to
-                       215.6 um
-lane buffers 0 to 3    two pairs across the full width, lanes 1 and 2
-                       back to back, channels of about 74 um (x 17.8 to
-                       91.5 um and 125.0 to 198.7 um)
-codebooks              mirrored pair in the south-west corner, 10.8 um
-                       channel
+LUT stores 0, 1        west pair against the corridor and the north edge
+LUT stores 2, 3        east pair in the north-east corner
+lane buffers 0, 1      west pair against the corridor
+lane buffers 2, 3      east pair over the notch, against the east edge
+codebooks              mirrored pair in the south-west corner, against the
+                       corridor
 top-k store            R0 against the notch's east-facing edge, pins west
 =====================  ======================================================
+
+The lane channels are capped at 40 um, and the rest of the lane row opens
+between the two pairs, where the wires between the south-west part and the
+lanes over the notch pass.
 
 Pins
 ~~~~
 
-==================================================  ========================  ========
-Ports                                               Edge                      Layers
-==================================================  ========================  ========
-``chain_in_*``                                      north, x below 84.5 um    M5, M7
-``chain_out_*``                                     south, same x as north    M5, M7
-``code_*``                                          notch, south-facing       M5, M7
-``result_*``                                        notch, east-facing        M4, M6
-``clk``, ``rst_n``, ``inst_id``, ``scan_*``         west                      M4, M6
-==================================================  ========================  ========
+==================================================  ==========================  ========
+Ports                                               Edge                        Layers
+==================================================  ==========================  ========
+``chain_in_*``                                      north, in the corridor      M5
+``chain_out_*``                                     south, same x as north      M5
+``code_*``                                          notch, south-facing         M5
+``result_*``                                        notch, east-facing          M4
+``clk``                                             west                        M6
+``rst_n``, ``inst_id``, ``scan_*``                  west                        M4, M6
+==================================================  ==========================  ========
 
 The chain pins of the north and the south edge lie at identical x offsets,
 so that instances abut. The south edge is only 65% of the full width, so the
 window that both edges share is the west 60% of the south edge, 39% of the
-full width (84.5 um for the estimate). The 258 north chain pins (256 data
-bits, valid and credit) need 12.4 um on every M5 track, or 6.2 um of M5 and
-8.3 um of M7 with half on each.
+full width (``CHAIN_PIN_SHARE``, 85.0 um). At 4 lanes the gap between the
+two LUT pairs lies east of that line, so the chain pins and all three
+chain stages sit in a corridor along the west edge instead, 18.9 um wide
+(``CHAIN_CORRIDOR``), from the core margin at 1.08 um to 19.98 um. The 258
+pins of each edge (256 data bits, valid and credit) fit on the corridor's
+free M5 tracks, and the pin placement would put any that did not fit on
+M7. Stage 1 lies under the north pins, stage 2 at mid-height in the lane
+row and stage 3 over the south pins, so the chain bus runs straight down
+the corridor.
 
-At 4 lanes the window no longer holds them in the chain gap alone. With the
-west LUT pair ending at 76.2 um and its halo of 1.08 um, the gap inside the
-window is about 7.2 um, whose free M5 and M7 tracks between the supply
-straps number about 245 to 255, short of the 258 pins. With the flow's
-smaller outline the window ends at 79.8 um and the gap is about 2.5 um.
-The pins therefore extend west over store 1 on M5 and M7, which the stores
-do not obstruct, and stage 1 sits in the gap and in the array band below
-it. The layout flow's pin placement takes the gap alone, and it has not
-been run at 4 lanes.
-
-The chain bus crosses the block on M5 and M7 over the SRAMs, with stage 2
-at mid-height in the lane row, where the channel of lanes 0 and 1 (x 17.8
-to 91.5 um) lies under the window. The builder's 256-bit bus to the LUT
-stores crosses the array band on M5 to M7 with a register stage, and the
-code path runs from the notch edge along the lane row with a register
-stage in each half.
+The builder's 256-bit bus to the LUT stores crosses the array band from
+the builder's output register, and the code path runs from the notch edge
+through the code port's beat register and each lane's row slot to the lane
+buffers.
 
 Verification
 ------------
@@ -625,9 +601,8 @@ Status
 ------
 
 RTL freeze is not declared. The lane count was set at the first synthesis,
-and the outline above rests on its cell area with an estimated margin for
-layout. It will be recomputed from the first placement at 4 lanes. The
-FIFO and power figures are model and typical-view estimates until the
-sign-off run measures them. The block time has been measured once on the
-RTL by the testbench's workload run (2,179 cycles, commits d47ff09 and
-28519f7).
+and the outline is sized from the synthesized cell area with the growth
+that layout showed in run R3. The FIFO and power figures are model and
+typical-view estimates until the sign-off run measures them. The block time
+has been measured once on the RTL by the testbench's workload run (2,179
+cycles, commits d47ff09 and 28519f7).

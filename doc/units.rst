@@ -76,6 +76,7 @@ the read and is never held.
    module pqs_lut_builder (
      input  logic          clk,
      input  logic          reset,
+     input  logic          scan_en,
      input  logic          query_valid,
      input  logic [3:0]    query_index,
      input  logic [3:0]    query_shift,
@@ -167,7 +168,7 @@ that carry the same tag never share a bound.
      output logic [6:0]       head_row,
      output logic [12:0]      head_sum,
      input  logic             head_pop,
-     output logic [6:0]       free_entries      // DEPTH less the entries held
+     output logic [6:0]       free_entries      // DEPTH less the entries behind the head
    );
 
    module pqs_topk #(
