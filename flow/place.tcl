@@ -120,6 +120,10 @@ guide chain_stage2 $middle $guide_x [expr {($height - $middle_depth) / 2}] [expr
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 source [file dirname [info script]]/stitch.tcl
 
+# Buffer every data port, the scan ports among them once they are stitched,
+# so that no port meets logic directly and each port's load is one cell
+buffer_ports -inputs -outputs
+
 # Place again with timing and routes in view
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -incremental
 

@@ -50,6 +50,12 @@ scheme = "static"
 from = ["inst_id"]
 reason = "inst_id may change only while rst_n is held low for at least 16 cycles, which the testbench asserts"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["code_keep[0]"]
+reason = "the interface fixes code_keep[0] at 1 on every beat, so the block reads only code_keep[1]; the bit stays on the port for the network stop's beat format, and an assertion in pqs_code_in checks it"
+
 # Power on the workload
 [power]
 workload = "test=workload"
