@@ -104,3 +104,6 @@ equiv: $(if $(EQUIV_DB),,build/synth/pqs.v)
 comma := ,
 
 .PHONY: equiv
+
+# Scan shift simulation
+include tools/scan.mk
