@@ -6,6 +6,7 @@ SHELL := bash
 
 include tools/tools.mk
 -include flow/layout.mk
+include scripts/checks.mk scripts/flat.mk flow/handoff.mk
 
 LAYOUT_DIR ?= build/layout
 SIGNOFF_JOBS ?= 4
@@ -22,7 +23,7 @@ bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
 
 # Project checks that run in seconds
-QUICK_CHECKS := model-test layout-check-case
+QUICK_CHECKS := model-test layout-check-case checks-case
 
 model-test:
 	python3 model/test_model.py
@@ -42,9 +43,11 @@ early: $(if $(wildcard $(PLACED_DEF)),,build/synth/pqs.v)
 bumps:
 	python3 signoff/bumps.py --def $(LAYOUT_DIR)/3_pdn.def --output signoff/pqs.bumps.toml
 
-# Whole sign-off of the final layout, then the project's own sign-off
-# scripts; every part runs, and any failure fails the target
-SIGNOFF_SCRIPTS := layout-check
+# Whole sign-off of the final layout, then the hand-off views and the
+# project's own sign-off scripts, each with its bad input; every part runs,
+# and any failure fails the target
+SIGNOFF_SCRIPTS := layout-check target-check clock-insertion scan-sim scan-sim-case \
+  flat-timing flat-timing-case handoff model-agreement model-agreement-case
 
 signoff: build/synth/pqs.v layout
 	status=0; \
