@@ -23,7 +23,7 @@ bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
 
 # Project checks that run in seconds
-QUICK_CHECKS := model-test layout-check-case checks-case
+QUICK_CHECKS := model-test layout-check-case checks-case xcheck xcheck-case
 
 model-test:
 	python3 model/test_model.py
