@@ -107,3 +107,31 @@ comma := ,
 
 # Scan shift simulation
 include tools/scan.mk
+
+# Four-state simulation from reset, in which no control output may be
+# unknown once reset has acted
+XCHECK_DIR := build/xcheck
+XCHECK_SEED ?= 1
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM) sim -f tb/pqs_tb.f --top pqs_tb --seed $(XCHECK_SEED) +test=xcheck 2>&1 | tee $(XCHECK_DIR)/sim.log
+	grep -q '^BENCH PASS' $(XCHECK_DIR)/sim.log
+
+# The same run must fail on a copy of the RTL in which the code buffer's
+# full flags are left out of reset, which code_ready reads
+XCHECK_CASE_DIR := $(XCHECK_DIR)/case
+
+xcheck-case:
+	rm -rf $(XCHECK_CASE_DIR)
+	mkdir -p $(XCHECK_CASE_DIR)/rtl
+	cp rtl/*.sv $(XCHECK_CASE_DIR)/rtl/
+	python3 tests/cases/unreset_register.py rtl/pqs_code_in.sv $(XCHECK_CASE_DIR)/rtl/pqs_code_in.sv \
+	  --assignment "half_full <= '0;"
+	sed 's|^rtl/|$(XCHECK_CASE_DIR)/rtl/|' tb/pqs_tb.f > $(XCHECK_CASE_DIR)/pqs_tb.f
+	! $(SIM) sim -f $(XCHECK_CASE_DIR)/pqs_tb.f --top pqs_tb --seed $(XCHECK_SEED) +test=xcheck 2>&1 \
+	  | tee $(XCHECK_CASE_DIR)/sim.log
+	grep -q 'unknown control output' $(XCHECK_CASE_DIR)/sim.log
+	@echo "xcheck-case: the unreset full flags were found, as they must be"
+
+.PHONY: xcheck xcheck-case
