@@ -29,7 +29,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
 
 # Mend what the router left
 detailed_route -output_drc $::layout_dir/reports/10_eco.drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+  -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 
 write_stage 10_eco
 

@@ -20,7 +20,7 @@ if {$worst < -$::env(ROUTE_WNS_SHARE) * $period} {
 }
 
 detailed_route -output_drc $::layout_dir/reports/9_route.drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+  -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 
 # Save the routed design before extraction, which drops the router's patches
 write_stage 9_route
