@@ -30,6 +30,8 @@ R3     4      25,910     final              +19.6       0          +12.3    0   
 R4     4      25,910     final              +20.7       0          +11.3    0         2      218.0 x 261.6, 61.6%
 R5     4      25,939     final              +18.9       0          +11.7    3         9      218.0 x 261.6, 61.6%
 R6     4      25,939     final              +23.1       0          +6.3     2         0      218.0 x 261.6, 61.6%
+R7     4      25,939     final              +15.2       0          +6.8     10        0      218.0 x 261.6, 61.7%
+R8     4      25,939     final              +13.6       0          +7.2     10        0      218.0 x 261.6, 61.7%
 =====  =====  =========  =================  ==========  =========  =======  ========  =====  =================
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
@@ -44,10 +46,15 @@ Records
   corridor and the SRAM pin edges.
 * Notch pins (runs R1 to R3): the router's spacing to the notch.
 * Power grid (runs R3 to R6): the static drop and the denser straps.
+* Whole sign-off (runs R6 to R8): the first whole runs of the sign-off
+  command on the final layout, the port buffers, M1 left to the cells, and
+  the own checks.
 
 From run R4 the outline is sized for the cells after layout (27% over the
 synthesized ones, measured in run R3), from run R5 the grid has the denser
 straps, and from run R6 the pins keep two tracks from the straps and the
-ECO leaves a design that meets timing as it is. Figures of runs R3 to R6 are
+ECO leaves a design that meets timing as it is. Run R7 adds a buffer on
+every data port at placement, and run R8 is R7 routed again in detail from
+its global route with M2 as the lowest signal layer. Figures of runs R3 to R6 are
 at the final stage on extracted wires. Hold of run R3 to R5 is after an ECO
 that padded hold to 10 ps (R3) or 2 ps.
