@@ -111,7 +111,10 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
        uncertainty.
      - Flat timing of two abutted instances at SS (setup) and FF (hold)
        from the extracted layout, by the project's own script
-     - open: the script is not written
+     - passed: ``make flat-timing`` on the whole sign-off run of layout
+       run R8 gave +159.6 ps of setup at SS and +98.4 ps of hold at FF on
+       the chain data, valid and credit paths between the two instances,
+       and a chain latency of 3 cycles in both
    * - R7
      - The 8-beat receive buffer held a query's 5 beats for its 256-cycle
        build, so the next query could deliver only 3 beats and waited a
@@ -142,7 +145,9 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
        channels for load-bank flops.
      - First placement (macro orientation checked by the floorplan check
        in CI; density and overflow of the array band recorded)
-     - open
+     - passed: every SRAM at R0 or MY in the floorplan check of run R6,
+       and the array band's density and overflow in the Congestion at 4
+       lanes run record
    * - R9
      - The cell area was underestimated. The plan's own registers count
        to about 24,800 scan flops, about 9,040 um2 at 0.3645 um2, which
@@ -155,10 +160,10 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
        lane count was set to 4 (82,979 cells, nearest the planned 85,000).
      - First synthesis (cell count and area, outline derived again in the
        specification's Floorplan section)
-     - closed: First synthesis run record; the outline is derived from
-       its 4-lane logic area plus a 25% layout margin. The layout flow
-       still sizes its outline without that margin, and no outline is
-       placed at 4 lanes yet
+     - closed: First synthesis run record; from run R4 the layout flow
+       sizes the outline from the synthesized cells grown by the 27% that
+       layout added in run R3, and the final layouts fill 61.6% of the L
+       core
    * - R10
      - The SRAM power was underbudgeted. The kit's Liberty charges
        1.345 pJ on each clock edge, about 4 mW for each free-running SRAM
@@ -173,8 +178,10 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
      - Sign-off run (power and IR on the workload's activity);
        ``test=basic`` and ``test=workload`` for SRAMs that read and write
        after their clock was stopped
-     - open: ``test=basic`` and ``test=workload`` passed; the sign-off
-       power and IR run has not been made
+     - passed: ``test=basic`` and ``test=workload`` passed, and the whole
+       sign-off runs of layout runs R6 and R8 passed power and IR drop on the
+       workload's activity with the specification's SRAM figures (1.05%
+       static drop in run R8)
    * - S1
      - After reset the plan let the head hold 8 credits again, while each
        instance's freed-slot counter also starts at 8. Once the column
@@ -187,10 +194,12 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
      - ``pqs_column_tb`` (reset with beats and credits in flight, no
        overflow, first credit at the head only after the last instance
        leaves reset); ``test=reset``
-     - open: ``test=reset`` and ``pqs_column_tb`` passed, but the column
-       testbench resets only from power-up, with no beat or credit in
-       flight. It saw 8 credits at the head, the first 35 cycles after
-       reset, and never more than 8
+     - passed: ``pqs_column_tb +test=reset_mid`` resets the column for 16
+       cycles with chain beats, code beats and results in flight and junk
+       beats and credits driven during reset. Every port stayed quiet for
+       the reset, each link returned exactly 8 credits plus one a beat,
+       the head saw its first credit 35 cycles after reset and never more
+       than 8, and every instance's results matched the model
    * - S2
      - The network stop's code source and result sink were outside the
        column's reset. A code source that went on in mid-batch after a

@@ -600,9 +600,12 @@ replacement for the testbench's runs on the RTL.
 Status
 ------
 
-RTL freeze is not declared. The lane count was set at the first synthesis,
-and the outline is sized from the synthesized cell area with the growth
-that layout showed in run R3. The FIFO and power figures are model and
-typical-view estimates until the sign-off run measures them. The block time
-has been measured once on the RTL by the testbench's workload run (2,179
-cycles, commits d47ff09 and 28519f7).
+The RTL is frozen as of commit 8405671, with the outline of the layout
+flow as built: a die of 218.0 x 261.6 um with the south-east notch of 35%
+of the width and 30% of the height, 61.7% of the L-shaped core filled by
+cells, taps and SRAMs. Later changes to the RTL go through the ECO
+procedure. The whole sign-off of layout run R8, from commit 8a18b2d,
+passed (Whole sign-off run
+record). Power and IR drop rest on the SRAMs' typical views and the
+specification's SRAM figures, and are estimates. The block time was
+measured by the testbench's workload run at 2,179 cycles.
