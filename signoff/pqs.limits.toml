@@ -68,3 +68,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 2200
+
+# Outline at RTL freeze: 218.0 x 261.6 um bounding box, 62% utilization over the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 57100
