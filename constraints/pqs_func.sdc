@@ -18,12 +18,8 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram]
 }
 
-# Scan enable
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Hold scan_en low at sign-off. The flow's own view leaves it free, so
-  # that shift paths also get their hold repair.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable, low in this mode
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -36,8 +36,7 @@ proc setup_timing {} {
 }
 
 # Reads both modes' constraints, again once the clock tree is built. The
-# functional mode holds scan_en low, as sign-off does, and the shift mode's
-# scenes carry the scan paths, their hold repair included.
+# shift mode's scenes carry the scan paths, their hold repair included.
 proc read_constraints {} {
   foreach mode {func shift} {
     read_sdc -mode $mode $::env([string toupper SDC_$mode])
@@ -47,7 +46,6 @@ proc read_constraints {} {
     }
   }
   set_mode func
-  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Reports the clock arrival at the registers and at the SRAM clock pins
