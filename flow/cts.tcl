@@ -10,10 +10,12 @@ set block [ord::get_db_block]
 # not at the platform's average clock wire
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Build the tree with a bounded skew
+# Build the tree with a bounded skew. The upper half of its levels are routed
+# at double spacing, the leaf nets at the default rule, since several hundred
+# short leaves at double spacing would take tracks at the SRAM pin edges.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR_LEVELS)
 detailed_placement
 
 # Read the constraints again behind the tree, so that the port budgets

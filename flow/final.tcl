@@ -11,14 +11,6 @@ global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::layout_dir/reports/11_final.drc.rpt
 
-# Write the layout before extraction, which drops the router's patches
 write_stage 11_final
 write_verilog $::layout_dir/11_final.v
 write_abstract_lef $::layout_dir/$::env(TOP).lef
-
-# Time the extracted layout and keep its parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::layout_dir/11_final.spef
-read_spef $::layout_dir/11_final.spef
-report_clock_arrivals 11_final
-report_stage 11_final

@@ -38,11 +38,25 @@ $(L)/8_groute.odb $(L)/8_groute.def &: $(L)/7_cts.odb flow/groute.tcl $(LAYOUT_C
 $(L)/9_route.odb $(L)/9_route.def &: $(L)/8_groute.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,route)
 
-$(L)/10_eco.odb $(L)/10_eco.def &: $(L)/9_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+# Parasitics of a routed stage, by the extractor that sign-off runs. The
+# router's own extraction read 15% more capacitance on run R8, which put the
+# flow's setup 8 ps under sign-off's at SS and its hold 3.5 ps over at FF.
+OPENROAD ?= openroad
+
+$(L)/%.spef: $(L)/%.def flow/extract.tcl flow/settings.mk
+	@mkdir -p $(L)/logs
+	set -o pipefail; EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
+	  | tee $(L)/logs/extract_$*.log
+
+$(L)/10_eco.odb $(L)/10_eco.def &: $(L)/9_route.odb $(L)/9_route.spef flow/eco.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,eco)
 
 $(L)/11_final.odb $(L)/11_final.def &: $(L)/10_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,final)
+
+# Timing of the final layout, on its extracted parasitics
+$(L)/reports/11_final.setup.rpt: $(L)/11_final.odb $(L)/11_final.spef flow/report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,report)
 
 # Stream the layout with the cells' GDS; the kit has no GDS of the SRAMs,
 # which stay as empty cells
@@ -59,7 +73,7 @@ layout-floorplan: $(L)/4_pins.odb
 layout-place: $(L)/6_place.odb
 layout-cts: $(L)/7_cts.odb
 layout-route: $(L)/9_route.odb
-layout: $(L)/11_final.gds
+layout: $(L)/11_final.gds $(L)/reports/11_final.setup.rpt
 
 # Floorplan and scan check on the placed layout
 layout-check: $(L)/6_place.def

@@ -5,9 +5,11 @@ read_stage 8_groute
 set ::clock_tree_built 1
 setup_timing
 
-# Route in detail only from a global route without overflow (it stops
-# where edges lack real tracks) and with timing nearly met, since the router
-# spends hours on a design that is still moving
+# Route in detail only where no global route edge lacks real tracks, and
+# with timing nearly met, since the router spends hours on a design that is
+# still moving. Without -allow_congestion the global route stops with an
+# error on an edge short of real tracks. Edges over the derated capacity of
+# the layer adjustments alone still have free tracks, and pass.
 foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -22,9 +24,4 @@ if {$worst < -$::env(ROUTE_WNS_SHARE) * $period} {
 detailed_route -output_drc $::layout_dir/reports/9_route.drc.rpt \
   -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 
-# Save the routed design before extraction, which drops the router's patches
 write_stage 9_route
-
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_clock_arrivals 9_route
-report_stage 9_route
