@@ -17,13 +17,13 @@ SIGNOFF_RUN := $(SIGNOFF) run signoff/pqs.toml -j $(SIGNOFF_JOBS)
 synth: build/synth/pqs.v
 
 # Sign-off checks of the sources
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
 
 # Project checks that run in seconds
-QUICK_CHECKS := model-test layout-check-case checks-case xcheck xcheck-case
+QUICK_CHECKS := model-test layout-check-case checks-case worst-endpoints-case pin-table-case xcheck xcheck-case
 
 model-test:
 	python3 model/test_model.py
@@ -47,16 +47,22 @@ bumps:
 # project's own sign-off scripts, each with its bad input; every part runs,
 # and any failure fails the target
 SIGNOFF_SCRIPTS := layout-check target-check clock-insertion scan-sim scan-sim-case \
-  flat-timing flat-timing-case handoff model-agreement model-agreement-case
+  flat-timing flat-timing-case handoff model-agreement model-agreement-case worst-endpoints pin-table
+
+SIGNOFF_FLAGS ?=
 
 signoff: build/synth/pqs.v layout
 	status=0; \
-	$(SIGNOFF_RUN) --out build/signoff/pqs || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/pqs || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# The same, held to the release bars, with the figures recorded
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # Continuous integration, as on a landing
 ci:
 	bash .ci/run
 
-.PHONY: synth bench test model-test early bumps signoff ci
+.PHONY: synth bench test model-test early bumps signoff release ci

@@ -74,3 +74,28 @@ checks-case:
 	@echo "checks-case: every check refused its bad input"
 
 .PHONY: checks-case
+
+# Worst endpoints of the sign-off run by unit, for the run record
+worst-endpoints:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/worst_endpoints.py --setup $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
+	  --hold $(SIGNOFF_OUT)/timing/func/FF/sta.tsv > $(CHECKS_DIR)/worst_endpoints.txt
+	head -4 $(CHECKS_DIR)/worst_endpoints.txt
+
+# The listing must refuse timing facts with an unparsed slack
+worst-endpoints-case:
+	! python3 scripts/worst_endpoints.py --setup tests/cases/worst_endpoints_bad.tsv \
+	  --hold tests/cases/worst_endpoints_bad.tsv
+
+.PHONY: worst-endpoints worst-endpoints-case
+
+# Chain pins: every north pin has its south twin at the same x, for abutment
+pin-table:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/pin_table.py --def $(CHECKS_DEF) > $(CHECKS_DIR)/pin_table.rst
+
+# The pin table must refuse a chain pin off its twin's track
+pin-table-case:
+	! python3 scripts/pin_table.py --def tests/cases/pin_table_offset.def --data-width 2
+
+.PHONY: pin-table pin-table-case
