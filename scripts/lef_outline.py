@@ -66,6 +66,100 @@ def cut_away(polygon):
     return rectangles
 
 
+def subtract(rectangle, hole):
+    """Parts of a rectangle outside a hole, as rectangles."""
+    x0, y0, x1, y1 = rectangle
+    h0, k0, h1, k1 = hole
+    if h0 >= x1 or h1 <= x0 or k0 >= y1 or k1 <= y0:
+        return [rectangle]
+    parts = []
+    if k0 > y0:
+        parts.append((x0, y0, x1, k0))
+    if k1 < y1:
+        parts.append((x0, k1, x1, y1))
+    low, high = max(y0, k0), min(y1, k1)
+    if h0 > x0:
+        parts.append((x0, low, h0, high))
+    if h1 < x1:
+        parts.append((h1, low, x1, high))
+    return parts
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def pin_shapes(lines):
+    """Pin rectangles by layer, with the pin's name."""
+    shapes = []
+    pin = layer = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
+            pin = None
+        elif pin and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif pin and words[:1] == ["RECT"]:
+            shapes.append((pin, layer, tuple(float(value) for value in words[1:5])))
+    return shapes
+
+
+def corridors(shapes, notches, reach):
+    """Strips from each pin near a notch edge to that edge, on the pin's layer."""
+    strips = []
+    for pin, layer, (x0, y0, x1, y1) in shapes:
+        for h0, k0, h1, k1 in notches:
+            if h0 - reach <= x1 <= h0 and k0 <= y0 and y1 <= k1 + reach and y0 < k1:
+                strips.append((pin, layer, (x0, y0, h0, y1)))
+            elif k1 <= y0 <= k1 + reach and h0 <= x0 and x1 <= h1:
+                strips.append((pin, layer, (x0, k1, x1, y1)))
+    return strips
+
+
+def clear_obstructions(lines, start, holes_by_layer):
+    """Cuts the holes out of the obstructions that start at lines[start]."""
+    end = lines.index("  END", start)
+    kept = []
+    layer = None
+    removed = 0
+    for line in lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+            kept.append(line)
+            continue
+        if words[:1] != ["RECT"]:
+            if words[:1] == ["POLYGON"]:
+                sys.exit(f"lef_outline: an obstruction polygon on {layer}, which this script cannot cut")
+            kept.append(line)
+            continue
+        rectangle = tuple(float(value) for value in words[1:5])
+        parts = [rectangle]
+        for hole in holes_by_layer.get(layer, []) + holes_by_layer.get("*", []):
+            parts = [piece for part in parts for piece in subtract(part, hole)]
+        if parts != [rectangle]:
+            removed += 1
+        kept.extend("     RECT  " + " ".join(number(value) for value in part) + " ;" for part in parts)
+    lines[start + 1:end] = kept
+    return removed
+
+
+def check_cleared(lines, start, holes_by_layer):
+    end = lines.index("  END", start)
+    layer = None
+    for line in lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            rectangle = tuple(float(value) for value in words[1:5])
+            for hole in holes_by_layer.get(layer, []) + holes_by_layer.get("*", []):
+                if overlaps(rectangle, hole):
+                    sys.exit(f"lef_outline: an obstruction on {layer} still covers {hole}")
+
+
 def routing_layers(tech_lef):
     layers = []
     name = None
@@ -119,6 +213,18 @@ def main():
     sizes = [line.split() for line in lines if line.split()[:1] == ["SIZE"]]
     if len(sizes) != 1 or abs(float(sizes[0][1]) - max(xs)) > 1 / units or abs(float(sizes[0][3]) - max(ys)) > 1 / units:
         sys.exit(f"lef_outline: the LEF's SIZE does not match the die of {options.def_path}")
+
+    # Clear the notch on every layer, since the abstract blocks the whole
+    # bounding box, and the strips from the notch edge to the pins on it
+    holes = {"*": list(notches)}
+    strips = corridors(pin_shapes(lines), notches, 0.5)
+    for pin, layer, strip in strips:
+        holes.setdefault(layer, []).append(strip)
+    if "  OBS" in lines:
+        start = lines.index("  OBS")
+        removed = clear_obstructions(lines, start, holes)
+        check_cleared(lines, start, holes)
+        print(f"lef_outline: cut {removed} obstructions back from the notch and from {len(strips)} pins on its edges")
 
     # Block the notch on the layers asked for, then give the outline. The
     # notch is the network stop's, so by default no layer is blocked there.
