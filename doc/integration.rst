@@ -1,0 +1,756 @@
+Motherwort-PQS integration
+==========================
+
+``pqs`` is the product-quantization scan engine of the vector-search
+accelerator, hardened as an L-shaped ASAP7 macro and closed at 1.475 GHz.
+A column holds 16 instances, stacked north to south and abutted, with the
+column's network stop in the notch at the south-east corner of each
+instance. Queries and codebooks enter at the head of the column on the
+chain, which passes through every instance from its north edge to its south
+edge, and each instance exchanges codes and results with its own network
+stop.
+
+What the ports do, the packet formats and the ordering rules are given in
+the Motherwort-PQS interface document. The measured figures here are from
+layout run R8 at commit 8a18b2d (Layout runs table), whose whole sign-off
+passed, and each table of figures names the check that made it. A later
+run renews only the figures in those tables.
+
+Hand-off views
+--------------
+
+You build the views with ``make handoff``, which writes them to
+``build/handoff``. It takes the final layout in ``build/layout`` and the
+outputs of the whole sign-off in ``build/signoff/pqs`` (or the folder given
+in ``SIGNOFF_OUT``) as they stand, and it never starts a layout stage. Run
+it after ``make signoff``, which also runs it among its own checks. Each
+timing view is written in a timer session of its own, with 4 threads by
+default (``MODEL_THREADS``).
+
+=======  ===================================  =========================================
+View     Files                                Contents
+=======  ===================================  =========================================
+GDS      ``pqs.gds``                          the final layout, with the SRAMs as empty
+                                              cells under their kit names
+LEF      ``pqs.lef``                          abstract of the final layout, with the L
+                                              outline and the notch (Outline and notch)
+Liberty  ``pqs_SS.lib``, ``pqs_TT.lib``,      timing views of the block at each corner
+         ``pqs_FF.lib``
+Netlist  ``pqs.v``                            the final netlist as sign-off read it
+SPEF     ``pqs_SS.spef``, ``pqs_TT.spef``,    sign-off's extraction of the final layout
+         ``pqs_FF.spef``
+SDC      ``pqs_func.sdc``, ``pqs_shift.sdc``  the constraints of the functional and the
+                                              scan shift mode
+=======  ===================================  =========================================
+
+The kit has no layout of the SRAMs, and you merge it from your SRAM
+library.
+
+The SDCs stand alone. They are written by the timer from the block's
+constraints on the final layout, with every value as a number, and source
+no script of the project. The hand-off reads each one back into the timer
+as a check. They serve to time the block alone with its netlist and SPEF,
+while your top is timed with the Liberty views.
+
+The Liberty views are written from the final layout and sign-off's
+parasitics with the functional constraints less their drivers and loads.
+Each view is therefore read at an ideal port, and your own drivers and
+loads apply. ``scan_en`` is left free in the views, so that the scan ports
+keep their arcs, and you hold it low in your functional mode.
+
+Every delay arc includes the block's clock insertion and carries no OCV
+derate. The setup and hold arcs include the block's 5% derate and no
+uncertainty. Each delay arc comes twice, the early one in a group marked
+``sdf_cond : "1'b1"``, and a timer that takes the smallest of parallel arcs
+for hold and the largest for setup reads both as meant. ``make
+model-agreement`` times the block at each corner and compares every port
+arc of the views with it.
+
+======  =====  ================  =====
+Corner  Arcs   Worst difference  Limit
+======  =====  ================  =====
+SS      3,520  +0.52 ps          10 ps
+TT      3,520  +0.37 ps          10 ps
+FF      3,520  +0.35 ps          10 ps
+======  =====  ================  =====
+
+Agreement of the views with the block, run R8 (``make model-agreement``).
+
+The kit has one set of RC rules, so the SPEF files of the three corners are
+one extraction under three names.
+
+Outline and notch
+-----------------
+
+The block is an L in a bounding box of 217.998 x 261.63 um. The origin of
+the DEF and the LEF is the south-west corner. The die area of the final
+layout has these corners, clockwise from the origin:
+
+=================================  =======  ======
+Corner                             x (um)   y (um)
+=================================  =======  ======
+south-west                         0        0
+north-west                         0        261.63
+north-east                         217.998  261.63
+south-east of the full-width part  217.998  78.57
+inner corner of the notch          141.696  78.57
+south-east of the south-west part  141.696  0
+=================================  =======  ======
+
+The notch is the rectangle from (141.696, 0) to (217.998, 78.57), 76.302 x
+78.57 um, which is 35% of the width and 30% of the height. It is kept out
+on every layer. The block has no rows, cells, supply grid or routing in it,
+and its DEF carries a routing blockage there on M1 to M9 and Pad, which
+``make layout-check`` holds the layout to. The hand-off GDS of run R8 was
+also queried for shapes inside the notch and holds none on any layer
+besides the outline itself. Rows and cells keep 1.08 um from every edge of
+the L, the notch's edges included.
+
+The LEF states the L in two ways: an OVERLAP polygon through the six
+corners above, and a SIZE of the bounding box whose obstructions stop at
+the notch. The notch carries no obstruction on any layer, and on each code
+and result pin's layer the strip from the pin to the notch edge is free,
+so your router reaches these pins from the notch. ``scripts/lef_outline.py``
+cuts the obstructions of the abstract back in this way and stops if any
+still covers the notch or such a strip. The kit's technology LEF has no
+OVERLAP layer, and most readers drop the polygon with a warning. Such a
+reader sees a rectangular macro with a free notch, so your placer must be
+told that the notch is not the block's (a placement blockage of the
+block's size with the notch cut out, or a region for the network stop). A
+top-level route to the code and result pins has not been tried.
+
+Pins
+----
+
+Every signal pin lies at an edge of the L, and the supply pins are M9
+straps over the whole block (Supply and power). Positions are pin centres
+from the origin, read from the final DEF.
+
+===============  ====  ===================  ======  =========================================
+Ports            Pins  Edge                 Layer   Position (um)
+===============  ====  ===================  ======  =========================================
+``chain_in_*``   258   north                M5      x 1.116 to 19.596 (Chain pin offsets)
+``chain_out_*``  258   south                M5      the x of the matching north pin
+``code_*``       261   notch, south-facing  M5      x 163.884 to 196.188, y 78.866
+``result_*``     67    notch, east-facing   M4      x 141.4, y 57.660 to 63.996
+``clk``          1     west                 M6      y 170.128
+``rst_n``        1     west                 M6      y 156.624
+``scan_en``      1     west                 M6      y 163.280
+``inst_id``      4     west                 M4, M6  y 74.268 to 75.036
+``scan_in``      16    west                 M4, M6  y 0.732 and 0.924 (bits 9 and 8), 257.820
+                                                    to 260.892 (the others)
+``scan_out``     16    west                 M4, M6  y 36.252 to 38.172
+===============  ====  ===================  ======  =========================================
+
+The chain and code pins are 0.024 um wide and reach 0.4 um into the block,
+and so do the result pins along x. ``clk`` is 0.032 um wide and 0.4 um
+long, and the other west pins are 0.069 um (M6) or 0.084 um (M4) long. The
+code and result pins stand 0.096 um inside the notch's edges, because the
+block's router takes the notch for a wide obstruction (Notch pins run
+record). The network stop reaches each of them with a wire of that length
+on the pin's own layer and track.
+
+Abutment in the column
+----------------------
+
+Place the 16 instances at R0 with the same x, each directly below the one
+before it at a pitch of 261.63 um, without a gap. Instance 0 at the north
+end is the head of the chain. The south edge of each instance then meets
+the north edge of the next, and bit i of ``chain_out_data`` of one instance
+meets bit i of ``chain_in_data`` of the instance below, pin to pin on M5,
+as do the valid and the credit pins. The chain therefore needs no wire of
+the top between instances. A mirrored instance would break this, because
+mirroring about either axis moves the chain pins.
+
+The table under Chain pin offsets was generated by ``scripts/pin_table.py``
+from the final DEF. The script reads the DEF's PINS section and writes the
+table only if every north pin has its south pin at the same x, on the same
+layer and with the same width, each stands on its own edge, and no two
+pairs overlap. On run R8 all 258 pairs line up, on M5, 0.024 um wide.
+The script refuses a DEF in which one south pin stands two tracks off its
+north pin (``tests/cases/pin_table_offset.def``).
+
+At the head, your chain source drives ``chain_in_valid`` and
+``chain_in_data`` of instance 0 and takes its ``chain_in_credit``. At the
+south end, tie ``chain_out_credit`` of instance 15 high. Its
+``chain_out_valid`` and ``chain_out_data`` may stay open.
+
+The chain's port budgets alone do not cover an abutment, because the output
+path of one instance and the input path of the next must together fit in
+one period less the setup uncertainty (657.9 ps). ``make flat-timing``
+therefore times two abutted instances flat. It joins two copies of the
+final netlist at their chain pins, with each copy's parasitics from
+sign-off and the two halves of every crossing net joined at the shared pin,
+and it drives both ``clk`` pins from one port. Setup is timed at SS and
+hold at FF, with the block's uncertainty of 20 ps and 8 ps and 5% OCV on
+both clock trees. Setup at FF and hold at SS were not timed flat.
+
+======  =======================================================  =====  =========  =========
+Group   Crossing                                                 Paths  Setup, SS  Hold, FF
+======  =======================================================  =====  =========  =========
+data    north ``chain_out_data`` to south ``chain_in_data``      256    +159.6 ps  +98.4 ps
+valid   north ``chain_out_valid`` to south ``chain_in_valid``    1      +234.2 ps  +116.5 ps
+credit  south ``chain_in_credit`` to north ``chain_out_credit``  1      +233.1 ps  +108.2 ps
+======  =======================================================  =====  =========  =========
+
+Worst slack across the abutment, run R8 (``make flat-timing``).
+
+The same run counts 3 register stages from ``chain_in_*`` to
+``chain_out_*`` in every bit of both copies, and finds the strap on no
+stage and no stage clock gated, so the chain latency is 3 cycles in every
+instance.
+
+Clock
+-----
+
+The clock enters on ``clk``, on M6 at the west edge. A trunk takes it to
+the centroid of the sinks, and a balanced tree serves every register, every
+SRAM clock pin and every clock gate. The Liberty views mark ``clk`` as a
+clock pin, while the LEF gives it as ``USE SIGNAL``, so declare it a clock
+sink where your tool takes that from the LEF.
+
+===============  ======  ==============  ==============
+Sinks            Pins    SS (ps)         FF (ps)
+===============  ======  ==============  ==============
+registers        25,939  266.8 to 296.2  164.2 to 188.2
+SRAM clock pins  11      270.5 to 289.3  166.9 to 177.0
+clock gates      40      97.6 to 231.3   63.0 to 144.8
+===============  ======  ==============  ==============
+
+Clock insertion from the ``clk`` pin, run R8 (``make clock-insertion``).
+
+The insertion is the late arrival at each sink with the constraints'
+derates, the same in both modes, and the specification's limit is 380 ps
+at every sink at SS. Sign-off measured the mean arrival at the registers,
+midway between early and late, and the skew within the block:
+
+========================================  ========
+Figure                                    Value
+========================================  ========
+mean arrival at the registers, SS         262.0 ps
+mean arrival at the registers, TT         198.7 ps
+mean arrival at the registers, FF         162.9 ps
+clock skew within the block               26.9 ps
+clock slew at the worst register pin, TT  27.1 ps
+========================================  ========
+
+Clock figures of sign-off, run R8.
+
+Every port budget of the block counts from the mean clock arrival at its
+registers, not from the ``clk`` pin. Your timer accounts for this by itself
+when you time the network stop and the chain source against the Liberty
+views, whose arcs hold the insertion. If you budget them by hand instead,
+clock their registers in step with the block's mean register arrival.
+
+Skew between neighbouring instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing gives both instances the same clock edge at their ``clk``
+pins, so its margins are what the column's clock distribution may spend on
+skew between neighbours. Take the skew as the arrival at the southern
+instance's ``clk`` pin less the arrival at the northern one's. Data and
+valid go north to south, so a later clock in the southern instance adds to
+their setup margin and takes from their hold margin. The credit goes south
+to north, and for it the effect is the other way round. Each direction of
+skew therefore takes from one hold margin and one setup margin, and the
+smaller of the two bounds it.
+
+=================  =======================  ========================  ============
+Clock later at     Hold margin taken, FF    Setup margin taken, SS    Allowed skew
+=================  =======================  ========================  ============
+southern instance  data and valid, 98.4 ps  credit, 233.1 ps          98.4 ps
+northern instance  credit, 108.2 ps         data and valid, 159.6 ps  108.2 ps
+=================  =======================  ========================  ============
+
+Skew limits between neighbours, from the flat timing of run R8.
+
+The hold margins at FF bind in both directions. A clock that reaches the
+southern instance later is limited by the hold of data and valid, and one
+that reaches the northern instance later by the hold of the credit. If the
+skew of your column differs between corners, hold its skew at FF to the
+hold margins and its skew at SS to the setup margins. Jitter between
+instances beyond the block's own uncertainty takes from the same margins.
+
+Network stop ports
+------------------
+
+The code port and the result port face the network stop across the notch.
+The block was signed off with the budgets, drivers and loads below, and the
+stop and the chain source must keep to them. Every budget counts from the
+mean clock arrival at the block's registers.
+
+==================================================  =========  ======  =====================  ================
+Ports                                               Direction  Budget  Driver or load         Pin, SS (run R8)
+==================================================  =========  ======  =====================  ================
+``code_valid``                                      in         240 ps  ``BUFx2_ASAP7_75t_R``  10.1 fF
+``code_data``                                       in         240 ps  ``BUFx2_ASAP7_75t_R``  0.6 to 4.2 fF
+``code_keep``, ``code_last``                        in         240 ps  ``BUFx2_ASAP7_75t_R``  0.9 fF at most
+``code_ready``                                      out        240 ps  5 fF
+``result_ready``                                    in         240 ps  ``BUFx2_ASAP7_75t_R``  0.9 fF
+``result_valid``, ``result_data``, ``result_last``  out        240 ps  5 fF
+``chain_*`` inputs                                  in         305 ps  ``BUFx2_ASAP7_75t_R``  6.6 fF at most
+``chain_*`` outputs                                 out        305 ps  3 fF
+==================================================  =========  ======  =====================  ================
+
+Budgets of the functional mode, with each input's pin capacitance in the
+SS view of run R8.
+
+An input budget of 240 ps gives the stop 240 ps from the clock edge to the
+pin and the block the rest of the period. An output budget of 240 ps gives
+the stop 240 ps from the pin to its capturing edge. The block's output is
+then at the pin 417.9 ps after the edge, which is the period less the
+budget and the 20 ps setup uncertainty. The earliest delay is 0 ps on every
+port. An input may change from the clock edge on, and an output changes no
+earlier than the edge. The west ports (``rst_n``, ``inst_id``, ``scan_en``,
+``scan_in``, ``scan_out``) have the budget, driver and load of the chain,
+apart from the strap (Instance strap). In the scan shift mode every port
+has 1.0 ns of the 5.0 ns period.
+
+``code_keep[0]`` is fixed at 1 by the interface. No logic in the block
+reads it, and it has no load.
+
+Reset and start-up
+------------------
+
+``rst_n`` is synchronous and active low, and you must hold it low for at
+least 16 cycles with ``clk`` running. Inside, it passes a 3-stage pipeline
+of the same depth for every register, so an instance enters and leaves
+reset 3 cycles after its ``rst_n`` changes. Reset the whole column, the
+chain source at the head and every network stop's code source and result
+sink together, so that all of them are in reset in at least one common
+cycle. One instance alone would need 4 cycles, and the remaining 12 of the
+16 cover differences in the arrival of reset across the column. The rules
+that the testbench checks are in the Motherwort-PQS interface document,
+section Reset.
+
+A start from reset goes as follows:
+
+1. Drive ``rst_n`` low for at least 16 cycles. Change ``inst_id`` only
+   within this time (Instance strap).
+2. While an instance is in reset, ``code_ready``, ``result_valid``,
+   ``chain_in_credit`` and ``chain_out_valid`` are low, and no port accepts
+   or forwards a beat.
+3. Release ``rst_n``. The chain source holds no credits and waits for the
+   column to return them.
+4. Send a codebook packet to every instance, because the SRAMs and both
+   codebooks of an instance are undefined after reset. A batch that starts
+   before a complete codebook load returns undefined distances and code
+   IDs.
+5. Send batches. The code source restarts with the first beat of a batch,
+   because an instance numbers codes from 0 at the first beat after reset.
+
+Credits start at the south end. After reset the counters stand as follows:
+
+==============================================  ===========
+Counter                                         After reset
+==============================================  ===========
+credits held by the chain source                0
+freed slots of each instance, not yet returned  8
+credits received from below, each instance      0
+``chain_out_credit`` of instance 15             tied high
+==============================================  ===========
+
+An instance returns a credit north only when it and every instance south
+of it have freed a slot, so the 8 credits reach the head only once every
+instance is out of reset. A source that kept credits through reset would
+hold 16 for 8 slots and could send a beat into an instance still in reset.
+A batch cut by reset is lost, with every beat, block and result in flight.
+
+===============================================  ===========
+Figure                                           Cycles
+===============================================  ===========
+first credit at the head, after ``rst_n`` rises  35
+the other 7 credits, after the first             one a cycle
+round trip of one credit                         81
+first code beat taken, after ``rst_n`` rises     4
+codebooks of all 16 instances                    10,628
+===============================================  ===========
+
+The 16-instance column testbench (``pqs_column_tb``), as the whole sign-off
+of run R8 ran it.
+
+Instance strap
+--------------
+
+``inst_id[3:0]`` tells an instance which codebook packets to load, namely
+those whose target equals the strap. Tie it in the top to a constant of its
+own for every instance. The column testbench gives instance i the value i,
+counted from the head, and your chain source must address the instances by
+the values that you tie. Two instances with the same value load the same
+codebooks.
+
+The strap is quasi-static. It may change only while ``rst_n`` is low, and
+``rst_n`` must then stay low for at least 16 cycles after the change, a
+rule that the testbench asserts. The block's constraints give the strap a
+maximum delay of three periods (2,033.7 ps) from the port and no hold
+check, because under that rule it has 3 periods to reach its decoder and is
+stable long before the instance leaves reset. The Liberty views cannot
+carry that bound, so they give the strap's register checks as for any
+input. A tied strap is a constant to your timer and needs nothing more. If
+you drive it from logic, set the same exception in your top, a maximum
+delay of three periods from the strap's source and no hold check.
+
+Supply and power
+----------------
+
+``VDD`` and ``VSS`` are pins on M9 only, each a set of 40 straps 1.6 um
+wide at a pitch of 5.4 um. M8 and M9 carry power only, and signal routing
+in the block uses M2 to M7.
+
+===  ===========================  ======  ==================
+Net  Strap centres, x (um)        Straps  Strap span, y (um)
+===  ===========================  ======  ==================
+VDD  5.78 to 135.38, every 5.4    25      1.071 to 260.559
+VDD  140.78 to 216.38, every 5.4  15      79.57 to 260.559
+VSS  3.08 to 138.08, every 5.4    26      1.071 to 260.559
+VSS  143.48 to 213.68, every 5.4  14      79.57 to 260.559
+===  ===========================  ======  ==================
+
+The straps end 1.071 um inside the north and south edges. The grids of
+abutted instances therefore do not touch, and you feed every instance
+through its own straps.
+
+The static drop of sign-off assumed that the column's bumps stand directly
+over the block. Each of VDD and VSS has bumps of 16 um on a 50 um grid, the
+two grids offset by half a pitch in both directions, and only bumps whose
+pad lies wholly inside the L count, 18 of each net. Each bump feeds every
+M9 strap of its net under it, as an ideal source at the bump's y, which
+gives 49 feed points on VDD and 54 on VSS. ``make bumps`` generates these
+points from the power grid as laid out.
+
+===  ========================  =========================  =====  ===========
+Net  Bump centres, x (um)      Bump rows, y (um)          Bumps  Feed points
+===  ========================  =========================  =====  ===========
+VDD  12.5, 62.5, 112.5         12.5, 62.5                 6      16
+VDD  12.5, 62.5, 112.5, 162.5  112.5, 162.5, 212.5        12     33
+VSS  37.5, 87.5                37.5                       2      6
+VSS  37.5, 87.5, 137.5, 187.5  87.5, 137.5, 187.5, 237.5  16     48
+===  ========================  =========================  =====  ===========
+
+If your bumps stand elsewhere relative to an instance, the drop below does
+not hold for that instance. Note that a 50 um grid does not repeat at the
+column's pitch of 261.63 um, and a bump grid laid over the whole column
+falls at a different offset in every instance. The layout flow's own drop
+estimate (``make layout-power``) feeds one M9 strap every 43.2 um with 1.6
+um sources at SS and is not the signed-off figure (Power grid run record).
+
+==========================  ===============  ============
+Figure                      One instance     16 instances
+==========================  ===============  ============
+power on the workload       81.0 mW          1,296.4 mW
+of which SRAMs              30.0 mW          479.5 mW
+of which registers          29.1 mW          466.2 mW
+of which the clock network  12.5 mW          200.5 mW
+of which other logic        9.4 mW           150.2 mW
+leakage, included above     1.45 mW          23.2 mW
+static IR drop of VDD       0.79% (5.55 mV)
+static IR drop of VSS       1.05% (7.35 mV)
+==========================  ===============  ============
+
+Power and IR drop of sign-off, run R8.
+
+Power is sign-off's, at TT (0.70 V) in the functional mode, on the activity
+of the testbench's workload run (``test=workload``, 31.9 us). The
+activity comes from a simulation without cell delays and leaves out glitch
+power. The
+SRAM share adds the specification's 2.0 mW for each of the 4 256x128 SRAMs
+and 1.2 mW for each of the 7 others, 16.4 mW in all, to their Liberty
+power. The figures for 16 instances assume that every instance runs the
+workload's activity at once. The drop is the block's own, with ideal
+sources at the feed points above, against the specification's 2% a rail.
+The drop of your grid adds to it, and the chip's budget must be shared
+out between the top and the block.
+
+Estimates
+---------
+
+The kit's SRAMs have a typical Liberty view only, which the block and its
+views use at every corner. Setup and hold into and out of the SRAMs are
+timed with that view and the constraints' SRAM derates (0.90 early and 1.10
+late on the SRAM cells, in place of the 5% OCV). These figures rest on it
+and are estimates:
+
+* the power figures and the static IR drop,
+* the block's slack on SRAM paths, among them its worst hold at FF, which
+  is into the write data of a LUT store, and the SRAMs' minimum clock
+  period,
+* the insertion at the SRAM clock pins.
+
+The chain's flat timing and the skew limits do not rest on the SRAM view,
+because no chain path meets an SRAM. The final netlist has no
+combinational path between a port and an SRAM pin, so no port arc of the
+Liberty views passes through an SRAM either. The block's worst setup path
+at SS is not on an SRAM path.
+
+Chain pin offsets
+-----------------
+
+The table was generated by ``scripts/pin_table.py`` from the final DEF of
+run R8 (``python3 scripts/pin_table.py --def build/layout/11_final.def``).
+x is the centre of both pins of a row from the block's origin. The north
+pin spans y 261.23 to 261.63 um and the south pin y 0 to 0.4 um.
+
+.. Generated by scripts/pin_table.py from build/layout/11_final.def
+
+======================  =======================  ======  =====  ==========
+North port              South port               x (um)  Layer  Width (um)
+======================  =======================  ======  =====  ==========
+``chain_in_valid``      ``chain_out_valid``      1.116   M5     0.024
+``chain_in_data[0]``    ``chain_out_data[0]``    1.164   M5     0.024
+``chain_in_data[1]``    ``chain_out_data[1]``    1.212   M5     0.024
+``chain_in_data[2]``    ``chain_out_data[2]``    1.260   M5     0.024
+``chain_in_data[3]``    ``chain_out_data[3]``    1.308   M5     0.024
+``chain_in_data[4]``    ``chain_out_data[4]``    1.356   M5     0.024
+``chain_in_data[5]``    ``chain_out_data[5]``    1.452   M5     0.024
+``chain_in_data[6]``    ``chain_out_data[6]``    1.500   M5     0.024
+``chain_in_data[7]``    ``chain_out_data[7]``    1.548   M5     0.024
+``chain_in_data[8]``    ``chain_out_data[8]``    1.596   M5     0.024
+``chain_in_data[9]``    ``chain_out_data[9]``    1.644   M5     0.024
+``chain_in_data[10]``   ``chain_out_data[10]``   1.740   M5     0.024
+``chain_in_data[11]``   ``chain_out_data[11]``   1.788   M5     0.024
+``chain_in_data[12]``   ``chain_out_data[12]``   1.836   M5     0.024
+``chain_in_data[13]``   ``chain_out_data[13]``   1.884   M5     0.024
+``chain_in_data[14]``   ``chain_out_data[14]``   1.932   M5     0.024
+``chain_in_data[15]``   ``chain_out_data[15]``   1.980   M5     0.024
+``chain_in_data[16]``   ``chain_out_data[16]``   2.076   M5     0.024
+``chain_in_data[17]``   ``chain_out_data[17]``   2.124   M5     0.024
+``chain_in_data[18]``   ``chain_out_data[18]``   2.460   M5     0.024
+``chain_in_data[19]``   ``chain_out_data[19]``   2.508   M5     0.024
+``chain_in_data[20]``   ``chain_out_data[20]``   2.556   M5     0.024
+``chain_in_data[21]``   ``chain_out_data[21]``   2.652   M5     0.024
+``chain_in_data[22]``   ``chain_out_data[22]``   2.700   M5     0.024
+``chain_in_data[23]``   ``chain_out_data[23]``   2.748   M5     0.024
+``chain_in_data[24]``   ``chain_out_data[24]``   2.796   M5     0.024
+``chain_in_data[25]``   ``chain_out_data[25]``   2.844   M5     0.024
+``chain_in_data[26]``   ``chain_out_data[26]``   2.940   M5     0.024
+``chain_in_data[27]``   ``chain_out_data[27]``   2.988   M5     0.024
+``chain_in_data[28]``   ``chain_out_data[28]``   3.036   M5     0.024
+``chain_in_data[29]``   ``chain_out_data[29]``   3.084   M5     0.024
+``chain_in_data[30]``   ``chain_out_data[30]``   3.132   M5     0.024
+``chain_in_data[31]``   ``chain_out_data[31]``   3.180   M5     0.024
+``chain_in_data[32]``   ``chain_out_data[32]``   3.276   M5     0.024
+``chain_in_data[33]``   ``chain_out_data[33]``   3.324   M5     0.024
+``chain_in_data[34]``   ``chain_out_data[34]``   3.372   M5     0.024
+``chain_in_data[35]``   ``chain_out_data[35]``   3.420   M5     0.024
+``chain_in_data[36]``   ``chain_out_data[36]``   3.468   M5     0.024
+``chain_in_data[37]``   ``chain_out_data[37]``   3.852   M5     0.024
+``chain_in_data[38]``   ``chain_out_data[38]``   3.900   M5     0.024
+``chain_in_data[39]``   ``chain_out_data[39]``   3.948   M5     0.024
+``chain_in_data[40]``   ``chain_out_data[40]``   3.996   M5     0.024
+``chain_in_data[41]``   ``chain_out_data[41]``   4.044   M5     0.024
+``chain_in_data[42]``   ``chain_out_data[42]``   4.140   M5     0.024
+``chain_in_data[43]``   ``chain_out_data[43]``   4.188   M5     0.024
+``chain_in_data[44]``   ``chain_out_data[44]``   4.236   M5     0.024
+``chain_in_data[45]``   ``chain_out_data[45]``   4.284   M5     0.024
+``chain_in_data[46]``   ``chain_out_data[46]``   4.332   M5     0.024
+``chain_in_data[47]``   ``chain_out_data[47]``   4.380   M5     0.024
+``chain_in_data[48]``   ``chain_out_data[48]``   4.476   M5     0.024
+``chain_in_data[49]``   ``chain_out_data[49]``   4.524   M5     0.024
+``chain_in_data[50]``   ``chain_out_data[50]``   4.572   M5     0.024
+``chain_in_data[51]``   ``chain_out_data[51]``   4.620   M5     0.024
+``chain_in_data[52]``   ``chain_out_data[52]``   4.668   M5     0.024
+``chain_in_data[53]``   ``chain_out_data[53]``   4.764   M5     0.024
+``chain_in_data[54]``   ``chain_out_data[54]``   4.812   M5     0.024
+``chain_in_data[55]``   ``chain_out_data[55]``   5.148   M5     0.024
+``chain_in_data[56]``   ``chain_out_data[56]``   5.196   M5     0.024
+``chain_in_data[57]``   ``chain_out_data[57]``   5.244   M5     0.024
+``chain_in_data[58]``   ``chain_out_data[58]``   5.292   M5     0.024
+``chain_in_data[59]``   ``chain_out_data[59]``   5.388   M5     0.024
+``chain_in_data[60]``   ``chain_out_data[60]``   5.436   M5     0.024
+``chain_in_data[61]``   ``chain_out_data[61]``   5.484   M5     0.024
+``chain_in_data[62]``   ``chain_out_data[62]``   5.532   M5     0.024
+``chain_in_data[63]``   ``chain_out_data[63]``   5.580   M5     0.024
+``chain_in_data[64]``   ``chain_out_data[64]``   5.676   M5     0.024
+``chain_in_data[65]``   ``chain_out_data[65]``   5.724   M5     0.024
+``chain_in_data[66]``   ``chain_out_data[66]``   5.772   M5     0.024
+``chain_in_data[67]``   ``chain_out_data[67]``   5.820   M5     0.024
+``chain_in_data[68]``   ``chain_out_data[68]``   5.868   M5     0.024
+``chain_in_data[69]``   ``chain_out_data[69]``   5.964   M5     0.024
+``chain_in_data[70]``   ``chain_out_data[70]``   6.012   M5     0.024
+``chain_in_data[71]``   ``chain_out_data[71]``   6.060   M5     0.024
+``chain_in_data[72]``   ``chain_out_data[72]``   6.108   M5     0.024
+``chain_in_data[73]``   ``chain_out_data[73]``   6.156   M5     0.024
+``chain_in_data[74]``   ``chain_out_data[74]``   6.492   M5     0.024
+``chain_in_data[75]``   ``chain_out_data[75]``   6.588   M5     0.024
+``chain_in_data[76]``   ``chain_out_data[76]``   6.636   M5     0.024
+``chain_in_data[77]``   ``chain_out_data[77]``   6.684   M5     0.024
+``chain_in_data[78]``   ``chain_out_data[78]``   6.732   M5     0.024
+``chain_in_data[79]``   ``chain_out_data[79]``   6.780   M5     0.024
+``chain_in_data[80]``   ``chain_out_data[80]``   6.876   M5     0.024
+``chain_in_data[81]``   ``chain_out_data[81]``   6.924   M5     0.024
+``chain_in_data[82]``   ``chain_out_data[82]``   6.972   M5     0.024
+``chain_in_data[83]``   ``chain_out_data[83]``   7.020   M5     0.024
+``chain_in_data[84]``   ``chain_out_data[84]``   7.068   M5     0.024
+``chain_in_data[85]``   ``chain_out_data[85]``   7.164   M5     0.024
+``chain_in_data[86]``   ``chain_out_data[86]``   7.212   M5     0.024
+``chain_in_data[87]``   ``chain_out_data[87]``   7.260   M5     0.024
+``chain_in_data[88]``   ``chain_out_data[88]``   7.308   M5     0.024
+``chain_in_data[89]``   ``chain_out_data[89]``   7.356   M5     0.024
+``chain_in_data[90]``   ``chain_out_data[90]``   7.404   M5     0.024
+``chain_in_data[91]``   ``chain_out_data[91]``   7.500   M5     0.024
+``chain_in_data[92]``   ``chain_out_data[92]``   7.836   M5     0.024
+``chain_in_data[93]``   ``chain_out_data[93]``   7.884   M5     0.024
+``chain_in_data[94]``   ``chain_out_data[94]``   7.932   M5     0.024
+``chain_in_data[95]``   ``chain_out_data[95]``   7.980   M5     0.024
+``chain_in_data[96]``   ``chain_out_data[96]``   8.076   M5     0.024
+``chain_in_data[97]``   ``chain_out_data[97]``   8.124   M5     0.024
+``chain_in_data[98]``   ``chain_out_data[98]``   8.172   M5     0.024
+``chain_in_data[99]``   ``chain_out_data[99]``   8.220   M5     0.024
+``chain_in_data[100]``  ``chain_out_data[100]``  8.268   M5     0.024
+``chain_in_data[101]``  ``chain_out_data[101]``  8.316   M5     0.024
+``chain_in_data[102]``  ``chain_out_data[102]``  8.412   M5     0.024
+``chain_in_data[103]``  ``chain_out_data[103]``  8.460   M5     0.024
+``chain_in_data[104]``  ``chain_out_data[104]``  8.508   M5     0.024
+``chain_in_data[105]``  ``chain_out_data[105]``  8.556   M5     0.024
+``chain_in_data[106]``  ``chain_out_data[106]``  8.604   M5     0.024
+``chain_in_data[107]``  ``chain_out_data[107]``  8.700   M5     0.024
+``chain_in_data[108]``  ``chain_out_data[108]``  8.748   M5     0.024
+``chain_in_data[109]``  ``chain_out_data[109]``  8.796   M5     0.024
+``chain_in_data[110]``  ``chain_out_data[110]``  8.844   M5     0.024
+``chain_in_data[111]``  ``chain_out_data[111]``  9.228   M5     0.024
+``chain_in_data[112]``  ``chain_out_data[112]``  9.324   M5     0.024
+``chain_in_data[113]``  ``chain_out_data[113]``  9.372   M5     0.024
+``chain_in_data[114]``  ``chain_out_data[114]``  9.420   M5     0.024
+``chain_in_data[115]``  ``chain_out_data[115]``  9.468   M5     0.024
+``chain_in_data[116]``  ``chain_out_data[116]``  9.516   M5     0.024
+``chain_in_data[117]``  ``chain_out_data[117]``  9.564   M5     0.024
+``chain_in_data[118]``  ``chain_out_data[118]``  9.660   M5     0.024
+``chain_in_data[119]``  ``chain_out_data[119]``  9.708   M5     0.024
+``chain_in_data[120]``  ``chain_out_data[120]``  9.756   M5     0.024
+``chain_in_data[121]``  ``chain_out_data[121]``  9.804   M5     0.024
+``chain_in_data[122]``  ``chain_out_data[122]``  9.852   M5     0.024
+``chain_in_data[123]``  ``chain_out_data[123]``  9.948   M5     0.024
+``chain_in_data[124]``  ``chain_out_data[124]``  9.996   M5     0.024
+``chain_in_data[125]``  ``chain_out_data[125]``  10.044  M5     0.024
+``chain_in_data[126]``  ``chain_out_data[126]``  10.092  M5     0.024
+``chain_in_data[127]``  ``chain_out_data[127]``  10.140  M5     0.024
+``chain_in_data[128]``  ``chain_out_data[128]``  10.572  M5     0.024
+``chain_in_data[129]``  ``chain_out_data[129]``  10.620  M5     0.024
+``chain_in_data[130]``  ``chain_out_data[130]``  10.668  M5     0.024
+``chain_in_data[131]``  ``chain_out_data[131]``  10.716  M5     0.024
+``chain_in_data[132]``  ``chain_out_data[132]``  10.764  M5     0.024
+``chain_in_data[133]``  ``chain_out_data[133]``  10.812  M5     0.024
+``chain_in_data[134]``  ``chain_out_data[134]``  10.908  M5     0.024
+``chain_in_data[135]``  ``chain_out_data[135]``  10.956  M5     0.024
+``chain_in_data[136]``  ``chain_out_data[136]``  11.004  M5     0.024
+``chain_in_data[137]``  ``chain_out_data[137]``  11.052  M5     0.024
+``chain_in_data[138]``  ``chain_out_data[138]``  11.100  M5     0.024
+``chain_in_data[139]``  ``chain_out_data[139]``  11.196  M5     0.024
+``chain_in_data[140]``  ``chain_out_data[140]``  11.244  M5     0.024
+``chain_in_data[141]``  ``chain_out_data[141]``  11.292  M5     0.024
+``chain_in_data[142]``  ``chain_out_data[142]``  11.340  M5     0.024
+``chain_in_data[143]``  ``chain_out_data[143]``  11.388  M5     0.024
+``chain_in_data[144]``  ``chain_out_data[144]``  11.436  M5     0.024
+``chain_in_data[145]``  ``chain_out_data[145]``  11.532  M5     0.024
+``chain_in_data[146]``  ``chain_out_data[146]``  11.916  M5     0.024
+``chain_in_data[147]``  ``chain_out_data[147]``  11.964  M5     0.024
+``chain_in_data[148]``  ``chain_out_data[148]``  12.012  M5     0.024
+``chain_in_data[149]``  ``chain_out_data[149]``  12.060  M5     0.024
+``chain_in_data[150]``  ``chain_out_data[150]``  12.156  M5     0.024
+``chain_in_data[151]``  ``chain_out_data[151]``  12.204  M5     0.024
+``chain_in_data[152]``  ``chain_out_data[152]``  12.252  M5     0.024
+``chain_in_data[153]``  ``chain_out_data[153]``  12.300  M5     0.024
+``chain_in_data[154]``  ``chain_out_data[154]``  12.348  M5     0.024
+``chain_in_data[155]``  ``chain_out_data[155]``  12.444  M5     0.024
+``chain_in_data[156]``  ``chain_out_data[156]``  12.492  M5     0.024
+``chain_in_data[157]``  ``chain_out_data[157]``  12.540  M5     0.024
+``chain_in_data[158]``  ``chain_out_data[158]``  12.588  M5     0.024
+``chain_in_data[159]``  ``chain_out_data[159]``  12.636  M5     0.024
+``chain_in_data[160]``  ``chain_out_data[160]``  12.684  M5     0.024
+``chain_in_data[161]``  ``chain_out_data[161]``  12.780  M5     0.024
+``chain_in_data[162]``  ``chain_out_data[162]``  12.828  M5     0.024
+``chain_in_data[163]``  ``chain_out_data[163]``  12.876  M5     0.024
+``chain_in_data[164]``  ``chain_out_data[164]``  12.924  M5     0.024
+``chain_in_data[165]``  ``chain_out_data[165]``  13.260  M5     0.024
+``chain_in_data[166]``  ``chain_out_data[166]``  13.356  M5     0.024
+``chain_in_data[167]``  ``chain_out_data[167]``  13.404  M5     0.024
+``chain_in_data[168]``  ``chain_out_data[168]``  13.452  M5     0.024
+``chain_in_data[169]``  ``chain_out_data[169]``  13.500  M5     0.024
+``chain_in_data[170]``  ``chain_out_data[170]``  13.548  M5     0.024
+``chain_in_data[171]``  ``chain_out_data[171]``  13.644  M5     0.024
+``chain_in_data[172]``  ``chain_out_data[172]``  13.692  M5     0.024
+``chain_in_data[173]``  ``chain_out_data[173]``  13.740  M5     0.024
+``chain_in_data[174]``  ``chain_out_data[174]``  13.788  M5     0.024
+``chain_in_data[175]``  ``chain_out_data[175]``  13.836  M5     0.024
+``chain_in_data[176]``  ``chain_out_data[176]``  13.884  M5     0.024
+``chain_in_data[177]``  ``chain_out_data[177]``  13.980  M5     0.024
+``chain_in_data[178]``  ``chain_out_data[178]``  14.028  M5     0.024
+``chain_in_data[179]``  ``chain_out_data[179]``  14.076  M5     0.024
+``chain_in_data[180]``  ``chain_out_data[180]``  14.124  M5     0.024
+``chain_in_data[181]``  ``chain_out_data[181]``  14.172  M5     0.024
+``chain_in_data[182]``  ``chain_out_data[182]``  14.268  M5     0.024
+``chain_in_data[183]``  ``chain_out_data[183]``  14.604  M5     0.024
+``chain_in_data[184]``  ``chain_out_data[184]``  14.652  M5     0.024
+``chain_in_data[185]``  ``chain_out_data[185]``  14.700  M5     0.024
+``chain_in_data[186]``  ``chain_out_data[186]``  14.748  M5     0.024
+``chain_in_data[187]``  ``chain_out_data[187]``  14.796  M5     0.024
+``chain_in_data[188]``  ``chain_out_data[188]``  14.892  M5     0.024
+``chain_in_data[189]``  ``chain_out_data[189]``  14.940  M5     0.024
+``chain_in_data[190]``  ``chain_out_data[190]``  14.988  M5     0.024
+``chain_in_data[191]``  ``chain_out_data[191]``  15.036  M5     0.024
+``chain_in_data[192]``  ``chain_out_data[192]``  15.084  M5     0.024
+``chain_in_data[193]``  ``chain_out_data[193]``  15.180  M5     0.024
+``chain_in_data[194]``  ``chain_out_data[194]``  15.228  M5     0.024
+``chain_in_data[195]``  ``chain_out_data[195]``  15.276  M5     0.024
+``chain_in_data[196]``  ``chain_out_data[196]``  15.324  M5     0.024
+``chain_in_data[197]``  ``chain_out_data[197]``  15.372  M5     0.024
+``chain_in_data[198]``  ``chain_out_data[198]``  15.468  M5     0.024
+``chain_in_data[199]``  ``chain_out_data[199]``  15.516  M5     0.024
+``chain_in_data[200]``  ``chain_out_data[200]``  15.564  M5     0.024
+``chain_in_data[201]``  ``chain_out_data[201]``  15.612  M5     0.024
+``chain_in_data[202]``  ``chain_out_data[202]``  15.948  M5     0.024
+``chain_in_data[203]``  ``chain_out_data[203]``  15.996  M5     0.024
+``chain_in_data[204]``  ``chain_out_data[204]``  16.092  M5     0.024
+``chain_in_data[205]``  ``chain_out_data[205]``  16.140  M5     0.024
+``chain_in_data[206]``  ``chain_out_data[206]``  16.188  M5     0.024
+``chain_in_data[207]``  ``chain_out_data[207]``  16.236  M5     0.024
+``chain_in_data[208]``  ``chain_out_data[208]``  16.284  M5     0.024
+``chain_in_data[209]``  ``chain_out_data[209]``  16.380  M5     0.024
+``chain_in_data[210]``  ``chain_out_data[210]``  16.428  M5     0.024
+``chain_in_data[211]``  ``chain_out_data[211]``  16.476  M5     0.024
+``chain_in_data[212]``  ``chain_out_data[212]``  16.524  M5     0.024
+``chain_in_data[213]``  ``chain_out_data[213]``  16.572  M5     0.024
+``chain_in_data[214]``  ``chain_out_data[214]``  16.668  M5     0.024
+``chain_in_data[215]``  ``chain_out_data[215]``  16.716  M5     0.024
+``chain_in_data[216]``  ``chain_out_data[216]``  16.764  M5     0.024
+``chain_in_data[217]``  ``chain_out_data[217]``  16.812  M5     0.024
+``chain_in_data[218]``  ``chain_out_data[218]``  16.860  M5     0.024
+``chain_in_data[219]``  ``chain_out_data[219]``  16.908  M5     0.024
+``chain_in_data[220]``  ``chain_out_data[220]``  17.292  M5     0.024
+``chain_in_data[221]``  ``chain_out_data[221]``  17.340  M5     0.024
+``chain_in_data[222]``  ``chain_out_data[222]``  17.388  M5     0.024
+``chain_in_data[223]``  ``chain_out_data[223]``  17.436  M5     0.024
+``chain_in_data[224]``  ``chain_out_data[224]``  17.484  M5     0.024
+``chain_in_data[225]``  ``chain_out_data[225]``  17.580  M5     0.024
+``chain_in_data[226]``  ``chain_out_data[226]``  17.628  M5     0.024
+``chain_in_data[227]``  ``chain_out_data[227]``  17.676  M5     0.024
+``chain_in_data[228]``  ``chain_out_data[228]``  17.724  M5     0.024
+``chain_in_data[229]``  ``chain_out_data[229]``  17.772  M5     0.024
+``chain_in_data[230]``  ``chain_out_data[230]``  17.820  M5     0.024
+``chain_in_data[231]``  ``chain_out_data[231]``  17.916  M5     0.024
+``chain_in_data[232]``  ``chain_out_data[232]``  17.964  M5     0.024
+``chain_in_data[233]``  ``chain_out_data[233]``  18.012  M5     0.024
+``chain_in_data[234]``  ``chain_out_data[234]``  18.060  M5     0.024
+``chain_in_data[235]``  ``chain_out_data[235]``  18.108  M5     0.024
+``chain_in_data[236]``  ``chain_out_data[236]``  18.204  M5     0.024
+``chain_in_data[237]``  ``chain_out_data[237]``  18.252  M5     0.024
+``chain_in_data[238]``  ``chain_out_data[238]``  18.300  M5     0.024
+``chain_in_data[239]``  ``chain_out_data[239]``  18.636  M5     0.024
+``chain_in_data[240]``  ``chain_out_data[240]``  18.684  M5     0.024
+``chain_in_data[241]``  ``chain_out_data[241]``  18.780  M5     0.024
+``chain_in_data[242]``  ``chain_out_data[242]``  18.828  M5     0.024
+``chain_in_data[243]``  ``chain_out_data[243]``  18.876  M5     0.024
+``chain_in_data[244]``  ``chain_out_data[244]``  18.924  M5     0.024
+``chain_in_data[245]``  ``chain_out_data[245]``  18.972  M5     0.024
+``chain_in_data[246]``  ``chain_out_data[246]``  19.020  M5     0.024
+``chain_in_data[247]``  ``chain_out_data[247]``  19.116  M5     0.024
+``chain_in_data[248]``  ``chain_out_data[248]``  19.164  M5     0.024
+``chain_in_data[249]``  ``chain_out_data[249]``  19.212  M5     0.024
+``chain_in_data[250]``  ``chain_out_data[250]``  19.260  M5     0.024
+``chain_in_data[251]``  ``chain_out_data[251]``  19.308  M5     0.024
+``chain_in_data[252]``  ``chain_out_data[252]``  19.404  M5     0.024
+``chain_in_data[253]``  ``chain_out_data[253]``  19.452  M5     0.024
+``chain_in_data[254]``  ``chain_out_data[254]``  19.500  M5     0.024
+``chain_in_data[255]``  ``chain_out_data[255]``  19.548  M5     0.024
+``chain_in_credit``     ``chain_out_credit``     19.596  M5     0.024
+======================  =======================  ======  =====  ==========
