@@ -5,8 +5,12 @@ Each row is one run of the layout flow (``make layout-place`` and on) at
 full size. WNS and TNS are setup at the slow corner (SS) in the functional
 mode, hold is the worst hold slack over both corners, with ideal clocks up
 to placement and the built tree from the clock tree on. Overflow is the
-global router's total over its derated capacity, and DRC the router's
-violations left after detailed routing. Utilization is cells, taps and SRAMs
+global router's total over its derated capacity (the layer adjustments),
+and DRC the router's violations left after detailed routing. The route
+stage goes on only where no edge is short of real tracks, which held for
+every run routed in detail: the 10 of runs R7 and R8 are tracks over the
+derated capacity on ten M3 edges by the north chain pins, each with free
+real tracks, and detailed routing left no violation there. Utilization is cells, taps and SRAMs
 over the L-shaped core. The SRAMs have a typical view only, so every slack
 on an SRAM path is an estimate. The records that decided something are
 listed under the table.
@@ -32,6 +36,7 @@ R5     4      25,939     final              +18.9       0          +11.7    3   
 R6     4      25,939     final              +23.1       0          +6.3     2         0      218.0 x 261.6, 61.6%
 R7     4      25,939     final              +15.2       0          +6.8     10        0      218.0 x 261.6, 61.7%
 R8     4      25,939     final              +13.6       0          +7.2     10        0      218.0 x 261.6, 61.7%
+R9     4      25,939     final              +21.8       0          +5.8     7         0      218.0 x 261.6, 61.5%
 =====  =====  =========  =================  ==========  =========  =======  ========  =====  =================
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
@@ -49,12 +54,17 @@ Records
 * Whole sign-off (runs R6 to R8): the first whole runs of the sign-off
   command on the final layout, the port buffers, M1 left to the cells, and
   the own checks.
+* Flow and sign-off timing (runs R8 and R9): the extraction behind the
+  difference, and the flow's routed stages timed on sign-off's extractor.
 
 From run R4 the outline is sized for the cells after layout (27% over the
 synthesized ones, measured in run R3), from run R5 the grid has the denser
 straps, and from run R6 the pins keep two tracks from the straps and the
 ECO leaves a design that meets timing as it is. Run R7 adds a buffer on
 every data port at placement, and run R8 is R7 routed again in detail from
-its global route with M2 as the lowest signal layer. Figures of runs R3 to R6 are
+its global route with M2 as the lowest signal layer. From run R9 the
+functional constraints hold scan_en low in synthesis too, and the routed
+and final stages are timed on the sign-off extractor's parasitics, so their
+figures are sign-off's (run R9's netlist has 85,794 cells, R8's 85,742). Figures of runs R3 to R6 are
 at the final stage on extracted wires. Hold of run R3 to R5 is after an ECO
 that padded hold to 10 ps (R3) or 2 ps.
