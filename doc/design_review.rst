@@ -13,8 +13,12 @@ the column testbench of 16 instances with straps 0 to 15. A row marked
 passed names the run in which its test was seen to pass. The ten runs of
 the testbench passed in ``signoff run signoff/pqs.toml --only
 design,bench`` on the RTL and testbench of commit d47ff09 and again of
-commit 28519f7, at ``LANES = 4``. The cases below were found with the
-plan's 8 lanes. They are restated for 4 lanes where the figures differ.
+commit 28519f7, at ``LANES = 4``. A fault named in a row is a ``[[fault]]``
+entry of ``signoff/pqs.toml``: a patch in ``tests/cases`` that plants the
+failing case in a copy of the design, where the named run must fail
+(``signoff run signoff/pqs.toml --only faults``). The cases below were found
+with the plan's 8 lanes. They are restated for 4 lanes where the figures
+differ.
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +41,17 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
      - The figure covers every block. Each lane has its own survivor FIFO
        (32 entries) and a local bound, and failing FIFO heads are dropped
        at no cost.
-     - ``test=workload`` (``FIGURE block_cycles``, every block printed);
-       Survivor FIFO sizing run record
+     - ``test=workload`` (``FIGURE block_cycles``, every block printed,
+       and the run fails if any block takes more than 2,200 cycles); fault
+       ``first_block_fifo`` (``fault_short_first_fifo.patch``, survivor
+       FIFOs of 16 entries, must fail ``test=workload``); Survivor FIFO
+       sizing run record
      - passed: ``test=workload`` gave ``FIGURE block_cycles 2179``, the
        first block of its first batch; the sizing run at 4 lanes gave
-       2,176 cycles for every block at DEPTH 32 in the cycle model
+       2,176 cycles for every block at DEPTH 32 in the cycle model. With
+       the fault's patch on a copy, ``test=workload`` failed in the
+       simulator: the first blocks of its batches took 2,364, 2,221 and
+       2,223 cycles and every later block 2,176
    * - R2
      - At a query boundary the rows of query q+1 were compared with the
        threshold of query q. With entry 15 of q at 1,000,000 and the list
@@ -53,10 +63,14 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
        tag, and a list is written back only after its last entry has left
        every FIFO.
      - ``test=prune`` (small threshold on q, empty or large list on q+1,
-       results against the reference model; kills a mutant that uses the
-       other query's threshold)
-     - open: ``test=prune`` passed; no mutant run was read, so the kill of
-       the other-threshold mutant is not shown
+       results against the reference model); fault ``other_threshold``
+       (``fault_other_threshold.patch``, each row compared with the other
+       list slot's threshold, must fail ``test=prune``)
+     - passed: ``test=prune`` passed. With the fault's patch on a copy,
+       ``test=prune`` failed in the simulator, with query 1 of its first
+       batch missing codes from rank 2 on, and so did every other run of
+       the testbench. A copy that compares each row with both slots'
+       thresholds, whatever their unit, also failed ``test=prune``
    * - R3
      - A short last block scanned rows that were never written. At 4
        lanes, 1,500 codes are two full blocks and 476 codes, which fill
@@ -70,8 +84,15 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
        ``pqs_code_in`` records the last row and lane, and no code past
        them becomes a candidate.
      - ``test=short_block`` (1,500, 777 and 7 codes, after batches that
-       filled the same rows with smaller distances)
-     - passed (``test=short_block``)
+       filled the same rows with smaller distances; the 1,500-code batch
+       puts near codes in rows 119 to 127 of its own block 0, and the
+       777-code batch in the lanes that its short row keeps from row 65);
+       fault ``short_block_end`` (``fault_short_block_end.patch``, every
+       code a candidate, must fail ``test=short_block``)
+     - passed (``test=short_block``). With the fault's patch on a copy,
+       ``test=short_block`` failed in the simulator on the 1,500-code
+       batch (code ID 1,505 in the list of query 0). A copy that keeps the
+       last row but ignores its last lane failed on the 777-code batch
    * - R4
      - The kit's simulation models of the 256x128 and 256x64 SRAMs OR a
        write into the old word, so a rewritten buffer half, a reloaded
@@ -124,15 +145,20 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
      - A query's dimension beats move into the query register as they are
        decoded. The specification states the credit round trip, the beat
        rate of the column and the codebook reload time.
-     - ``pqs_column_tb`` (credit round trip and beat rate, build time of a
-       16-query batch that follows a batch)
-     - open: ``pqs_column_tb`` passed at commit d47ff09, built and run by
-       the simulator outside sign-off, with a credit round trip of 81
-       cycles and 16 codebooks in 10,628 cycles. Its build time (5,946
-       cycles from the end of one batch's scan to the end of the next
-       batch's first block) is printed, not checked, and is shorter than
-       a 4,096-cycle build and a 2,176-cycle block together, so it does
-       not yet measure the build
+     - ``pqs_column_tb +seed=1`` (credit round trip and beat rate
+       printed; the queries of a 16-query batch leave the head once every
+       instance has ended the batch before, so each build starts when its
+       first query arrives, and the run fails if the batch's first block
+       ends more than 4,096 + 2,200 cycles after that, the specification's
+       build and block limit)
+     - passed: ``pqs_column_tb +seed=1``, built and run by the simulator and
+       by Verilator outside sign-off, ended the first block 6,174 cycles
+       after the first query arrived in every instance, against 6,296. As
+       the block takes at least 2,048 reads, the build took at most 4,126
+       cycles, pipeline latencies included. With the build figure cut to
+       3,896 cycles the run failed in all 16 instances. The credit round
+       trip (81 cycles) and the 16 codebooks (10,628 cycles) are printed,
+       not checked
    * - R8
      - The LUT stores cannot be turned so that their pins face south. The
        pins are on M4, which runs horizontally, and at R90 each pin would
@@ -192,14 +218,21 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
        freed-slot counter starts at 8 and its count from below at 0, so
        credits reach the head only once the whole column is out of reset.
      - ``pqs_column_tb`` (reset with beats and credits in flight, no
-       overflow, first credit at the head only after the last instance
-       leaves reset); ``test=reset``
+       overflow, the first credit at the head no earlier than 35 cycles
+       after ``rst_n`` rises, 3 for the reset pipeline and 2 through each
+       of the 16 instances); ``test=reset``; fault ``credits_after_reset``
+       (``fault_credits_after_reset.patch``, each instance's count of
+       credits from below starting at 8, must fail ``test=reset``)
      - passed: ``pqs_column_tb +test=reset_mid`` resets the column for 16
        cycles with chain beats, code beats and results in flight and junk
        beats and credits driven during reset. Every port stayed quiet for
        the reset, each link returned exactly 8 credits plus one a beat,
        the head saw its first credit 35 cycles after reset and never more
-       than 8, and every instance's results matched the model
+       than 8, and every instance's results matched the model. With the
+       fault's patch on a copy, ``test=reset`` failed in the simulator
+       (``1 credits returned upstream but only 0 came from below``, 25
+       cycles after power-up), and both runs of ``pqs_column_tb`` failed,
+       the first with its first credit 4 cycles after ``rst_n`` rose
    * - S2
      - The network stop's code source and result sink were outside the
        column's reset. A code source that went on in mid-batch after a
@@ -221,8 +254,13 @@ plan's 8 lanes. They are restated for 4 lanes where the figures differ.
      - The codebooks swap when the builder starts a batch's first query.
        A codebook packet for this instance that arrives while that query
        waits is held in the receive buffer until the swap.
-     - ``test=codebook_order``
-     - passed (``test=codebook_order``)
+     - ``test=codebook_order``; fault ``codebook_not_held``
+       (``fault_codebook_not_held.patch``, no hold of the packet, must fail
+       ``test=codebook_order``)
+     - passed (``test=codebook_order``). With the fault's patch on a copy,
+       ``test=codebook_order`` failed in the simulator: the results of the
+       batch whose first query preceded the packet came from the new
+       codebook
    * - S4
      - The plan put the chain pins in the west 60% of each edge. The south
        edge is only 65% of the full width, so the north window (up to

@@ -56,6 +56,32 @@ what = "unread_input"
 names = ["code_keep[0]"]
 reason = "the interface fixes code_keep[0] at 1 on every beat, so the block reads only code_keep[1]; the bit stays on the port for the network stop's beat format, and an assertion in pqs_code_in checks it"
 
+# Planted failures of the design review's high-severity rows
+[[fault]]
+name = "first_block_fifo"
+patch = "tests/cases/fault_short_first_fifo.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "other_threshold"
+patch = "tests/cases/fault_other_threshold.patch"
+fails = "bench:run/test=prune"
+
+[[fault]]
+name = "short_block_end"
+patch = "tests/cases/fault_short_block_end.patch"
+fails = "bench:run/test=short_block"
+
+[[fault]]
+name = "credits_after_reset"
+patch = "tests/cases/fault_credits_after_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "codebook_not_held"
+patch = "tests/cases/fault_codebook_not_held.patch"
+fails = "bench:run/test=codebook_order"
+
 # Power on the workload
 [power]
 workload = "test=workload"

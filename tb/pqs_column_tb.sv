@@ -8,6 +8,14 @@ module pqs_column_tb;
 
   localparam int COLUMN = 16;
 
+  // Figures of the Motherwort-PQS specification: the build of a 16-query
+  // batch (Data flow), the block limit (Throughput) and the cycles that a
+  // credit takes through one instance (Credits)
+  localparam int BUILD_CYCLES = 16 * 256;
+  localparam int BLOCK_CYCLE_LIMIT = 2200;
+  localparam int BLOCK_READS = 16 * 128;
+  localparam int CREDIT_HOP_CYCLES = 2;
+
   // Column wiring: link i enters instance i, link i+1 leaves it
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -72,8 +80,11 @@ module pqs_column_tb;
   pqs_random timing_random = new(2);
 
   logic [255:0] chain_queue [$];
+  logic [255:0] held_queue [$];
   int     chain_credits = 0;
   int     chain_beats_sent = 0;
+  int     watch_beat = -1;
+  int     watch_sent = -1;
   int     credits_received = 0;
   int     first_credit_cycle = -1;
   int     ring_valid [COLUMN+1][8];
@@ -157,6 +168,7 @@ module pqs_column_tb;
       link_data[0] = chain_queue.pop_front();
       chain_credits--;
       chain_beats_sent++;
+      if (chain_beats_sent == watch_beat) watch_sent = cycle;
     end
 
     // Headers without credits while the column is in reset, which it must drop
@@ -310,8 +322,10 @@ module pqs_column_tb;
   endtask
 
   // Queue one batch: the same queries for the column, own codes for every instance.
-  // A codebook packet for one instance can follow one of the query packets.
-  task automatic queue_batch(int queries, int codes, codebook_t codebooks [COLUMN], int book_after = -1, int book_target = 0);
+  // A codebook packet for one instance can follow one of the query packets, and the
+  // query packets can be held back until release_held().
+  task automatic queue_batch(int queries, int codes, codebook_t codebooks [COLUMN], int book_after = -1, int book_target = 0,
+                             bit hold_queries = 1'b0);
     dims_t dims [16];
     int shifts [16];
     pqs_batch batch;
@@ -325,8 +339,11 @@ module pqs_column_tb;
       if (i == 0) for (int q = 0; q < queries; q++) shifts[q] = batch.shift[q];
       if (i == 0) begin
         for (int q = 0; q < queries; q++) begin
-          for (int b = 0; b < 5; b++) chain_queue.push_back(batch.query_beat(q, b));
-          if (q == book_after) queue_codebook(book_target, data_random.codebook());
+          for (int b = 0; b < 5; b++) begin
+            if (hold_queries) held_queue.push_back(batch.query_beat(q, b));
+            else chain_queue.push_back(batch.query_beat(q, b));
+          end
+          if (q == book_after) queue_codebook(book_target, data_random.codebook(), hold_queries);
         end
       end
       for (int n = 0; n < codes; n++) batch.add_code(data_random.code());
@@ -338,9 +355,27 @@ module pqs_column_tb;
     end
   endtask
 
-  function automatic void queue_codebook(int target, codebook_t codebook);
-    chain_queue.push_back(codebook_header(target));
-    for (int b = 0; b < 64; b++) chain_queue.push_back(codebook[256*b +: 256]);
+  // Send the held packets and note when the head sends their first packet's last beat
+  function automatic void release_held();
+    watch_beat = chain_beats_sent + chain_queue.size() + 5;
+    watch_sent = -1;
+    while (held_queue.size() > 0) chain_queue.push_back(held_queue.pop_front());
+  endfunction
+
+  // Check that the first credit after reset has passed through every instance
+  function automatic void check_first_credit(int released);
+    if (first_credit_cycle - released < 3 + CREDIT_HOP_CYCLES * COLUMN)
+      fail($sformatf("first credit at the head %0d cycles after rst_n rose, before it could pass %0d instances out of reset",
+                     first_credit_cycle - released, COLUMN));
+  endfunction
+
+  function automatic void queue_codebook(int target, codebook_t codebook, bit hold = 1'b0);
+    for (int b = 0; b < 65; b++) begin
+      logic [255:0] beat;
+      beat = b == 0 ? codebook_header(target) : codebook[256*(b-1) +: 256];
+      if (hold) held_queue.push_back(beat);
+      else chain_queue.push_back(beat);
+    end
   endfunction
 
   // Queue a new codebook for every instance
@@ -350,6 +385,12 @@ module pqs_column_tb;
       queue_codebook(i, codebooks[i]);
     end
   endtask
+
+  function automatic bit scans_ended(int count);
+    for (int i = 0; i < COLUMN; i++)
+      if (ready_rises[i].size() < count) return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic wait_results(int count, int limit);
     int waited;
@@ -390,6 +431,7 @@ module pqs_column_tb;
     int sent_at;
     int waited;
     int released;
+    int longest;
 
     // Reset the column and its head together
     reset_left = 20;
@@ -400,6 +442,7 @@ module pqs_column_tb;
     repeat (40) @(posedge clk);
     if (chain_credits != 8) fail($sformatf("the head holds %0d credits after reset, expected 8", chain_credits));
     $display("cycle %0d: first credit %0d cycles after rst_n rose, 8 credits at the head", cycle, first_credit_cycle - released);
+    check_first_credit(released);
 
     // Round trip of one credit
     chain_queue.push_back(256'h7);
@@ -420,20 +463,45 @@ module pqs_column_tb;
     while (chain_queue.size() > 0) @(posedge clk);
     $display("cycle %0d: 16 codebooks sent in %0d cycles", cycle, cycle - sent_at);
 
-    // A 4-query batch, then a 16-query batch whose build follows it
+    // A 4-query batch, then a 16-query batch whose query packets leave the head once every
+    // instance has ended the first batch's scan. Each build then starts when its first query
+    // arrives, and the end of the batch's first block, which takes at least one read a row
+    // and query, bounds it from above.
     queue_batch(4, BLOCK_CODES - 156, codebooks);
-    queue_batch(16, 2 * BLOCK_CODES + 10, codebooks);
-    wait_results(COLUMN * (4 + 16) * 16, 30000);
-
-    // The rise at the end of the 4-query batch, then the rise at the end of the next batch's first block
-    for (int i = 0; i < COLUMN; i++) begin
-      if (ready_rises[i].size() < 2) begin
-        fail($sformatf("instance %0d: %0d rises of code_ready, expected 2", i, ready_rises[i].size()));
-      end else if (i == 0 || i == COLUMN - 1) begin
-        $display("instance %0d: %0d cycles from the end of the 4-query batch's scan to the end of the 16-query batch's first block",
-                 i, ready_rises[i][1] - ready_rises[i][0]);
+    queue_batch(16, 2 * BLOCK_CODES + 10, codebooks, -1, 0, 1'b1);
+    waited = 0;
+    while (!scans_ended(1)) begin
+      @(posedge clk);
+      if (++waited > 12000) begin
+        fail("the 4-query batch's scan did not end in every instance");
+        end_run();
       end
     end
+    release_held();
+    $display("cycle %0d: every instance ended the 4-query batch's scan, the 16-query batch's queries sent", cycle);
+    wait_results(COLUMN * (4 + 16) * 16, 30000);
+
+    // Build and first block of the 16-query batch, from the arrival of its first query
+    longest = 0;
+    for (int i = 0; i < COLUMN; i++) begin
+      if (ready_rises[i].size() < 2 || watch_sent < 0) begin
+        fail($sformatf("instance %0d: %0d rises of code_ready, expected 2", i, ready_rises[i].size()));
+      end else begin
+        int elapsed;
+        elapsed = ready_rises[i][1] - (watch_sent + 3 * (i + 1));
+        if (elapsed > longest) longest = elapsed;
+        if (i == 0 || i == COLUMN - 1)
+          $display("instance %0d: first block of the 16-query batch ended %0d cycles after its first query arrived, a build of at most %0d cycles",
+                   i, elapsed, elapsed - BLOCK_READS);
+        if (elapsed > BUILD_CYCLES + BLOCK_CYCLE_LIMIT) begin
+          errors++;
+          $error("instance %0d: the build and first block of a 16-query batch took %0d cycles, over %0d (build) and %0d (block)",
+                 i, elapsed, BUILD_CYCLES, BLOCK_CYCLE_LIMIT);
+        end
+      end
+    end
+    $display("build and first block of the 16-query batch: at most %0d cycles in any instance, limit %0d", longest,
+             BUILD_CYCLES + BLOCK_CYCLE_LIMIT);
     for (int i = 0; i < COLUMN; i++)
       if (expected[i].size() != 0) fail($sformatf("instance %0d: %0d results missing", i, expected[i].size()));
     check_credits_back();
@@ -516,6 +584,7 @@ module pqs_column_tb;
       end
     end
     $display("cycle %0d: first credit at the head %0d cycles after rst_n rose", cycle, first_credit_cycle - released);
+    check_first_credit(released);
     first_code = -1;
     last_code = -1;
     for (int i = 0; i < COLUMN; i++) begin

@@ -31,6 +31,9 @@
     return ties;
   endfunction
 
+  // Block limit, Motherwort-PQS specification, Throughput
+  localparam int BLOCK_CYCLE_LIMIT = 2200;
+
   // Sustained workload and block time
   //
   // A block's time is taken at the code port, with the codes offered without a gap. The
@@ -112,7 +115,10 @@
       end
     end
     $display("FIGURE block_cycles %0d", longest);
-    if (longest > 2200) $display("note: the longest block exceeds the specification's 2,200 cycles");
+
+    // Check every block, the first of each batch included
+    if (longest > BLOCK_CYCLE_LIMIT)
+      fail($sformatf("the longest block took %0d cycles, over the specification's %0d", longest, BLOCK_CYCLE_LIMIT));
     finish_test(4000);
   endtask
 
@@ -337,8 +343,18 @@
       send_queries(batch, 0, 4);
       case (step)
         0, 2: add_near_codes(batch, 2 * BLOCK_CODES, 2);
-        1: add_random_codes(batch, 1500);
-        3: add_random_codes(batch, 777);
+        1: begin
+          // Put near codes in rows 119 to 127 of block 0, which block 2 leaves unwritten in the same half
+          add_random_codes(batch, 476);
+          add_near_codes(batch, 36, 2);
+          add_random_codes(batch, 1500 - BLOCK_CODES);
+        end
+        3: begin
+          // Put near codes in lanes 1 to 3 of row 65, which the short row 66 keeps from its row slots
+          add_random_codes(batch, 773);
+          add_near_codes(batch, 3, 2);
+          add_random_codes(batch, 1);
+        end
         default: add_random_codes(batch, 7);
       endcase
       close_batch(batch, batch.near_code(data_random.below(4), 0, data_random));

@@ -1,0 +1,115 @@
+Mutant survivors
+================
+
+The whole sign-off of layout run R8 drew 30 mutants over all modules and
+20 more in control logic (``build/signoff/pqs/mutants/mutants.csv``). The
+testbench caught 27 of the 30 (90%, after one scan-mode mutant was set
+aside and redrawn by the command) and 15 of the 20 (75%). This record takes
+the eight survivors one by one.
+
+Each survivor was run again on that run's own mutated design
+(``mutated.v`` beside the CSV, in which ``+signoff_mutant=N`` switches
+mutant N on). The testbench was built with Verilator with the options that
+the sign-off uses for its bench, and every run was started from all ones
+(``+verilator+rand+reset+1``), as in the sign-off's mutant runs. With the
+testbench of run R8, all eleven runs of ``pqs_tb`` passed for each of the
+eight survivors, and six of them left the cycle count of every run
+unchanged. With the testbenches as changed, ``pqs_tb`` catches two of
+them, and the other six pass every run of ``pqs_tb`` and both runs of
+``pqs_column_tb``.
+
+Caught by the block limit
+-------------------------
+
+Mutants 93 and 109 weaken pruning. Mutant 93 restarts lane 0's local bound
+at the wrong rows, and mutant 109 keeps slot 1 from ever arming its global
+bound, so the lanes get no global bound for every second unit. Neither
+changes a result, but both slow the first block of every batch past the
+specification's limit of 2,200 cycles. The workload run printed the figure
+and a note and still passed. It now fails when any block, the first of a
+batch included, takes more than 2,200 cycles:
+
+.. code-block:: text
+
+   mutant 93:  batch 0 block 0: 2276 cycles, from its last code beat
+               ERROR cycle 47392 (32132.1 ns): the longest block took 2276 cycles, over the specification's 2200
+   mutant 109: batch 0 block 0: 2223 cycles, from its last code beat
+               ERROR cycle 47187 (31993.1 ns): the longest block took 2223 cycles, over the specification's 2200
+
+Without a mutant the same run gives ``FIGURE block_cycles 2179`` and
+passes.
+
+Equivalent and open
+-------------------
+
+Four survivors are equivalent at the ports, as argued from the RTL in the
+table. None of them was proved: the sign-off's own proof of each ran out of
+time. Mutant 92 depends on the minimum reset of 16 cycles. A scratch copy
+of ``test=reset`` with its first reset cut to 12 and to 8 cycles also
+passed with it, so no shorter reset was seen to expose it either.
+
+Mutants 23 and 29 change only how long a scan takes while the survivor
+FIFOs hold a backlog. Results cannot change, because the insert is the
+final arbiter, and no run differed by a single cycle. They stay open. The
+specification binds the block time only for the random workload, where
+neither shows, and a test of them would need a cycle-exact expectation of
+the arbiter and the read stall, which the testbench does not have.
+
+=======  ===================  ====  ===========  ===================================================
+Mutant   Unit                 Line  Verdict      Test or reason
+=======  ===================  ====  ===========  ===================================================
+17       ``pqs_lut_bank``     21    equivalent   The quarters lose their reset. Their valid flags
+                                                 are plain copies of the controller's
+                                                 ``lookup_valid`` and ``table_load_valid``, which
+                                                 the controller resets, so they clear within 4
+                                                 cycles of it. Rows still in the quarter meet lanes
+                                                 whose row valid bits are reset, and a stray copy
+                                                 into the load or active bank is rewritten before
+                                                 any unit reads the bank.
+23       ``pqs_topk``         723   open         Slot 0's held copy of the global bound never
+                                                 becomes valid. Heads of an older unit in slot 0
+                                                 then meet only its list threshold once the lanes
+                                                 have moved on, which costs arbiter cycles but
+                                                 never changes a result. No run changed by a cycle.
+29       ``pqs_ctrl``         184   open         Bit 2 of lane 2's registered free count reads 0,
+                                                 so the lane looks up to 4 entries fuller and reads
+                                                 stall earlier, never later. It shows only with
+                                                 more than 16 entries in that FIFO, in blocks that
+                                                 the one insert a cycle limits. No run changed by a
+                                                 cycle.
+92       ``pqs_lut_builder``  295   equivalent   ``offset_valid`` is set in reset instead of
+                                                 cleared. The builder's datapath clock then runs
+                                                 through reset, and one stray ``shifted_valid``
+                                                 follows it. After 16 cycles of reset the 16-stage
+                                                 row pipeline behind ``read_row`` (reset to 0)
+                                                 holds row 0, so the stray beat writes no LUT row
+                                                 and reports no table, and the next build rewrites
+                                                 every field that it touched before use.
+93       ``pqs_survivor``     185   caught       ``test=workload``: first block 2,276 cycles, over
+                                                 the limit of 2,200.
+102      ``pqs_codebook``     55    equivalent   The active codebook is read in every cycle, also
+                                                 while the builder is idle. The builder takes read
+                                                 data only into rows that its valid bits carry, so
+                                                 the extra reads reach no output.
+104      ``pqs_ctrl``         417   equivalent   ``batch_end`` is high through the batch's last
+                                                 unit instead of once at its end. That only sets
+                                                 the top-k unit's pending readout earlier, and the
+                                                 readout still waits until both list slots are
+                                                 free. No unit is announced meanwhile, because the
+                                                 next batch's first unit waits for the readout.
+109      ``pqs_topk``         715   caught       ``test=workload``: first block 2,223 cycles, over
+                                                 the limit of 2,200.
+=======  ===================  ====  ===========  ===================================================
+
+==========================  ================  ============================
+Draw                        Run R8            Survivors rerun, new bench
+==========================  ================  ============================
+All modules (at least 85%)  27 of 30 (90%)    27 of 30 (90%)
+Control (at least 70%)      15 of 20 (75%)    17 of 20 (85%)
+==========================  ================  ============================
+
+The right-hand column comes from the reruns above, not from the sign-off's
+mutants check, which has not been run on the changed testbench. Its draw
+follows the RTL, which did not change, but a new run can still draw
+differently. The verdicts of equivalence are readings of the RTL and were
+not proved.
