@@ -135,3 +135,38 @@ xcheck-case:
 	@echo "xcheck-case: the unreset full flags were found, as they must be"
 
 .PHONY: xcheck xcheck-case
+
+# Column of 16 instances: the normal run and the reset in mid-traffic, each
+# of which must end in BENCH PASS
+COLUMN_DIR := build/column
+COLUMN_RUNS := normal:+seed=1 reset_mid:+test=reset_mid+seed=1
+
+column-bench:
+	@mkdir -p $(COLUMN_DIR)
+	@status=0; \
+	for run in $(COLUMN_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	  $(SIM) sim -f tb/pqs_column_tb.f --top pqs_column_tb --seed 1 $$args > $(COLUMN_DIR)/$$name.log 2>&1 || status=1; \
+	  if grep -q '^BENCH PASS' $(COLUMN_DIR)/$$name.log; then echo "column-bench: $$name passed"; \
+	  else echo "column-bench: $$name FAILED ($(COLUMN_DIR)/$$name.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: column-bench
+
+# The column must fail on a copy of the RTL whose credits from below start
+# at 8 after reset
+COLUMN_CASE_DIR := $(COLUMN_DIR)/case
+
+column-bench-case:
+	rm -rf $(COLUMN_CASE_DIR)
+	mkdir -p $(COLUMN_CASE_DIR)
+	cp -r rtl $(COLUMN_CASE_DIR)/rtl
+	patch -s -d $(COLUMN_CASE_DIR) -p1 < tests/cases/fault_credits_after_reset.patch
+	sed 's|^rtl/|$(COLUMN_CASE_DIR)/rtl/|' tb/pqs_column_tb.f > $(COLUMN_CASE_DIR)/pqs_column_tb.f
+	! $(SIM) sim -f $(COLUMN_CASE_DIR)/pqs_column_tb.f --top pqs_column_tb --seed 1 +seed=1 \
+	  > $(COLUMN_CASE_DIR)/sim.log 2>&1
+	! grep -q '^BENCH PASS' $(COLUMN_CASE_DIR)/sim.log
+	@echo "column-bench-case: the early credits were found, as they must be"
+
+.PHONY: column-bench-case
