@@ -23,7 +23,8 @@ bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
 
 # Project checks that run in seconds
-QUICK_CHECKS := model-test layout-check-case checks-case worst-endpoints-case pin-table-case xcheck xcheck-case
+QUICK_CHECKS := model-test layout-check-case checks-case worst-endpoints-case pin-table-case xcheck xcheck-case \
+  column-bench column-bench-case
 
 model-test:
 	python3 model/test_model.py
