@@ -58,12 +58,20 @@ signoff: build/synth/pqs.v layout
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# The same, held to the release bars, with the figures recorded
+# The same, held to the release bars
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# Renew the record of sign-off's main figures from the checks that make
+# them, on the layout as it stands. A release compares with the record and
+# cannot write it.
+RECORD_CHECKS := bench,size,placement,routing,slack,sdc,exceptions,power
+
+record:
+	$(SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
 
 # Continuous integration, as on a landing
 ci:
 	bash .ci/run
 
-.PHONY: synth bench test model-test early bumps signoff release ci
+.PHONY: synth bench test model-test early bumps signoff release record ci
