@@ -48,7 +48,8 @@ bumps:
 # project's own sign-off scripts, each with its bad input; every part runs,
 # and any failure fails the target
 SIGNOFF_SCRIPTS := layout-check target-check clock-insertion scan-sim scan-sim-case \
-  flat-timing flat-timing-case handoff model-agreement model-agreement-case worst-endpoints pin-table
+  flat-timing flat-timing-case handoff handoff-sdc-check handoff-sdc-case model-agreement model-agreement-case \
+  context-agreement context-agreement-case worst-endpoints pin-table
 
 SIGNOFF_FLAGS ?=
 

@@ -1,10 +1,10 @@
 # pqs timing model views
 
-# These are the functional constraints without set_driving_cell and set_load.
-# The model writer counts a driving cell on the clock port into every arc and
-# a fixed load into every output, so the views are characterized from ideal
-# ports and the top's own drivers and loads are applied to them. Keep the rest
-# in step with the functional mode.
+# These are the functional constraints without set_driving_cell and set_load,
+# and with scan_en left free (below). The model writer counts a driving cell
+# on the clock port into every arc and a fixed load into every output, so the
+# views are characterized from ideal ports and the top's own drivers and
+# loads are applied to them. Keep the rest in step with the functional mode.
 
 # Clock
 set period 677.9
@@ -25,11 +25,11 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
 }
 
 # Scan enable
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Hold scan_en low at sign-off. The views leave it free, so that the scan
-  # ports keep their arcs.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Unlike the functional mode, scan_en is left free. The views are the
+# block's only timing model, and a top that times its shift mode needs the
+# setup and hold of scan_en at the scan flops and clock gates. Held low, the
+# port would have no arc, and every other arc comes out the same either way.
+# A top in its functional mode holds scan_en low itself.
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

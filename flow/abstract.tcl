@@ -4,6 +4,9 @@ set corner $::env(MODEL_CORNER)
 set_thread_count $::env(MODEL_THREADS)
 puts "abstract: corner $corner"
 
+# Take the timer's settings that follow sign-off
+source $::env(MODEL_TIMER_SETUP)
+
 # Read the final layout
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
