@@ -142,6 +142,9 @@ def clear_obstructions(lines, start, holes_by_layer):
         if parts != [rectangle]:
             removed += 1
         kept.extend("     RECT  " + " ".join(number(value) for value in part) + " ;" for part in parts)
+    # Drop the layers that the notch held alone
+    kept = [line for number, line in enumerate(kept)
+            if line.split()[:1] != ["LAYER"] or (number + 1 < len(kept) and kept[number + 1].split()[:1] != ["LAYER"])]
     lines[start + 1:end] = kept
     return removed
 
