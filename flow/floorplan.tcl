@@ -50,6 +50,15 @@ proc snap {value grid} {
 }
 set width [snap $width $site_width]
 set height [snap [expr {$aspect * $width}] $row_height]
+
+# Take the outline frozen at RTL freeze where the settings give it, since
+# the sizing above moves with every change of the netlist's area
+if {$::env(DIE_WIDTH) ne "" && $::env(DIE_HEIGHT) ne ""} {
+  puts [format "floorplan: frozen outline %.3f x %.3f um, sizing gave %.3f x %.3f um" \
+    $::env(DIE_WIDTH) $::env(DIE_HEIGHT) $width $height]
+  set width $::env(DIE_WIDTH)
+  set height $::env(DIE_HEIGHT)
+}
 set notch_width [snap [expr {$notch_x_share * $width}] $site_width]
 set notch_height [snap [expr {$notch_y_share * $height}] $row_height]
 set notch_x [expr {$width - $notch_width}]

@@ -46,6 +46,9 @@ export ASPECT_RATIO = 1.2
 export NOTCH_WIDTH_SHARE = 0.35
 export NOTCH_HEIGHT_SHARE = 0.30
 export CORE_MARGIN = 1.08
+# Outline frozen at RTL freeze; empty to size it from the netlist again
+export DIE_WIDTH = 217.998
+export DIE_HEIGHT = 261.63
 
 # Macro placement
 export MACRO_HALO = 1.08
