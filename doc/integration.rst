@@ -33,48 +33,73 @@ View     Files                                Contents
 GDS      ``pqs.gds``                          the final layout, with the SRAMs as empty
                                               cells under their kit names
 LEF      ``pqs.lef``                          abstract of the final layout, with the L
-                                              outline and the notch (Outline and notch)
+                                              outline and a free notch (Outline and
+                                              notch)
 Liberty  ``pqs_SS.lib``, ``pqs_TT.lib``,      timing views of the block at each corner
          ``pqs_FF.lib``
 Netlist  ``pqs.v``                            the final netlist as sign-off read it
 SPEF     ``pqs_SS.spef``, ``pqs_TT.spef``,    sign-off's extraction of the final layout
          ``pqs_FF.spef``
-SDC      ``pqs_func.sdc``, ``pqs_shift.sdc``  the constraints of the functional and the
-                                              scan shift mode
+SDC      ``pqs_func_SS.sdc`` to               the constraints of the functional and the
+         ``pqs_shift_FF.sdc``                 scan shift mode, one file a corner
 =======  ===================================  =========================================
 
 The kit has no layout of the SRAMs, and you merge it from your SRAM
 library.
 
-The SDCs stand alone. They are written by the timer from the block's
-constraints on the final layout, with every value as a number, and source
-no script of the project. The hand-off reads each one back into the timer
-as a check. They serve to time the block alone with its netlist and SPEF,
-while your top is timed with the Liberty views.
+The SDCs stand alone. The timer writes them from the block's constraints on
+the final layout, with every port delay as a number, and each exception
+carries its reason as a comment. They source no file and read no
+environment variable. The port budgets count from the register nearest
+the mean clock arrival, which is another register at each corner, so each
+corner has its own file. ``make handoff-sdc-check`` reads each file back
+into a fresh timer session with only the hand-off netlist, SPEF and
+libraries, and holds the worst slacks and the reported paths to sign-off's
+within 0.5 ps. They serve to time the block alone, while your top is timed
+with the Liberty views.
 
 The Liberty views are written from the final layout and sign-off's
-parasitics with the functional constraints less their drivers and loads.
-Each view is therefore read at an ideal port, and your own drivers and
-loads apply. ``scan_en`` is left free in the views, so that the scan ports
-keep their arcs, and you hold it low in your functional mode.
+parasitics with the functional constraints less their drivers and loads,
+each corner in a timer session of its own. Each view is therefore read at
+an ideal port, and your own drivers and loads apply. The views leave
+``scan_en`` free, so that a top that times its shift mode has the setup and
+hold of ``scan_en``. In your functional mode you hold ``scan_en`` low, as
+the block's own functional constraints do.
 
 Every delay arc includes the block's clock insertion and carries no OCV
 derate. The setup and hold arcs include the block's 5% derate and no
 uncertainty. Each delay arc comes twice, the early one in a group marked
 ``sdf_cond : "1'b1"``, and a timer that takes the smallest of parallel arcs
-for hold and the largest for setup reads both as meant. ``make
-model-agreement`` times the block at each corner and compares every port
-arc of the views with it.
+for hold and the largest for setup reads both as meant.
 
-======  =====  ================  =====
-Corner  Arcs   Worst difference  Limit
-======  =====  ================  =====
-SS      3,520  +0.52 ps          10 ps
-TT      3,520  +0.37 ps          10 ps
-FF      3,520  +0.35 ps          10 ps
-======  =====  ================  =====
+``make context-agreement`` compares every port arc of the views with the
+block's own timing where the block is used: under the specified driver
+(BUFx2) and loads (3 fF, 5 fF on the code and result ports), and at both
+ends of the views' tables. It also times the chain of two abutted
+instances once with the views and once flat from the extracted layout.
+``make model-agreement`` makes the same comparison at the point where the
+tables were written (no slew, no load).
 
-Agreement of the views with the block, run R8 (``make model-agreement``).
+======  =====  ===============  ===============  ===============  ===============
+Corner  Arcs   Specified        Table low end    Table high end   Zero slew
+                driver, load                                       and load
+======  =====  ===============  ===============  ===============  ===============
+SS      3,520  +9.96 ps         +0.73 ps         -5.66 ps         +0.52 ps
+TT      3,520  +9.30 ps         +0.56 ps         -5.73 ps         +0.37 ps
+FF      3,520  +8.18 ps         +0.54 ps         -5.58 ps         +0.35 ps
+======  =====  ===============  ===============  ===============  ===============
+
+Worst difference of the views from the block, each within 10 ps, run R8
+(``make context-agreement``, ``make model-agreement``).
+
+The worst arc under the specified driver is the setup of ``scan_in[4]``,
+whose long internal net the view holds as 13.9 fF of pin capacitance. A
+BUFx2 driving that lumped load is slower than one driving the real wire,
+so the view is pessimistic there by up to 10 ps.
+
+The chain of two abutted instances timed with the views came within
+1.33 ps of the flat timing (setup at SS +158.5 against +159.5 ps, hold at
+FF +98.7 against +98.4 ps).
 
 The kit has one set of RC rules, so the SPEF files of the three corners are
 one extraction under three names.
