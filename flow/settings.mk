@@ -93,8 +93,8 @@ export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.62
 export HOLD_MARGIN = 10
 export SETUP_MARGIN = 0
-# The ECO times the sign-off extraction, and its slack came within 0.1 ps
-# of sign-off's on run R8
+# The ECO times the sign-off extraction. Its hold at FF still reads up to
+# 3 ps better than sign-off's on port paths (runs R10 and R11)
 export ECO_HOLD_MARGIN = 2
 
 # Clock tree

@@ -56,14 +56,56 @@ in a session of its own of about two minutes. The ECO stage times the
 routed layout on those parasitics and repairs only where setup is under
 ``SETUP_MARGIN`` (0) or hold under ``ECO_HOLD_MARGIN`` (2 ps), and a report
 stage times the final layout on them. With the residual at 0.06 ps, the
-ECO's hold margin of 2 ps is spent on nothing but correlation, so a final
-layout that the flow reports at +2 ps of hold at FF or better is that at
-sign-off too.
+ECO's hold margin of 2 ps was meant for nothing but correlation. Runs R10
+and R11 showed that this holds for register paths only (below).
 
 Run R9, the first on the new flow, reported +21.8 ps of setup at SS and
 +5.8 ps of hold at FF before the ECO, which then had nothing to repair.
 The clean-checkout run records sign-off's figures for the same netlist and
 flow (Layout runs table).
+
+After the fix: runs R10 and R11
+-------------------------------
+
+The clean-checkout run R10 (layout equal to R9's) showed that the
+extraction was only part of the difference. On the same layout the flow
+and sign-off read:
+
+==================  ===========  ===========  ===========
+Run R10, func mode  Setup SS     Hold SS      Hold FF
+==================  ===========  ===========  ===========
+Flow's report       +21.8 ps     +26.0 ps     +5.8 ps
+Sign-off            +25.8 ps     +23.3 ps     +2.8 ps
+==================  ===========  ===========  ===========
+
+Two causes remain, each found by timing the final layout of R9 (equal to
+R10's) on the flow's own SPEF:
+
+* Setup. The flow's timer takes the inputs of a gate that carry one
+  signal as switching together, and sign-off's takes them one at a time.
+  With that turned off, the flow's session read +25.74 ps at SS against
+  sign-off's +25.78 ps. The flow is pessimistic here, which costs repair
+  but no sign-off miss. The views already time as sign-off does
+  (Hand-off constraints and model agreement record); the flow does not.
+* Hold. The worst hold endpoints at FF are now port paths
+  (``code_data[87]`` into ``u_code_in.beat[87]`` on R10, ``scan_in[10]``
+  on R11), whose input delays count from a reference register near the
+  mean clock arrival. Sign-off and the open timer pick that register at
+  each corner; the flow reads each mode's constraints once for both
+  corners, so at FF it counts from the slow corner's register. A session of
+  the open timer with the FF libraries alone and the flow's SPEF gave
+  +2.83 ps on R10, sign-off's figure, against the flow's +5.82 ps.
+
+So the flow reads hold at FF up to 3.0 ps better than sign-off on port
+paths and agrees elsewhere, and its setup at SS is up to 4 ps worse. The
+ECO's hold margin of 2 ps does not cover the 3.0 ps: on R11 the ECO saw
++3.1 ps at FF and repaired nothing, and the open timer reads +1.30 ps on
+the same layout (``scan_in[10]``). A margin of 5 ps would cover it. It was
+not set for this release, since it would have changed the layout of run
+R11 after that run had started, and it stays open with the two fixes that
+would remove the difference: a mode a corner in the flow's sessions, so
+that each corner picks its own reference register, and the flow timing a
+gate's joint inputs as sign-off does.
 
 What was not done
 -----------------
