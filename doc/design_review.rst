@@ -10,15 +10,19 @@ its test or run exists and has passed.
 
 Test names are runs of the testbench (``+test=NAME``). ``pqs_column_tb`` is
 the column testbench of 16 instances with straps 0 to 15. A row marked
-passed names the run in which its test was seen to pass. The ten runs of
-the testbench passed in ``signoff run signoff/pqs.toml --only
-design,bench`` on the RTL and testbench of commit d47ff09 and again of
-commit 28519f7, at ``LANES = 4``. A fault named in a row is a ``[[fault]]``
-entry of ``signoff/pqs.toml``: a patch in ``tests/cases`` that plants the
-failing case in a copy of the design, where the named run must fail
-(``signoff run signoff/pqs.toml --only faults``). The cases below were found
-with the plan's 8 lanes. They are restated for 4 lanes where the figures
-differ.
+passed names the run in which its test was seen to pass. The runs of the
+testbench (ten, and eleven since ``test=reset_random``) first passed in
+``signoff run signoff/pqs.toml --only design,bench`` on the RTL and
+testbench of commit d47ff09 and again of commit 28519f7, at ``LANES = 4``.
+With the checks and faults named below, every run of the testbench and every
+fault passed in the release run R10 (``make release`` from a clean checkout
+of commit ae0354e, Layout runs table), and ``make column-bench`` passed at
+commit d7c7eec, whose RTL and testbench commit ae0354e keeps. A fault named
+in a row is a ``[[fault]]`` entry of ``signoff/pqs.toml``: a patch in
+``tests/cases`` that plants the failing case in a copy of the design, where
+the named run must fail (``signoff run signoff/pqs.toml --only faults``).
+The cases below were found with the plan's 8 lanes. They are restated for 4
+lanes where the figures differ.
 
 .. list-table::
    :header-rows: 1
