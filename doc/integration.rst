@@ -12,9 +12,10 @@ stop.
 
 What the ports do, the packet formats and the ordering rules are given in
 the Motherwort-PQS interface document. The measured figures here are from
-layout run R8 at commit 8a18b2d (Layout runs table), whose whole sign-off
-passed, and each table of figures names the check that made it. A later
-run renews only the figures in those tables.
+release run R11, ``make release`` from a clean checkout of commit 17665f2
+(Release runs record), unless a table names layout run R8, and each table
+of figures names the check that made it. A later run renews only the
+figures in those tables.
 
 Hand-off views
 --------------
@@ -213,12 +214,12 @@ both clock trees. Setup at FF and hold at SS were not timed flat.
 ======  =======================================================  =====  =========  =========
 Group   Crossing                                                 Paths  Setup, SS  Hold, FF
 ======  =======================================================  =====  =========  =========
-data    north ``chain_out_data`` to south ``chain_in_data``      256    +159.6 ps  +98.4 ps
-valid   north ``chain_out_valid`` to south ``chain_in_valid``    1      +234.2 ps  +116.5 ps
-credit  south ``chain_in_credit`` to north ``chain_out_credit``  1      +233.1 ps  +108.2 ps
+data    north ``chain_out_data`` to south ``chain_in_data``      256    +187.1 ps  +87.0 ps
+valid   north ``chain_out_valid`` to south ``chain_in_valid``    1      +266.9 ps  +96.7 ps
+credit  south ``chain_in_credit`` to north ``chain_out_credit``  1      +247.6 ps  +99.0 ps
 ======  =======================================================  =====  =========  =========
 
-Worst slack across the abutment, run R8 (``make flat-timing``).
+Worst slack across the abutment, run R11 (``make flat-timing``).
 
 The same run counts 3 register stages from ``chain_in_*`` to
 ``chain_out_*`` in every bit of both copies, and finds the strap on no
@@ -237,12 +238,12 @@ sink where your tool takes that from the LEF.
 ===============  ======  ==============  ==============
 Sinks            Pins    SS (ps)         FF (ps)
 ===============  ======  ==============  ==============
-registers        25,939  266.8 to 296.2  164.2 to 188.2
-SRAM clock pins  11      270.5 to 289.3  166.9 to 177.0
-clock gates      40      97.6 to 231.3   63.0 to 144.8
+registers        25,939  298.5 to 322.5  182.6 to 203.9
+SRAM clock pins  11      293.6 to 310.7  179.8 to 191.0
+clock gates      40      115.8 to 253.3  75.1 to 157.9
 ===============  ======  ==============  ==============
 
-Clock insertion from the ``clk`` pin, run R8 (``make clock-insertion``).
+Clock insertion from the ``clk`` pin, run R11 (``make clock-insertion``).
 
 The insertion is the late arrival at each sink with the constraints'
 derates, the same in both modes, and the specification's limit is 380 ps
@@ -252,14 +253,14 @@ midway between early and late, and the skew within the block:
 ========================================  ========
 Figure                                    Value
 ========================================  ========
-mean arrival at the registers, SS         262.0 ps
-mean arrival at the registers, TT         198.7 ps
-mean arrival at the registers, FF         162.9 ps
-clock skew within the block               26.9 ps
-clock slew at the worst register pin, TT  27.1 ps
+mean arrival at the registers, SS         287.3 ps
+mean arrival at the registers, TT         217.5 ps
+mean arrival at the registers, FF         178.1 ps
+clock skew within the block               23.4 ps
+clock slew at the worst register pin, TT  26.7 ps
 ========================================  ========
 
-Clock figures of sign-off, run R8.
+Clock figures of sign-off, run R11.
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the ``clk`` pin. Your timer accounts for this by itself
@@ -283,11 +284,11 @@ smaller of the two bounds it.
 =================  =======================  ========================  ============
 Clock later at     Hold margin taken, FF    Setup margin taken, SS    Allowed skew
 =================  =======================  ========================  ============
-southern instance  data and valid, 98.4 ps  credit, 233.1 ps          98.4 ps
-northern instance  credit, 108.2 ps         data and valid, 159.6 ps  108.2 ps
+southern instance  data and valid, 87.0 ps  credit, 247.6 ps          87.0 ps
+northern instance  credit, 99.0 ps          data and valid, 187.1 ps  99.0 ps
 =================  =======================  ========================  ============
 
-Skew limits between neighbours, from the flat timing of run R8.
+Skew limits between neighbours, from the flat timing of run R11.
 
 The hold margins at FF bind in both directions. A clock that reaches the
 southern instance later is limited by the hold of data and valid, and one
@@ -462,17 +463,17 @@ um sources at SS and is not the signed-off figure (Power grid run record).
 ==========================  ===============  ============
 Figure                      One instance     16 instances
 ==========================  ===============  ============
-power on the workload       81.0 mW          1,296.4 mW
-of which SRAMs              30.0 mW          479.5 mW
+power on the workload       80.9 mW          1,294.5 mW
+of which SRAMs              30.0 mW          479.9 mW
 of which registers          29.1 mW          466.2 mW
-of which the clock network  12.5 mW          200.5 mW
-of which other logic        9.4 mW           150.2 mW
+of which the clock network  12.6 mW          201.8 mW
+of which other logic        9.2 mW           146.6 mW
 leakage, included above     1.45 mW          23.2 mW
-static IR drop of VDD       0.79% (5.55 mV)
-static IR drop of VSS       1.05% (7.35 mV)
+static IR drop of VDD       0.91% (6.36 mV)
+static IR drop of VSS       1.10% (7.70 mV)
 ==========================  ===============  ============
 
-Power and IR drop of sign-off, run R8.
+Power and IR drop of sign-off, run R11.
 
 Power is sign-off's, at TT (0.70 V) in the functional mode, on the activity
 of the testbench's workload run (``test=workload``, 31.9 us). The

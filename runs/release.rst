@@ -47,3 +47,162 @@ Sign-off's figures of R10, for comparison with the next run: setup at SS
 +25.8 ps (func), +305.8 ps (shift); hold +23.3, +9.6 and +2.8 ps at SS, TT
 and FF; IR drop 1.02%; power 81.1 mW; coverage 100% of lines and 99.5% of
 branches; mutants 90% and 85%; no DRC, LVS or router violation.
+
+Run R11
+-------
+
+Commit 17665f2, ``make release`` with ``SIGNOFF_JOBS=6``, started 02:36.
+Synthesis took 13 s and gave the netlist of R9 and R10 (equal checksum),
+and the floorplan took the frozen outline (217.998 x 261.63 um, where the
+sizing gave 218.052 x 261.9). The layout to GDS, the two extractions and
+the final report ended at 02:47, and the whole sign-off at 04:03 (76
+minutes). The machine had at most 25.4 GB of memory in use, sampled every
+20 s, other jobs included.
+
+Sign-off ended in ``SIGNOFF PASS``, with the release bars:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1002 s
+   PASS  bench        14 of 14 items passed, 1354 s
+   PASS  routing      6 of 6 items passed, 3082 s
+   PASS  drc          3 of 3 items passed, 4083 s
+   PASS  sdc          20 of 20 items passed, 4101 s
+   PASS  mutants      2 of 2 items passed, 4254 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 164 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pqs-final: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every check's line:
+
+====================  ========================  ==============================
+Check                 Result                    Seconds from the start
+====================  ========================  ==============================
+lock                  2 of 2                    0
+size                  2 of 2                    53
+structure             7 of 7                    94
+design                14 of 14                  96
+placement             4 of 4                    150
+grid                  7 of 7                    198
+crossings             3 of 3                    287
+lvs                   7 of 7                    658
+equiv                 6 of 6                    766
+electrical            13 of 13                  996
+parasitics            3 of 3                    996
+rtl                   6 of 6                    1,001
+slack                 36 of 36                  1,002
+corners               11 of 11                  1,002
+coverage              3 of 3                    1,050
+bench                 14 of 14                  1,354
+macros                15 of 15                  1,403
+power                 3 of 3                    1,970
+ir                    2 of 2                    2,503
+gatesim               22 of 22                  2,990
+routing               6 of 6                    3,082
+drc                   3 of 3                    4,083
+exceptions            3 of 3                    4,098
+constrained           19 of 19                  4,100
+clocks                10 of 10                  4,100
+sdc                   20 of 20                  4,101
+mutants               2 of 2                    4,254
+goals                 2 of 2                    0 (after the rest)
+faults                5 of 5                    164 (after the rest)
+record                16 of 16                  0 (after the rest)
+frozen, antenna,      not applicable            the configuration freezes
+rebuilt, levels                                 nothing, the kit has no
+                                                antenna rules, no view is
+                                                listed, no hardened block
+====================  ========================  ==============================
+
+Sign-off's figures of R11:
+
+==========================================  ====================================
+Figure                                      R11
+==========================================  ====================================
+Setup at SS                                 +22.3 ps (func), +358.1 ps (shift)
+Hold at SS, TT and FF                       +25.0, +11.2, +1.3 ps
+Die area (at most 57,100 um2)               57,034.8 um2
+Cells                                       85,783 synthesized, 100,919 placed
+Block time, 16-query batch                  2,179 cycles
+Power on the workload                       80.9 mW
+Static IR drop                              1.10%
+Clock latency, skew, slew                   287 ps, 23.4 ps, 26.7 ps
+Coverage                                    100% of lines, 99.5% of branches
+Mutants                                     90% (27 of 30), 85% (17 of 20)
+DRC, LVS and router violations              none
+==========================================  ====================================
+
+Worst paths
+-----------
+
+The worst setup path at SS in ``func`` is in the LUT builder's squaring
+stage, from a magnitude register through the adder tree of one square,
+all inside one clock gate's branch:
+
+.. code-block:: text
+
+   Startpoint: u_builder.magnitude[57]$_DFF_P_
+   Endpoint: u_builder.square[127]$_DFF_P_
+     0.3100 ^ u_builder.magnitude[57]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+     0.4038 ^ u_builder.magnitude[57]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+     ... 14 gates, two full adders among them ...
+     0.9026 ^ u_builder.square[127]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+     0.9420 ^ u_builder.square[127]$_DFF_P_/CLK, capture
+    -0.0200   clock uncertainty
+     0.0368   clock reconvergence pessimism
+    -0.0340   library setup time
+     0.0223   slack (MET)
+
+The worst hold path at FF is a port path. ``scan_in[10]`` is timed in the
+functional mode against the reference register of the port budgets with
+no input delay (the specification's minimum of 0), and reaches a scan
+flop's ``SI`` pin through its port buffer and one hold buffer:
+
+.. code-block:: text
+
+   Startpoint: scan_in[10] (input port clocked by clk)
+   Endpoint: u_bank.g_quarter[0].u_quarter.g_slice[1].u_slice.active_entry[46]$_DFF_P_
+     0.1647   input external delay, at the reference register's clock pin
+     0.1927 v input526/Y (BUFx2_ASAP7_75t_R)
+     0.2107 v hold11011/Y (BUFx4_ASAP7_75t_R)
+     0.2107 v .../active_entry[46]$_DFF_P_/SI
+     0.1931 ^ .../active_entry[46]$_DFF_P_/CLK, capture
+     0.0080   clock uncertainty
+     0.0083   library hold time
+     0.0013   slack (MET)
+
+The 20 worst endpoints of each, grouped by unit (``make worst-endpoints``,
+shortened):
+
+.. code-block:: text
+
+   setup, SS, func: u_builder 10, g_lane[*].u_lane.u_survivor 6, u_topk 3, g_lane[*].u_lane 1
+     22.3  u_builder   logic between registers   square[127] from magnitude[57]
+     27.9  u_builder   logic between registers   square[78] from magnitude[33]
+     32.0  g_lane[2]   logic between registers   lane_sum[11] from partial_q[33]
+     34.6  g_lane[1]   logic between registers   u_survivor.smallest_q[19] from lane_sum[1]
+     35.7  u_topk      logic between registers   list_excess[672] from candidate_code[28]
+   hold, FF, func: u_code_in 14, u_bank 2, u_codebook 2, u_lut_store 1, g_lane[*].u_lane.u_survivor 1
+      1.3  u_bank      port budget               active_entry[46]/SI from scan_in[10]
+      3.6  u_code_in   port budget               beat[189] from code_data[189]
+      6.7  u_codebook  SRAM input hold           g_bank[1] wd_in[9] from codebook_write_data[9]
+      7.5  u_lut_store SRAM input hold           g_store[1] wd_in[201] from lut_write_data[201]
+      9.1  u_bank      scan shift, flop to flop  carry_save[45]/SI from g_lane[0].u_lane.code[13]
+
+Setup is limited by logic depth in the builder's squares and distances,
+the lanes' sums and the survivors' smallest-entry compare, and the top-k
+list insertion. Hold at FF is limited by the ports: every input's minimum
+delay is 0 from the reference register, so a port that goes straight to a
+register has only its port buffer, hold buffers and the clock skew to that
+register. The flow reads these port paths up to 3 ps better than sign-off
+(Flow and sign-off timing record), which is why its ECO left +1.3 ps.
+
+Repeatability
+-------------
+
+The layout of R11 was built a second time in the working folder, from the
+same netlist at 8 threads (``make layout``). The DEF of every stage from
+the floorplan to the final layout had the same checksum as R11's
+(``11_final.def`` md5 40cae87f4a3dcd07f12ded5f7ffdd867), as R9 and R10
+had shown before on the earlier outline.
