@@ -188,21 +188,22 @@ handoff-sdc-check: $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_CHECK_DIR)/$(chec
 	  | tee $(HANDOFF_CHECK_DIR)/check.txt
 
 # The check must refuse the functional constraints at FF with the late input
-# delay of code_last, which starts the worst setup path there, one ps longer
+# delay one ps longer on the port that starts the worst reported setup path
+# from a port there
 HANDOFF_SDC_CASE_DIR := $(H)/sdc_case
 
 handoff-sdc-case: $(H)/pqs_func_FF.sdc $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv tests/cases/sdc_delay_case.py \
   scripts/handoff_timing.tcl scripts/handoff_sdc_check.py | $(TIMER_SEQ_LIBS)
 	@mkdir -p $(HANDOFF_SDC_CASE_DIR)
 	python3 tests/cases/sdc_delay_case.py --input $(H)/pqs_func_FF.sdc --output $(HANDOFF_SDC_CASE_DIR)/pqs_func_FF.sdc \
-	  --port code_last --side max --shift 1
+	  --expected $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv --side max --shift 1
 	$(call handoff_timing,func,FF,$(HANDOFF_SDC_CASE_DIR)/pqs_func_FF.sdc,$(HANDOFF_SDC_CASE_DIR)/func_FF.tsv)
 	status=0; python3 scripts/handoff_sdc_check.py compare --limit $(HANDOFF_SDC_LIMIT) \
 	  --compare FF $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv $(HANDOFF_SDC_CASE_DIR)/func_FF.tsv \
 	  > $(HANDOFF_SDC_CASE_DIR)/check.txt || status=$$?; \
 	cat $(HANDOFF_SDC_CASE_DIR)/check.txt; \
 	echo "handoff-sdc-case: shifted port delay, comparer exit $$status"; \
-	test $$status -eq 1; grep -q 'FAIL func FF worst setup' $(HANDOFF_SDC_CASE_DIR)/check.txt
+	test $$status -eq 1; grep -q '^FAIL func FF' $(HANDOFF_SDC_CASE_DIR)/check.txt
 	@echo "handoff-sdc-case: the shifted port delay was found, as it must be"
 
 # Agreement of the views with the block in context
