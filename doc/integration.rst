@@ -85,22 +85,24 @@ tables were written (no slew, no load).
 Corner  Arcs   Specified        Table low end    Table high end   Zero slew
                 driver, load                                       and load
 ======  =====  ===============  ===============  ===============  ===============
-SS      3,520  +9.96 ps         +0.73 ps         -5.66 ps         +0.52 ps
-TT      3,520  +9.30 ps         +0.56 ps         -5.73 ps         +0.37 ps
-FF      3,520  +8.18 ps         +0.54 ps         -5.58 ps         +0.35 ps
+SS      3,520  +4.10 ps         +0.84 ps         -7.49 ps         +0.62 ps
+TT      3,520  +5.08 ps         +0.64 ps         -7.59 ps         +0.42 ps
+FF      3,520  +4.66 ps         +0.55 ps         -7.48 ps         +0.39 ps
 ======  =====  ===============  ===============  ===============  ===============
 
-Worst difference of the views from the block, each within 10 ps, run R8
+Worst difference of the views from the block, each within 10 ps, run R11
 (``make context-agreement``, ``make model-agreement``).
 
-The worst arc under the specified driver is the setup of ``scan_in[4]``,
-whose long internal net the view holds as 13.9 fF of pin capacitance. A
-BUFx2 driving that lumped load is slower than one driving the real wire,
-so the view is pessimistic there by up to 10 ps.
+The worst arc under the specified driver is a setup of ``scan_in[14]``,
+and the worst at the tables' high end is the clock-to-output of
+``result_data[7]`` at the largest slew and load, where the view is 7.6 ps
+faster than the block. On run R8 the worst under the specified driver was
+``scan_in[4]`` (+9.96 ps), whose long internal net the view holds as a
+lumped pin capacitance.
 
 The chain of two abutted instances timed with the views came within
-1.33 ps of the flat timing (setup at SS +158.5 against +159.5 ps, hold at
-FF +98.7 against +98.4 ps).
+1.15 ps of the flat timing (setup at SS +186.6 against +187.0 ps, hold at
+FF +87.3 against +87.0 ps).
 
 The kit has one set of RC rules, so the SPEF files of the three corners are
 one extraction under three names.

@@ -38,10 +38,11 @@ R7     4      25,939     final              +15.2       0           +6.8      10
 R8     4      25,939     final              +13.6       0           +7.2      10        0      218.0 x 261.6, 61.7%
 R9     4      25,939     final              +21.8       0           +5.8      7         0      218.1 x 261.9, 61.5%
 R10    4      25,939     release (failed)   +25.8 (s)   0           +2.8 (s)  7         0      218.1 x 261.9, 61.5%
+R11    4      25,939     release            +22.3 (s)   0           +1.3 (s)  15        0      218.0 x 261.6, 61.7%
 =====  =====  =========  =================  ==========  ==========  ========  ========  =====  ====================
 
-(s) Sign-off's figure; the flow's report read +21.8 and +5.8 ps (Flow and
-sign-off timing record).
+(s) Sign-off's figure. The flow's report read +21.8 and +5.8 ps on R10, and
++21.4 and +3.1 ps on R11 (Flow and sign-off timing record).
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
 and 0.10 on M4 to M7. n/m: not measured in that run.

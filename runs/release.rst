@@ -206,3 +206,41 @@ same netlist at 8 threads (``make layout``). The DEF of every stage from
 the floorplan to the final layout had the same checksum as R11's
 (``11_final.def`` md5 40cae87f4a3dcd07f12ded5f7ffdd867), as R9 and R10
 had shown before on the earlier outline.
+
+Own scripts
+-----------
+
+After sign-off, ``make release`` ran every own sign-off script on the same
+build, one at a time, and ended at 04:57 (``make release`` took 8,457 s in
+all, and the machine had at most 25.4 GB of memory in use):
+
+==========================  ====================================================
+Script                      Result on R11
+==========================  ====================================================
+layout-check                pass (floorplan and scan targets on the placed DEF)
+target-check                pass: SLVT 0 of 100,919 cells, utilization 61.73%
+clock-insertion             pass: 322.5 ps at SS, 203.9 ps at FF, every sink
+scan-sim, scan-sim-case     pass: 16 chains of 1,621 or 1,622 flops at 5 ns;
+                            the broken netlist failed, as it must
+flat-timing, its case       pass: +187.1 ps setup at SS and +87.0 ps hold at
+                            FF on the chain, 3 cycles in both instances; the
+                            bad inputs failed, as they must
+handoff                     pass: GDS, LEF, Liberty at SS, TT and FF, netlist,
+                            SPEF and six SDCs
+handoff-sdc-check           pass: every slack within 0.04 ps of sign-off's
+handoff-sdc-case            FAIL: its bad input moved no reported path (below)
+model-agreement, its case   pass: worst +0.62 ps at zero slew and load
+context-agreement, its      pass: worst 7.49 ps (``result_data[7]`` at the
+case                        tables' high end), chain within 1.15 ps
+worst-endpoints             written (Worst paths, above)
+pin-table                   pass: 258 pairs line up
+==========================  ====================================================
+
+``handoff-sdc-case`` planted a 1 ps longer input delay on ``code_last``,
+which started the worst setup path at FF on run R8 but no reported path on
+R11's layout, so the read-back check rightly passed the file and the case
+failed. At commit a233eb7 the case shifts the input port that starts the
+worst reported setup path from a port (``code_keep[1]`` on R11); rerun on
+R11's build with that commit's two files, the check failed on three paths
+by 1.0 ps and the case passed. ``make column-bench`` also passed on the
+clean checkout of 17665f2.
