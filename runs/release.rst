@@ -244,3 +244,13 @@ worst reported setup path from a port (``code_keep[1]`` on R11); rerun on
 R11's build with that commit's two files, the check failed on three paths
 by 1.0 ps and the case passed. ``make column-bench`` also passed on the
 clean checkout of 17665f2.
+
+Record
+------
+
+``make record`` then ran the checks that make the main figures (bench,
+size, placement, routing, slack, sdc, exceptions and power) on R11's build
+with ``--record`` and wrote 13 figures to ``runs/signoff.csv`` in 4,353 s,
+most of it in the sdc and exceptions audits. Setup slack went from
++21.3 ps to +22.3 ps, hold from +3.7 ps to +1.3 ps and power from 81.0 mW
+to 80.9 mW against run R8's record.

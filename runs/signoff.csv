@@ -1,15 +1,15 @@
 name,figure,value
 pqs-final,bench_block_cycles,2179
-pqs-final,cell_area_um2,16680.2
+pqs-final,cell_area_um2,16710.3
 pqs-final,core_area_um2,56003.5
 pqs-final,die_area_um2,57034.8
 pqs-final,excepted_endpoints,32
 pqs-final,exceptions,6
-pqs-final,hold_slack_ns,0.003743
+pqs-final,hold_slack_ns,0.001304
 pqs-final,max_delays_ns,2.0337
 pqs-final,period_ns,0.6779
-pqs-final,power_mw,81.0242
-pqs-final,setup_slack_ns,0.021317
-pqs-final,synth_cells,85742
+pqs-final,power_mw,80.9069
+pqs-final,setup_slack_ns,0.022294
+pqs-final,synth_cells,85783
 pqs-final,timed_endpoints,108146
-pqs-final,wire_length_um,850377
+pqs-final,wire_length_um,859287
