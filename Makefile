@@ -6,7 +6,7 @@ SHELL := bash
 
 include tools/tools.mk
 -include flow/layout.mk
-include scripts/checks.mk scripts/flat.mk flow/handoff.mk
+include scripts/checks.mk scripts/flat.mk flow/handoff.mk eco/eco.mk
 
 LAYOUT_DIR ?= build/layout
 SIGNOFF_JOBS ?= 4
@@ -29,8 +29,16 @@ QUICK_CHECKS := model-test layout-check-case checks-case worst-endpoints-case pi
 model-test:
 	python3 model/test_model.py
 
-test: $(QUICK_CHECKS)
-	$(SIGNOFF_RUN) --only $(TEST_CHECKS) --out build/signoff/test
+# Release 1.1's patched sources: its bench, model and the checks' bad inputs
+ECO_TEST_CHECKS ?= lock,design,bench,mutants
+ECO_QUICK_CHECKS := eco-model-test eco-column-bench eco-column-bench-case eco-agreement-case
+
+test: $(QUICK_CHECKS) $(ECO_QUICK_CHECKS) eco-inputs
+	status=0; \
+	$(SIGNOFF_RUN) --only $(TEST_CHECKS) --out build/signoff/test || status=1; \
+	$(SIGNOFF) run signoff/pqs-broadcast.toml -j $(SIGNOFF_JOBS) --only $(ECO_TEST_CHECKS) --out build/signoff/eco-test \
+	  || status=1; \
+	exit $$status
 
 # Constraints and taps on the placed layout, else on the netlist. This never
 # starts a layout stage: it takes the placed DEF only if one is there.
@@ -44,35 +52,52 @@ early: $(if $(wildcard $(PLACED_DEF)),,build/synth/pqs.v)
 bumps:
 	python3 signoff/bumps.py --def $(LAYOUT_DIR)/3_pdn.def --output signoff/pqs.bumps.toml
 
-# Whole sign-off of the final layout, then the hand-off views and the
-# project's own sign-off scripts, each with its bad input; every part runs,
-# and any failure fails the target
+# Whole sign-off of release 1.1: rebuild the base and check it against
+# release 1.0, apply the ECO, and run sign-off, the hand-off views and the
+# project's own sign-off scripts on the 1.1 layout, each script with its bad
+# input; every part runs, and any failure fails the target
 SIGNOFF_SCRIPTS := layout-check target-check clock-insertion scan-sim scan-sim-case \
   flat-timing flat-timing-case handoff handoff-sdc-check handoff-sdc-case model-agreement model-agreement-case \
   context-agreement context-agreement-case worst-endpoints pin-table
 
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/pqs-broadcast.toml -j $(SIGNOFF_JOBS)
 
-signoff: build/synth/pqs.v layout
+signoff:
 	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/pqs || status=1; \
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) base-check base-check-case || status=1; \
+	$(MAKE) eco-inputs eco-layout || exit 1; \
+	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-scripts eco-agreement eco-agreement-case || status=1; \
 	exit $$status
 
 # The same, held to the release bars
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# Whole sign-off of release 1.0, the base, as it was signed off
+signoff-base: build/synth/pqs.v layout
+	status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/pqs || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+release-base:
+	$(MAKE) signoff-base SIGNOFF_FLAGS=--release
+
 # Renew the record of sign-off's main figures from the checks that make
-# them, on the layout as it stands. A release compares with the record and
-# cannot write it.
+# them, on the 1.1 layout as it stands, or on the base. A release compares
+# with the record and cannot write it.
 RECORD_CHECKS := bench,size,placement,routing,slack,sdc,exceptions,power
 
 record:
-	$(SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
+	$(ECO_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
+
+record-base:
+	$(SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record-base
 
 # Continuous integration, as on a landing
 ci:
 	bash .ci/run
 
-.PHONY: synth bench test model-test early bumps signoff release record ci
+.PHONY: synth bench test model-test early bumps signoff release signoff-base release-base record record-base ci

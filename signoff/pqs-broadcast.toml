@@ -1,0 +1,113 @@
+# pqs release 1.1 sign-off: broadcast codebook load, as an ECO on release 1.0
+
+include = ["signoff/pqs.limits.toml", "signoff/pqs.bumps.toml"]
+name = "pqs-broadcast"
+design = "build/eco/src/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/pqs.v"
+def = "build/eco/layout/14_final.def"
+gds = "build/eco/layout/14_final.gds"
+
+# The ECO's own target: hold at every corner at least 3 ps
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
+# Release 1.0's layout before fill is the start
+[frozen]
+start = "build/layout/10_eco.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pqs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pqs_shift.sdc"]
+
+# SRAMs, simulated by the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the 16 chains by location, after synthesis"
+
+# Strap
+[[crossing]]
+scheme = "static"
+from = ["inst_id"]
+reason = "inst_id may change only while rst_n is held low for at least 16 cycles, which the testbench asserts"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["code_keep[0]"]
+reason = "the interface fixes code_keep[0] at 1 on every beat, so the block reads only code_keep[1]; the bit stays on the port for the network stop's beat format, and an assertion in pqs_code_in checks it"
+
+# Planted failures: the broadcast ignored, the insert rate halved, and
+# release 1.0's five, each moved onto the patched copy of the RTL
+[[fault]]
+name = "broadcast_ignored"
+patch = "tests/cases/fault_broadcast_ignored.patch"
+fails = "bench:run/test=broadcast"
+
+# The backlog run's upper bound on the block time
+[[fault]]
+name = "half_rate_insert"
+patch = "build/eco/faults/fault_half_rate_insert.patch"
+fails = "bench:run/test=backlog"
+
+[[fault]]
+name = "first_block_fifo"
+patch = "build/eco/faults/fault_short_first_fifo.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "other_threshold"
+patch = "build/eco/faults/fault_other_threshold.patch"
+fails = "bench:run/test=prune"
+
+[[fault]]
+name = "short_block_end"
+patch = "build/eco/faults/fault_short_block_end.patch"
+fails = "bench:run/test=short_block"
+
+[[fault]]
+name = "credits_after_reset"
+patch = "build/eco/faults/fault_credits_after_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "codebook_not_held"
+patch = "build/eco/faults/fault_codebook_not_held.patch"
+fails = "bench:run/test=codebook_order"
+
+# Power on the workload
+[power]
+workload = "test=workload"
+
+# Column of 16 abutted instances, broadcast runs included
+[[extra_bench]]
+top = "pqs_column_tb"
+files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram_256x64.sv", "build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/pqs_tb_pkg.sv", "build/eco/src/tb/pqs_column_tb.sv"]
+inc = ["build/eco/src/tb"]
+plusargs = ["+seed=1", "+test=reset_mid +seed=1",
+  "+test=broadcast +seed=1", "+test=broadcast_mid_batch +seed=1", "+test=broadcast_target +seed=1", "+test=broadcast_order +seed=1",
+  "+test=broadcast_back_to_back +seed=1", "+test=broadcast_reset +seed=1", "+test=broadcast_held +seed=1", "+test=targeted_only +seed=1"]
