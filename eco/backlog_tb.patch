@@ -1,16 +1,35 @@
---- a/tb/pqs_tb.sv
-+++ b/tb/pqs_tb.sv
-@@ -673,6 +673,8 @@
+--- a/design.json	2026-12-25 09:42:27.204202726 +0000
++++ b/design.json	2026-12-25 09:42:27.449422066 +0000
+@@ -36,7 +36,7 @@
+     "inc": ["tb"],
+     "data": ["tests/cases"],
+     "seconds": 40,
+-    "plusargs": ["+test=workload", "+test=basic", "+test=prune", "+test=short_block", "+test=sram_rewrite", "+test=stall", "+test=backpressure", "+test=reset", "+test=codebook_order", "+test=xcheck", "+test=reset_random"]
++    "plusargs": ["+test=workload", "+test=basic", "+test=prune", "+test=short_block", "+test=sram_rewrite", "+test=stall", "+test=backpressure", "+test=reset", "+test=codebook_order", "+test=xcheck", "+test=reset_random", "+test=backlog"]
+   },
+   "spec": "doc/specification.rst",
+   "model": "model/pqs_model.py",
+--- a/tb/pqs_tb.sv	2026-12-25 09:42:27.203623695 +0000
++++ b/tb/pqs_tb.sv	2026-12-25 09:43:04.078705872 +0000
+@@ -671,8 +671,15 @@
+       "backpressure":   test_backpressure();
+       "reset":          test_reset();
        "reset_random":   test_reset_random();
-       "codebook_order": test_codebook_order();
+-      "codebook_order": test_codebook_order();
++      // The broadcast comes before the codebook order in one run, since
++      // sign-off takes at most 12 runs of the bench
++      "codebook_order": begin
++        test_broadcast();
++        test_codebook_order();
++      end
        "xcheck":         test_xcheck();
 +      "broadcast":      test_broadcast();
 +      "backlog":        test_backlog();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      end_run();
---- a/tb/pqs_tb_tests.svh
-+++ b/tb/pqs_tb_tests.svh
+--- a/tb/pqs_tb_tests.svh	2026-12-25 09:42:27.203962323 +0000
++++ b/tb/pqs_tb_tests.svh	2026-12-25 09:42:27.211315408 +0000
 @@ -686,3 +686,275 @@
      run_batch(4, 99, batch);
      finish_test(4000);
@@ -287,14 +306,3 @@
 +    end
 +    finish_test(4000);
 +  endtask
---- a/design.json
-+++ b/design.json
-@@ -36,7 +36,7 @@
-     "inc": ["tb"],
-     "data": ["tests/cases"],
-     "seconds": 40,
--    "plusargs": ["+test=workload", "+test=basic", "+test=prune", "+test=short_block", "+test=sram_rewrite", "+test=stall", "+test=backpressure", "+test=reset", "+test=codebook_order", "+test=xcheck", "+test=reset_random"]
-+    "plusargs": ["+test=workload", "+test=basic", "+test=prune", "+test=short_block", "+test=sram_rewrite", "+test=stall", "+test=backpressure", "+test=reset", "+test=codebook_order", "+test=xcheck", "+test=reset_random", "+test=broadcast", "+test=backlog"]
-   },
-   "spec": "doc/specification.rst",
-   "model": "model/pqs_model.py",

@@ -66,7 +66,7 @@ reason = "the interface fixes code_keep[0] at 1 on every beat, so the block read
 [[fault]]
 name = "broadcast_ignored"
 patch = "tests/cases/fault_broadcast_ignored.patch"
-fails = "bench:run/test=broadcast"
+fails = "bench:run/test=codebook_order"
 
 # The backlog run's upper bound on the block time
 [[fault]]
