@@ -249,6 +249,47 @@ and reroutes; a design that meets timing on extracted wires, as run R6 did
 (23.1 ps of setup slack at SS, 6.3 ps of hold at FF, no router marker), is
 left as it is.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 is laid out as an ECO on release 1.0's routed layout before
+fill (``10_eco``), and every 1.0 cell keeps its place. The ECO stages are in
+``eco/`` and their settings in ``eco/settings.mk``. The first stage finds
+the receive buffer's target compare by its fan-in, the net nearest the
+eight match registers whose logic starts from ``inst_id`` and bits 7:4 of
+one register bus, and ORs bit 8 of the same bus into it. That adds an
+inverter, since the scan flops have only an inverted output, and an OR
+gate. New cells are legalized with every 1.0 cell locked, and the stage
+stops if one of them moved. The touched nets are routed again, and the
+rows are filled after the last stage.
+
+The same stage adds spare gates for later metal fixes. They are gates
+only, with no flop, so every register stays on one of the 16 chains and
+the chain lengths are unchanged. A group holds six gates and one tie cell
+that ties every input low:
+
+=================  ===============
+Cell               Per group
+=================  ===============
+NAND2x1 (RVT)      2
+NOR2x1             1
+INVx2              1
+AOI22x1            1
+OAI21x1            1
+TIELOx1            1
+=================  ===============
+
+Groups stand on a 20 um grid over the rows, starting 10 um inside the
+core's lower-left corner. A grid point inside an SRAM's keep-out moves to
+the nearest point 1 um outside it, if that is within 10 um, so that the
+channels between the SRAMs are served too. Points off the rows, in the
+notch, are left out. On run R12 that gave 115 groups and 805 cells, 0.94%
+of the 85,783 synthesized cells, and the farthest logic cell lay 14.8 um
+from a group.
+
+The last ECO stage times the block as sign-off does and repairs hold to a
+5 ps margin (Release 1.1 ECO run record).
+
 Check
 -----
 

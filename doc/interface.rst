@@ -6,7 +6,8 @@ queries and returns the 16 nearest codes of each query. Sixteen instances
 are abutted in one column. Queries and codebooks reach every instance on a
 chain that passes through all of them, codes arrive from the network stop
 on the code port, and results leave on the result port. Everything below is
-seen at the ports. The block has no software-visible registers.
+seen at the ports. The block has no software-visible registers. This
+document describes release 1.1 (see Releases).
 
 All signals are synchronous to the rising edge of ``clk``. The lane count
 ``LANES`` is 4 in this design, so a block holds 512 codes.
@@ -113,7 +114,10 @@ query       7:4     query header: query index within the batch
 shift       11:8    query header: the query's shift
 last        12      query header: last query of the batch
 target      7:4     codebook header: the ``inst_id`` that loads the codebook
-reserved    255:13  zero (query) or 255:8 (codebook); ignored
+                    when ``all`` is 0
+all         8       codebook header: 1 for a broadcast, which every instance
+                    loads whatever ``target`` holds
+reserved    255:13  zero (query) or 255:9 (codebook); ignored
 ==========  ======  ===========================================================
 
 A query packet is its header and 4 payload beats. Payload beat ``b`` holds
@@ -124,9 +128,15 @@ A codebook packet is its header and 64 payload beats. The codebook is 256
 rows of 64 bits. Row ``8s + c/2`` holds centroids ``c`` (even, bits 31:0)
 and ``c+1`` (bits 63:32) of subspace ``s``, each centroid with dimension
 ``4s+j`` in bits ``8j+7:8j`` of its 32 bits. Payload beat ``b`` holds rows
-``4b`` to ``4b+3``, row ``4b+i`` in bits ``64i+63:64i``. Only the instance
-whose ``inst_id`` equals the target loads it. A full reload of a 16-instance
-column is 1,040 beats and takes about 10,400 cycles at the chain's rate.
+``4b`` to ``4b+3``, row ``4b+i`` in bits ``64i+63:64i``.
+
+An instance loads only the codebook packets for this instance. These are
+the packets whose target equals its ``inst_id``, and every broadcast, which
+is a codebook packet with ``all`` set. Loading a different codebook into
+each instance of a 16-instance column takes 1,040 beats and about 10,400
+cycles at the chain's rate, and one broadcast takes 65 beats and about 650
+cycles. The ``all`` bit is read only in codebook headers, and in a query
+header bit 8 is part of the shift.
 
 Batches and queries
 ~~~~~~~~~~~~~~~~~~~
@@ -151,9 +161,21 @@ query, if a complete codebook was loaded since the last swap. A codebook
 packet for this instance that arrives after a batch's first query packet,
 while that query waits for the builder, is held in the receive buffer
 until the swap. A codebook packet that arrives during a batch is used from
-the next batch on. After reset both codebooks are undefined, and a batch
-that starts before a complete codebook load returns its 16 results a query
-with undefined distances and code IDs.
+the next batch on.
+
+A broadcast is a packet for this instance in every instance, and each of
+these rules holds for it in every instance. An instance in which the
+broadcast arrives while a batch's first query waits for the builder holds
+it until its own swap, and the other instances load it at once. An instance
+returns credits only when every instance south of it has freed a slot, so
+while any instance holds the packet the column's chain waits for the
+slowest instance's swap. The chain waits for the slowest instance in the
+same way when the next batch's queries fill the receive buffers. No beat is
+lost, and every instance still forwards every beat 3 cycles later.
+
+After reset both codebooks are undefined, and a batch that starts before a
+complete codebook load returns its 16 results a query with undefined
+distances and code IDs.
 
 Code port
 ---------
@@ -193,8 +215,9 @@ For uniformly random codes, queries and codebooks, with each query's
 shift the smallest for which no entry of its table saturates, every block
 of a 16-query batch, the batch's first included, ends its scan within 2,200
 cycles of its start. The candidates of a block are limited by one insert a
-cycle, so data in which every code improves every list needs at least one
-cycle for each code and query, 8,192 cycles a block. Pruning only changes
+cycle, so data in which every code reaches the insert for every query (codes
+whose sums all tie) needs about one cycle for each code and query, 8,192
+cycles a block and at most 8,324. Pruning only changes
 the time: the results are exactly those defined above for any data.
 
 The block's time is seen at the code port. With the source offering codes
@@ -257,7 +280,16 @@ Codebook packet for this instance during a      Writes the standby codebook; the
 batch's build or scan                           is unaffected; used from the next batch
 Codebook packet after the next batch's first    Held in the receive buffer until the builder
 query packet, before the builder starts it      starts that query and the codebooks swap
-Two complete codebook packets between batches   The later one is used
+Broadcast codebook packet (``all`` set)         Loaded by every instance as a packet for this
+                                                instance, whatever ``target`` holds
+Broadcast while a batch's first query waits     Held in each instance whose first query
+for the builder in some instances only          waits, until its own swap; the chain waits for
+                                                the slowest instance
+Two complete codebook packets for this          The later one is used
+instance between batches, either of them a
+broadcast
+Query header with bit 8 set                     Never a broadcast; bit 8 is the lowest bit of
+                                                the shift
 Query packets of the next batch during a scan   Wait in the query register and the receive
                                                 buffer; credits stop when the buffer is full
 Code beats while the block ahead is scanned     Accepted while a half is free, else
@@ -268,3 +300,21 @@ A beat on the chain                             Always forwarded 3 cycles later
 Reset in mid-traffic                            Every packet, block and result in flight is lost
 Short last block                                Missing codes never become candidates
 ==============================================  ==============================================
+
+Releases
+--------
+
+This document describes release 1.1. Release 1.0 differs in one point. It
+ignores bit 8 of a codebook header, so a codebook packet is loaded only by
+the instance whose ``inst_id`` equals its target, and the block has no
+broadcast. To load one shared codebook into a 16-instance column under
+release 1.0, the head must send it once for each target, 16 x 65 = 1,040
+beats, which take about 10,400 chain cycles at one beat in 10. Under
+release 1.1 one broadcast of 65 beats does the same in about 650 cycles.
+
+A source that keeps bit 8 of every codebook header at zero sees the same
+block under both releases. A source that set the bit under release 1.0,
+where it was ignored, gets a broadcast under release 1.1, and every
+instance, not only the target, loads that packet. If such a source sends
+each instance a codebook of its own, clear the bit before you move it to
+release 1.1.

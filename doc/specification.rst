@@ -14,7 +14,8 @@ result transfers, reset behaviour and the outcome of every conflict) in the
 Motherwort-PQS interface document, and the ports between the units in the
 Unit interfaces document. This specification explains how the block meets
 that contract, and gives the schedule, clocking, power and floorplan that
-the implementation is built to.
+the implementation is built to. It describes release 1.1, which adds a
+broadcast codebook load to release 1.0 (see Broadcast and release 1.0).
 
 Parameters
 ----------
@@ -207,10 +208,11 @@ Packets and codebooks
 
 The packet formats are given in the Packets section of the Motherwort-PQS
 interface document. A query packet is 5 beats and is used by every
-instance. A codebook packet is 65 beats and is used only by the instance
-whose strap equals its target. Every instance parses every beat to keep
-the packet framing, and frees at once the receive-buffer slot of a beat
-that it does not use.
+instance. A codebook packet is 65 beats. It is used by the instance whose
+strap equals its target, or by every instance when bit 8 of its header
+(``all``) is set, which makes the packet a broadcast. Every instance parses
+every beat to keep the packet framing, and frees at once the
+receive-buffer slot of a beat that it does not use.
 
 A query's dimension beats move into the query register as they are
 decoded, so their slots free at once. The register holds one query, and the
@@ -229,6 +231,38 @@ completes while the first query waits would be swapped in for a batch whose
 first query preceded it. The receive buffer stops returning credits while
 it holds the packet, so nothing is lost. Codebook packets for other
 instances are not held.
+
+A broadcast is a codebook packet for this instance in every instance, and
+each rule above holds for it in each of them. Every instance writes it into
+its standby codebook, swaps at the next batch's first query after the load
+is complete, and uses the last codebook that it received complete before
+that query packet. An instance in which a batch's first query packet has
+arrived and still waits for the builder holds the broadcast in its receive
+buffer until its own swap, and the other instances load it at once.
+Because an instance returns a credit north only when every instance south of
+it has freed a slot (see Credits), the column's chain then waits for the
+slowest instance's swap. It already waits for the slowest instance in the
+same way when the next batch's queries fill the receive buffers.
+
+Broadcast and release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is confined to the match bit that ``pqs_chain_rx`` decodes as a
+beat enters the receive buffer. The bit is set when bits 7:4 equal
+``inst_id`` or bit 8 is set, and it is read only for codebook headers. In a
+query header bit 8 is the lowest bit of the shift, and query packets are
+used as before.
+
+Release 1.0 ignores bit 8 of a codebook header and has no broadcast. A PQ
+codebook is trained for a whole index, so the 16 shards of a column
+normally share it, and under release 1.0 the head must send it once for
+each target. That is 16 x 65 = 1,040 beats, about 10,400 chain cycles at
+one beat in 10, where a single broadcast is 65 beats and about 650 cycles.
+
+A source that keeps bit 8 of its codebook headers at zero sees the same
+behaviour in both releases. A source that set the bit under release 1.0,
+where it was ignored, gets a broadcast under release 1.1, so every instance
+loads that packet and not only its target.
 
 Schedule and throughput
 -----------------------
@@ -272,11 +306,32 @@ block took up to 2,186 cycles at 4 lanes with a FIFO peak of 28 entries
 (2,338 at 8 lanes), and one shared 32-entry buffer instead of the per-lane
 FIFOs took about 3,000 (about 5,400 at 8 lanes).
 
-Data in which every code improves every list defeats any design that
-inserts one candidate a cycle. Every one of the 512 codes of a block must
-then be inserted for each of the 16 queries, 8,192 inserts, so such a block
-takes at least 8,192 cycles. The read stall holds the scan back, and the
-results are still exact.
+The hardest data for one insert a cycle is data in which every code of a
+block reaches the insert for every query. Codes whose sums all tie are such
+data: no sum is ever strictly above a threshold or a bound, so each of the
+512 codes of a block is inserted for each of the 16 queries, 8,192 inserts.
+The read stall holds the scan back, and the results are still exact.
+
+You can bound such a block's time from above. Every lane receives every row
+and the arbiter takes the lanes in turn, so once the first row has reached
+the FIFOs every lane shows a head and the arbiter inserts one candidate in
+every cycle. A read waits only while a FIFO lacks room, and the inserts free
+that room, so the scan never waits without an insert. The scan ends with its
+last read, before the candidates of that read are inserted. A batch's first
+block, timed from its last code beat, starts its scan within 4 cycles, and
+its first row reaches the arbiter 13 cycles after its read command (the FIFO
+takes it at edge X+10 of the Unit interfaces document, and its head register
+is loaded one edge later). Such a block therefore ends within 8,192 + 17 =
+8,209 cycles. A later block, timed from the end of the block ahead, first
+inserts what that block left queued. The read stall keeps an entry for every
+row in flight, so a lane holds at most 32 entries and its head register, and
+the block ends within 8,192 + 4 x 33 = 8,324 cycles. The testbench's backlog
+run holds both limits.
+
+Codes in falling distance improve every list, but fewer of them reach the
+insert, because a lane drops its head without an insert once 16 later codes
+of the unit lie at or below it. Such a block cannot take longer than the
+block of tied sums, and the backlog run holds it to the same limits.
 
 Batch schedule
 ~~~~~~~~~~~~~~
@@ -337,16 +392,17 @@ Traffic                                       Beats   Cycles at the rate
 ============================================  ======  ==================
 Queries of a 16-query batch                   80      about 800
 Codebook of one instance                      65      about 650
-Codebooks of all 16 instances                 1,040   about 10,400
+One codebook broadcast to all 16 instances    65      about 650
+Different codebooks for all 16 instances      1,040   about 10,400
 ============================================  ======  ==================
 
 The queries of a batch arrive well inside the 4,096-cycle build of the
 batch. The builder takes one query every 256 cycles, and the next query
 waits in the receive buffer, so a batch's build is never held by the chain
-after its first query. A full codebook reload of the column takes about
-10,400 cycles (about 7.1 us). It loads the standby banks and can overlap
-scans, and it takes effect from the first batch whose first query packet
-follows it.
+after its first query. A reload of the column takes about 7.1 us with a
+different codebook for each instance, and about 0.44 us with one broadcast.
+Either loads the standby banks and can overlap scans, and it takes effect
+from the first batch whose first query packet follows it.
 
 Reset
 -----
@@ -609,3 +665,10 @@ passed (Whole sign-off run
 record). Power and IR drop rest on the SRAMs' typical views and the
 specification's SRAM figures, and are estimates. The block time was
 measured by the testbench's workload run at 2,179 cycles.
+
+Release 1.0 is commit 17665f2, signed off in release run R11 (Release runs
+record). Release 1.1 is made as an ECO on the release 1.0 layout. The RTL,
+testbench, models and layout flow in the checkout stay at release 1.0, so
+that make rebuilds its database, and the 1.1 change to ``pqs_chain_rx`` is
+a patch in ``eco/`` that make applies to a copy of the sources
+(``make eco-src``). No sign-off of release 1.1 has been run yet.

@@ -162,5 +162,14 @@ eco-agreement-case:
 
 .PHONY: eco-agreement eco-agreement-case
 
+
+# Picture of the 1.1 layout
+eco-layout-picture: $(EL)/14_final.def
+	python3 scripts/layout_picture.py --def $(EL)/14_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --mark spare_ eco_broadcast_ \
+	  --output $(EL)/layout.png
+
+.PHONY: eco-layout-picture
+
 # Simulator runs of the patched testbench
--include tools/eco.mk
+include tools/eco.mk

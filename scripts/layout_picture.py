@@ -18,6 +18,7 @@ STYLE = {
     "M8": (0xa040a0, 0xa040a0, 9, False),
     "M9": (0xc08040, 0xc08040, 9, False),
     "blockage": (0xe0a000, 0xe0a000, 2, True),
+    "mark": (0xe00060, 0xe00060, 0, True),
 }
 
 
@@ -28,6 +29,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--size", type=int, default=1600)
     parser.add_argument("--grid", action="store_true", help="show the power grid on M5 to M9")
+    parser.add_argument("--mark", nargs="+", default=[], metavar="PREFIX",
+                        help="mark the instances whose names start with a prefix")
     args = parser.parse_args()
 
     print(f"layout_picture: reading {args.def_file}")
@@ -48,6 +51,7 @@ def main():
     lefdef.produce_special_routing = True
     lefdef.produce_labels = False
     lefdef.macro_resolution_mode = 1
+    lefdef.instance_property_name = 1
     options.lefdef_config = lefdef
 
     view = lay.LayoutView()
@@ -77,6 +81,19 @@ def main():
                 box = shape.bbox()
                 if max(box.width(), box.height()) < pin_size:
                     top.shapes(port_layer).insert(box.enlarged(int(0.6 / layout.dbu)))
+
+    # Mark the named instances, enlarged so that a single cell shows
+    if args.mark:
+        mark_layer = layout.layer(db.LayerInfo("mark"))
+        marked = 0
+        for inst in top.each_inst():
+            name = inst.property(1)
+            if name and any(str(name).startswith(prefix) for prefix in args.mark):
+                top.shapes(mark_layer).insert(inst.bbox().enlarged(int(0.8 / layout.dbu)))
+                marked += 1
+        if not marked:
+            sys.exit(f"layout_picture: no instance starts with {', '.join(args.mark)}")
+        print(f"layout_picture: marked {marked} instances")
 
     view.add_missing_layers()
     node = view.begin_layers()

@@ -154,6 +154,9 @@ def trace(instances, assigns):
         if SCAN_CELL.match(cell):
             scan_cells.add(name)
             add_load(single(pins, "SI", name), ("flop", name, 0))
+        elif not pins.get("Y"):
+            # A gate with its output open, such as a spare, drives no chain
+            continue
         elif BUFFER_CELL.match(cell):
             add_load(single(pins, "A", name), ("gate", single(pins, "Y", name), 0))
         elif INVERTER_CELL.match(cell):
