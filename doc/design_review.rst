@@ -5,8 +5,9 @@ The plan of Motherwort-PQS was reviewed before any design work by working
 concrete cases through it. Every row below is a fault that was shown with a
 failing case, together with its severity, the fix made to the plan and the
 test or run that covers it. Rows R1 to R10 come from the design review and
-rows S1 to S4 from a second review of the fixed plan. A row stays open until
-its test or run exists and has passed.
+rows S1 to S4 from a second review of the fixed plan, and rows E1 to E4
+from the review of the release 1.1 plan (Release 1.1). A row stays open
+until its test or run exists and has passed.
 
 Test names are runs of the testbench (``+test=NAME``). ``pqs_column_tb`` is
 the column testbench of 16 instances with straps 0 to 15. A row marked
@@ -278,3 +279,81 @@ lanes where the figures differ.
        check in CI)
      - passed (floorplan check on the placed layout of run R6: 258 chain
        pairs at equal x, all west of 85.02 um, 39% of the width)
+
+Release 1.1
+-----------
+
+The plan of release 1.1, the broadcast codebook load made as an ECO on the
+release 1.0 layout, was reviewed in the same way by one reviewer who had no
+part in it and was given the plan, the requirements, the Motherwort-PQS
+interface document and the sign-off command's notes. The broadcast function
+itself was found sound. The match bit is read only for codebook headers, the
+hold ends and the codebooks swap in the cycle in which the builder takes the
+query, every instance loads packets in the order of the chain, and a reset
+clears a partial load. The change adds no deadlock beyond the column's
+existing wait for the slowest instance, and it leaves the 3-cycle chain
+latency and the block budget as they are. Every fault found lies in the plan
+of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A draft of the plan edited ``rtl/`` for release 1.1 and rebuilt the
+       release 1.0 database from a commit in the history. A shallow clone
+       or an archive of the repository holds no such commit, so the base
+       cannot be rebuilt there and the ECO has no database to start from.
+     - high
+     - ``rtl/``, the tests and the flow stay at release 1.0 in the
+       checkout, and the 1.1 change is a patch in ``eco/`` that make
+       applies to a copy. The base is rebuilt from the checkout itself and
+       held to the DEF checksum of release run R11.
+     - ``make signoff`` from a clean checkout, which runs the base
+       checksum check (``base-check``) and then the ECO and its sign-off
+     - open
+   * - E2
+     - The plan started the ECO from the final database, which is filled.
+       Every added cell would need filler removed, and the frozen
+       placement check counts each removed filler as a removed start
+       cell. A legalization that leaves the release 1.0 cells unlocked
+       also moves them.
+     - high
+     - The ECO starts from the database before fill (stage ``10_eco``),
+       which is also the start that the frozen check compares with. The
+       release 1.0 cells are locked during legalization, and fill is
+       inserted again afterwards.
+     - Sign-off's ``frozen`` check: placement kept, 0 cells moved and 0
+       removed
+     - open
+   * - E3
+     - The hold-critical paths at FF are port paths, whose budgets count
+       from a reference register. The router's timer picks a different
+       register from sign-off's, about 0.9 ps apart, so hold repaired
+       to +3 ps in the flow's own timing could leave about +2 ps at
+       sign-off.
+     - medium
+     - The ECO stage times each corner with the port budgets counted from
+       sign-off's reference register, as the hand-off SDCs are written,
+       times gate inputs one at a time, and reads the parasitics of
+       sign-off's extractor. It repairs hold to a margin of 5 ps, for
+       +3 ps at sign-off.
+     - Sign-off hold at FF of at least +3 ps, a goal of the ECO's sign-off
+       configuration, and the ECO's own report within 1 ps of sign-off's,
+       recorded in a run record
+     - open
+   * - E4
+     - Spare scan flops with tied inputs lie on no chain, so the scan shift
+       simulation fails on them. Spare flops without scan would leave a
+       register outside every chain once a later fix uses one.
+     - medium
+     - The spares are gates only, with no flops.
+     - Scan shift simulation of the 1.1 layout through every chain; the
+       spare count and mix in the Floorplan document
+     - open

@@ -510,6 +510,61 @@ combinational path between a port and an SRAM pin, so no port arc of the
 Liberty views passes through an SRAM either. The block's worst setup path
 at SS is not on an SRAM path.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds a broadcast codebook load to release 1.0 (commit 17665f2),
+on which the figures above were measured. It changes one rule of the chain's
+packets and nothing else in the function. The rules themselves are in the
+Motherwort-PQS interface document, sections Packets, Codebooks and Releases.
+
+Header bit
+~~~~~~~~~~
+
+Bit 8 of a codebook header is ``all``. When your chain source sets it,
+every instance loads the packet as a packet for itself, whatever its target
+(bits 7:4) holds. Bits 255:9 of a codebook header stay reserved. Query
+headers do not change, and bit 8 of a query header is still the lowest bit
+of the shift.
+
+A codebook that the whole column shares then goes out as one packet of 65
+beats instead of one packet for each target, 16 x 65 = 1,040 beats. At the
+chain's rate of about one beat in 10 cycles that is about 650 cycles instead
+of about 10,400. Both figures are derived from the rate and were not
+measured. In step 4 of the start-up (Reset and start-up), one broadcast is
+enough when every instance uses the same codebook. The strap selects only
+the packets whose ``all`` bit is 0, and every instance loads every
+broadcast, whatever its strap (Instance strap).
+
+Compatibility
+~~~~~~~~~~~~~
+
+Release 1.0 ignores bit 8 of a codebook header. A source that keeps the bit
+at zero works with release 1.1 unchanged. A source that set it under
+release 1.0 gets a broadcast under release 1.1. Every instance then loads
+that packet into its standby codebook, not only the target, and uses it
+from the next batch unless a later complete load for that instance arrives
+before the batch's first query packet. Check that your source clears bit 8
+in every header that is meant for one instance before you move to
+release 1.1.
+
+Column wait
+~~~~~~~~~~~
+
+A codebook packet for an instance that arrives after a batch's first query
+packet, while that query waits for the builder, is held in the instance's
+receive buffer until its builder starts the query and the codebooks swap.
+Under release 1.0 only the target held such a packet. A broadcast is held
+in every instance in which the batch's first query still waits, and each
+instance lets it go at its own swap. An instance returns a credit north only
+when every instance south of it has freed a slot, so your chain source gets
+credits back at the pace of the slowest instance until the last of them has
+swapped. The column already waits for the slowest instance in the same way
+when the next batch's queries fill the receive buffers. No beat is lost,
+and every instance still forwards every beat 3 cycles later. A broadcast
+that reaches the column while no instance has a batch's first query waiting
+for its builder loads without this wait.
+
 Chain pin offsets
 -----------------
 

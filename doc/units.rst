@@ -51,6 +51,21 @@ Chain and receive buffer
      output logic          codebook_write_done  // with the packet's last row
    );
 
+``pqs_chain_rx`` decodes three bits of each beat as the beat is written into
+its receive-buffer slot, so that no compare sits on the path that pops the
+head: a query kind (bits 3:0 equal 1), a codebook kind (bits 3:0 equal 2)
+and a match bit. The match bit is set when bits 7:4 equal ``inst_id`` or
+bit 8 (``all``) is set, and the decoder reads it only for a codebook header
+at the head of the buffer. A codebook header whose match bit is set starts
+a load, and one whose bit is clear makes the decoder skip the packet's 64
+payload beats. For any other beat the bit is computed but never read, which
+covers bit 8 of a query header, the lowest bit of the shift. A matching
+codebook header is not taken while the query register holds a query of
+index 0. It stays at the head of the buffer until the builder takes that
+query, in the cycle in which the codebooks swap, and is taken in the next
+cycle. In release 1.0 the match bit is the compare of bits 7:4 with
+``inst_id`` alone.
+
 Codebooks, builder and LUT stores
 ---------------------------------
 
