@@ -137,7 +137,7 @@ ECO_SCRIPT_VARS := LAYOUT_DIR=$(EL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_DIR=$
   CHECKS_DIR=$(ECO_DIR)/checks SCAN_DIR=$(ECO_DIR)/scan FLAT_DIR=$(ECO_DIR)/flat \
   CHECKS_DEF=$(EL)/14_final.def SCAN_NETLIST=$(EL)/14_final.v FINAL_DEF=$(abspath $(EL)/14_final.def) \
   FINAL_GDS=$(abspath $(EL)/14_final.gds) FINAL_LEF=$(abspath $(EL)/$(TOP).lef)
-ECO_SCRIPTS := $(filter-out layout-check,$(SIGNOFF_SCRIPTS))
+ECO_SCRIPTS = $(filter-out layout-check,$(SIGNOFF_SCRIPTS))
 
 eco-scripts:
 	@status=0; \

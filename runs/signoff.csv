@@ -1,4 +1,18 @@
 name,figure,value
+pqs-broadcast,bench_block_cycles,2179
+pqs-broadcast,cell_area_um2,16965
+pqs-broadcast,core_area_um2,56003.5
+pqs-broadcast,die_area_um2,57034.8
+pqs-broadcast,excepted_endpoints,32
+pqs-broadcast,exceptions,6
+pqs-broadcast,hold_slack_ns,0.011506
+pqs-broadcast,max_delays_ns,2.0337
+pqs-broadcast,period_ns,0.6779
+pqs-broadcast,power_mw,80.9836
+pqs-broadcast,setup_slack_ns,0.022297
+pqs-broadcast,synth_cells,85652
+pqs-broadcast,timed_endpoints,108146
+pqs-broadcast,wire_length_um,861878
 pqs-final,bench_block_cycles,2179
 pqs-final,cell_area_um2,16710.3
 pqs-final,core_area_um2,56003.5
