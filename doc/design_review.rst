@@ -331,7 +331,7 @@ of the ECO.
        inserted again afterwards.
      - Sign-off's ``frozen`` check: placement kept, 0 cells moved and 0
        removed
-     - open
+     - passed, run R12 (3,309 cells added, 0 moved, 0 removed)
    * - E3
      - The hold-critical paths at FF are port paths, whose budgets count
        from a reference register. The router's timer picks a different
@@ -347,7 +347,8 @@ of the ECO.
      - Sign-off hold at FF of at least +3 ps, a goal of the ECO's sign-off
        configuration, and the ECO's own report within 1 ps of sign-off's,
        recorded in a run record
-     - open
+     - passed, run R12 (hold at FF +11.5 ps, the report within 0.35 ps;
+       Release 1.1 ECO record)
    * - E4
      - Spare scan flops with tied inputs lie on no chain, so the scan shift
        simulation fails on them. Spare flops without scan would leave a
@@ -356,4 +357,4 @@ of the ECO.
      - The spares are gates only, with no flops.
      - Scan shift simulation of the 1.1 layout through every chain; the
        spare count and mix in the Floorplan document
-     - open
+     - passed, run R12 (16 chains; 115 groups of six gates and a tie)

@@ -565,6 +565,38 @@ and every instance still forwards every beat 3 cycles later. A broadcast
 that reaches the column while no instance has a batch's first query waiting
 for its builder loads without this wait.
 
+Views, constraints and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps release 1.0's outline, pins and pin order, and every 1.0
+cell stays in its place, as sign-off's frozen check showed on run R12. The
+LEF therefore has the same size, notch and pins, and the column's
+abutment does not change. Take every view from the 1.1 layout
+(``make eco-handoff``): the GDS, netlist, SPEF and the three Liberty views
+change, because the ECO added 3,309 cells. Two of them carry the
+broadcast, 805 are spare gates, and 2,502 are hold buffers, which raise
+the block's hold at FF from +1.3 to +11.5 ps. The chain's paths did not
+change: two abutted 1.1 instances give +187.0 ps of setup at SS and
++87.0 ps of hold at FF across the chain, with the 3-cycle latency (run
+R12), as under release 1.0.
+
+The hand-off SDCs are written from the same constraints as before, one file
+for each mode and corner, and read back to within 0.05 ps of sign-off's
+slack on run R12. Their port budgets count from a reference register near
+the tree's mean arrival, and at some corners that register is not the one
+that 1.0's files named. At FF, for example, 1.0's files count from a LUT
+slice register and 1.1's from ``u_topk.list_excess[849]``. The clock tree
+itself was not changed, and the cause of the new choice was not traced.
+Use the 1.1 files with the 1.1 views.
+
+The spare gates stand in groups of six (two NAND2, a NOR2, an inverter, an
+AOI22 and an OAI21) with a tie cell that holds their inputs low, on a 20 um
+grid over the rows, 115 groups in all (Floorplan document, Release 1.1
+ECO). No logic cell is more than about 15 um from a group. The spares
+hold no flop, so every register stays on one of the 16 scan chains and the
+chains keep their lengths. A later fix that uses them changes only metal
+and vias.
+
 Chain pin offsets
 -----------------
 

@@ -145,7 +145,11 @@ eco-scripts:
 	for check in $(ECO_SCRIPTS); do $(MAKE) $(ECO_SCRIPT_VARS) $$check || status=1; done; \
 	exit $$status
 
-.PHONY: eco-scripts
+# Hand-off views of the 1.1 layout, in build/eco/handoff
+eco-handoff:
+	$(MAKE) $(ECO_SCRIPT_VARS) handoff
+
+.PHONY: eco-scripts eco-handoff
 
 # The ECO's own timing report must agree with sign-off's within 1 ps
 eco-agreement: $(EL)/reports/13_repair.timing.tsv

@@ -15,34 +15,39 @@ over the L-shaped core. The SRAMs have a typical view only, so every slack
 on an SRAM path is an estimate. The records that decided something are
 listed under the table.
 
-=====  =====  =========  =================  ==========  ==========  ========  ========  =====  ====================
-Run    Lanes  Registers  Stage reached      WNS (ps)    TNS (ps)    Hold      Overflow  DRC    Die (um), util.
-=====  =====  =========  =================  ==========  ==========  ========  ========  =====  ====================
-P1     8      32,624     placement          -96.1       -1,255,917  -7.8      n/m       n/m    241.0 x 289.4
-P2     8      32,890     placement          -2.8        -7.3        -6.5      n/m       n/m    241.5 x 290.0
-P3     8      33,052     placement          +16.3       0           -6.7      0 (1)     n/m    241.5 x 290.0, 67.3%
-P4     8      33,183     placement          +22.3       0           -7.8      0 (1)     n/m    241.8 x 290.3, 67.3%
-P5     4      25,919     pins (failed)      n/m         n/m         n/m       n/m       n/m    204.9 x 246.0
-G1     4      25,919     global route       +8.2        0           +10.9     267       n/m    204.9 x 246.0
-G2     4      25,910     global route       +13.4       0           +10.0     109       n/m    205.0 x 246.2
-G3     4      25,910     global route       +19.4       0           +10.2     78        n/m    205.0 x 246.2
-G4     4      25,910     global route       +12.2       0           +10.4     24        n/m    205.0 x 246.2
-G5     4      25,910     global route       +15.5       0           +10.2     41        n/m    205.0 x 246.2
-R1     4      25,910     detailed route     +30.5       0           +5.4      0         1,315  205.0 x 246.2
-R2     4      25,910     detailed route     +34.1       0           +7.0      0         656    205.0 x 246.2
-R3     4      25,910     final              +19.6       0           +12.3     0         2      205.0 x 246.2, 70.1%
-R4     4      25,910     final              +20.7       0           +11.3     0         2      218.0 x 261.6, 61.6%
-R5     4      25,939     final              +18.9       0           +11.7     3         9      218.0 x 261.6, 61.6%
-R6     4      25,939     final              +23.1       0           +6.3      2         0      218.0 x 261.6, 61.6%
-R7     4      25,939     final              +15.2       0           +6.8      10        0      218.0 x 261.6, 61.7%
-R8     4      25,939     final              +13.6       0           +7.2      10        0      218.0 x 261.6, 61.7%
-R9     4      25,939     final              +21.8       0           +5.8      7         0      218.1 x 261.9, 61.5%
-R10    4      25,939     release (failed)   +25.8 (s)   0           +2.8 (s)  7         0      218.1 x 261.9, 61.5%
-R11    4      25,939     release            +22.3 (s)   0           +1.3 (s)  15        0      218.0 x 261.6, 61.7%
-=====  =====  =========  =================  ==========  ==========  ========  ========  =====  ====================
+=====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
+Run    Lanes  Registers  Stage reached      WNS (ps)    TNS (ps)    Hold       Overflow  DRC    Die (um), util.
+=====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
+P1     8      32,624     placement          -96.1       -1,255,917  -7.8       n/m       n/m    241.0 x 289.4
+P2     8      32,890     placement          -2.8        -7.3        -6.5       n/m       n/m    241.5 x 290.0
+P3     8      33,052     placement          +16.3       0           -6.7       0 (1)     n/m    241.5 x 290.0, 67.3%
+P4     8      33,183     placement          +22.3       0           -7.8       0 (1)     n/m    241.8 x 290.3, 67.3%
+P5     4      25,919     pins (failed)      n/m         n/m         n/m        n/m       n/m    204.9 x 246.0
+G1     4      25,919     global route       +8.2        0           +10.9      267       n/m    204.9 x 246.0
+G2     4      25,910     global route       +13.4       0           +10.0      109       n/m    205.0 x 246.2
+G3     4      25,910     global route       +19.4       0           +10.2      78        n/m    205.0 x 246.2
+G4     4      25,910     global route       +12.2       0           +10.4      24        n/m    205.0 x 246.2
+G5     4      25,910     global route       +15.5       0           +10.2      41        n/m    205.0 x 246.2
+R1     4      25,910     detailed route     +30.5       0           +5.4       0         1,315  205.0 x 246.2
+R2     4      25,910     detailed route     +34.1       0           +7.0       0         656    205.0 x 246.2
+R3     4      25,910     final              +19.6       0           +12.3      0         2      205.0 x 246.2, 70.1%
+R4     4      25,910     final              +20.7       0           +11.3      0         2      218.0 x 261.6, 61.6%
+R5     4      25,939     final              +18.9       0           +11.7      3         9      218.0 x 261.6, 61.6%
+R6     4      25,939     final              +23.1       0           +6.3       2         0      218.0 x 261.6, 61.6%
+R7     4      25,939     final              +15.2       0           +6.8       10        0      218.0 x 261.6, 61.7%
+R8     4      25,939     final              +13.6       0           +7.2       10        0      218.0 x 261.6, 61.7%
+R9     4      25,939     final              +21.8       0           +5.8       7         0      218.1 x 261.9, 61.5%
+R10    4      25,939     release (failed)   +25.8 (s)   0           +2.8 (s)   7         0      218.1 x 261.9, 61.5%
+R11    4      25,939     release            +22.3 (s)   0           +1.3 (s)   15        0      218.0 x 261.6, 61.7%
+R12    4      25,939     1.1 ECO, sign-off  +22.3 (s)   0           +11.5 (s)  n/m       0      218.0 x 261.6, 62.2%
+=====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
 (s) Sign-off's figure. The flow's report read +21.8 and +5.8 ps on R10, and
 +21.4 and +3.1 ps on R11 (Flow and sign-off timing record).
+
+Run R12 is release 1.1's ECO on the base that release 1.0's flow rebuilt
+from the checkout, equal to R11's final DEF. Its overflow is not measured,
+since the ECO routes only the touched nets incrementally.
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
 and 0.10 on M4 to M7. n/m: not measured in that run.
@@ -67,6 +72,9 @@ Records
 * Mutants (run R8): every survivor of the mutants check.
 * CI (commit d9142bc): the end-to-end CI run and where its time goes.
 * Release runs (R10, R11): the clean-checkout release runs.
+* Release 1.1 ECO (run R12): the netlist patch, the spare grid, the hold
+  repair in sign-off's timing, the frozen figures and the ECO report
+  against sign-off.
 
 From run R4 the outline is sized for the cells after layout (27% over the
 synthesized ones, measured in run R3), from run R5 the grid has the denser

@@ -113,3 +113,41 @@ mutants check, which has not been run on the changed testbench. Its draw
 follows the RTL, which did not change, but a new run can still draw
 differently. The verdicts of equivalence are readings of the RTL and were
 not proved.
+
+Release 1.1
+-----------
+
+The whole sign-off of run R12 drew its mutants from release 1.1's patched
+RTL, with the patched testbench. It drew the same survivors as before
+(17, 23, 29, 92, 102 and 104) and caught 27 of 30 (90%) and 17 of 20
+(85%), with one mutant set aside by rule.
+
+The patched testbench adds ``test=backlog`` for the two open survivors. Its
+first two batches give every code of a block to the insert (one code
+repeated, so every sum ties) and make every code improve every list (codes
+in falling distance). Each block must end within the specification's upper
+bound of 8,209 cycles for a batch's first block and 8,324 for a later one
+(Throughput). A planted fault that lets the arbiter insert only every
+second cycle fails it (``half_rate_insert`` in the 1.1 configuration), but
+neither survivor does. Each mutation was applied by hand to a copy of the
+patched RTL and run in the simulator and again in Verilator:
+
+==========  ============  ============  ===============  ===============
+Design      Tied, 1st     Tied, 2nd     Falling, 1st     Falling, 2nd
+==========  ============  ============  ===============  ===============
+Unmutated   8,078         8,192         2,222            2,342
+Mutant 23   8,078         8,192         2,339 to 2,360   2,459 to 2,480
+Mutant 29   8,093         8,192         2,226            2,344
+==========  ============  ============  ===============  ===============
+
+With tied sums no head is dropped, so slot 0's held bound plays no part and
+mutant 23 costs nothing. With falling codes it costs about 5%, and the
+specification gives no latency of the global bound from which a tighter
+bound could be derived. Mutant 29 only makes lane 2 look fuller, which the
+read stall rule allows, since it forbids a read when room is short but
+never requires one. Both stay open. A check at the ports of ``pqs_topk``
+that flags a head popped with a sum above a global bound announced at least
+3 cycles earlier caught mutant 23 in a scratch run, but it also flagged a
+few events on the unmutated design in other runs, which were not analysed,
+so it is not in the testbench. Mutant 29 needs the converse of the read
+stall rule in the specification before a test can catch it.
