@@ -76,8 +76,22 @@ sign-off's slack of the filled layout. Every judged reading agreed within
 
 Setup at TT and FF in the functional mode, which the comparison lists but
 does not judge, read 16.5 and 12.9 ps worse in the ECO's report than at
-sign-off (+145.0 against +161.5 ps at TT). The cause was not traced. Setup
-at SS, where the block is signed off for setup, agrees.
+sign-off (+145.0 against +161.5 ps at TT). A later session of the ECO's
+timing on ``13_repair`` showed the cause at TT. The ECO's worst path there
+is ``scan_out[12]``, whose output budget counts from the reference register
+that the ECO's constraints name at TT, ``u_builder.pair_minimum[12]``,
+behind the builder's clock gate. The ECO's timer puts that register's clock
+at 201.0 ps, 16.5 ps before the tree's mean arrival at TT (217.5 ps in
+sign-off), so every port budget at TT starts 16.5 ps early. Sign-off's own
+constraints at TT count from ``u_chain_rx.buffer[4][62]``, near the mean,
+and through the same path as sign-off's worst (``code_keep[1]`` to
+``u_code_in.half_last[0]``) the ECO's timer reads +161.1 ps against
+sign-off's +161.5 ps. The ECO's constraints were written before the
+repair, on ``12_broadcast``, by the same writer as the hand-off
+constraints. Why it picked a register so far from the mean there, and
+whether the two timers put that gated register's clock at different times,
+was not traced. Setup at SS, where the block is signed off for setup, and
+hold at every corner agree.
 
 Frozen figures
 --------------
