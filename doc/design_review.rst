@@ -317,7 +317,8 @@ of the ECO.
        held to the DEF checksum of release run R11.
      - ``make signoff`` from a clean checkout, which runs the base
        checksum check (``base-check``) and then the ECO and its sign-off
-     - open
+     - passed, release run R13 (base DEF equal to R11's, then
+       ``SIGNOFF PASS``)
    * - E2
      - The plan started the ECO from the final database, which is filled.
        Every added cell would need filler removed, and the frozen

@@ -672,6 +672,6 @@ testbench, models and layout flow in the checkout stay at release 1.0, so
 that make rebuilds its database, and the 1.1 change to ``pqs_chain_rx`` is
 a patch in ``eco/`` that make applies to a copy of the sources
 (``make eco-src``). The ECO stages run on release 1.0's layout before fill
-and keep every 1.0 cell in place. The whole sign-off of the 1.1 layout in
-run R12 passed (Release 1.1 ECO run record), with hold at FF of +11.5 ps
-and the block time of 2,179 cycles.
+and keep every 1.0 cell in place. Release 1.1 is commit 87299a2, signed
+off in release run R13 from a clean checkout (Release runs record), with
+hold at FF of +11.5 ps and the block time of 2,179 cycles.

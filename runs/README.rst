@@ -40,14 +40,16 @@ R9     4      25,939     final              +21.8       0           +5.8       7
 R10    4      25,939     release (failed)   +25.8 (s)   0           +2.8 (s)   7         0      218.1 x 261.9, 61.5%
 R11    4      25,939     release            +22.3 (s)   0           +1.3 (s)   15        0      218.0 x 261.6, 61.7%
 R12    4      25,939     1.1 ECO, sign-off  +22.3 (s)   0           +11.5 (s)  n/m       0      218.0 x 261.6, 62.2%
+R13    4      25,939     release 1.1        +22.3 (s)   0           +11.5 (s)  n/m       0      218.0 x 261.6, 62.2%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
 (s) Sign-off's figure. The flow's report read +21.8 and +5.8 ps on R10, and
 +21.4 and +3.1 ps on R11 (Flow and sign-off timing record).
 
 Run R12 is release 1.1's ECO on the base that release 1.0's flow rebuilt
-from the checkout, equal to R11's final DEF. Its overflow is not measured,
-since the ECO routes only the touched nets incrementally.
+from the checkout, equal to R11's final DEF, and run R13 is its release run
+from a clean checkout, with the same layout. Their overflow is not
+measured, since the ECO routes only the touched nets incrementally.
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
 and 0.10 on M4 to M7. n/m: not measured in that run.
@@ -71,7 +73,7 @@ Records
   sign-off, and the views compared with the block in context.
 * Mutants (run R8): every survivor of the mutants check.
 * CI (commit d9142bc): the end-to-end CI run and where its time goes.
-* Release runs (R10, R11): the clean-checkout release runs.
+* Release runs (R10, R11, R13): the clean-checkout release runs.
 * Release 1.1 ECO (run R12): the netlist patch, the spare grid, the hold
   repair in sign-off's timing, the frozen figures and the ECO report
   against sign-off.

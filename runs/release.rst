@@ -2,12 +2,16 @@ Release runs
 ============
 
 A release run is ``make release`` on a fresh clone of main with an empty
-build folder: synthesis, the layout to GDS, ``signoff run signoff/pqs.toml
---release`` (every check, the release bars, the figures compared with
-``runs/signoff.csv``), then every one of the project's own sign-off scripts
-with its bad input and the hand-off views. It is ``make signoff`` held to
-the release bars. The record of figures is renewed afterwards by ``make
-record`` on the same build, since a release cannot write it.
+build folder. For release 1.0 (runs R10 and R11) that was synthesis, the
+layout to GDS, ``signoff run signoff/pqs.toml --release`` (every check, the
+release bars, the figures compared with ``runs/signoff.csv``), then every
+one of the project's own sign-off scripts with its bad input and the
+hand-off views. For release 1.1 (run R13) it rebuilds that base, checks its
+final DEF against R11's checksum, applies the ECO and runs
+``signoff/pqs-broadcast.toml`` with the release bars and every own script
+on the 1.1 layout. It is ``make signoff`` held to the release bars. The
+record of figures is renewed by a run with ``--record``, since a release
+cannot write it.
 
 Run R10
 -------
@@ -254,3 +258,42 @@ with ``--record`` and wrote 13 figures to ``runs/signoff.csv`` in 4,353 s,
 most of it in the sdc and exceptions audits. Setup slack went from
 +21.3 ps to +22.3 ps, hold from +3.7 ps to +1.3 ps and power from 81.0 mW
 to 80.9 mW against run R8's record.
+
+Run R13, release 1.1
+--------------------
+
+Commit 87299a2, ``make release`` with ``SIGNOFF_JOBS=6`` on a clean clone
+with an empty build folder, started 11:27. Synthesis of release 1.0 and
+its layout to the final DEF ended at 11:34, and the base check passed:
+
+.. code-block:: text
+
+   build/layout/11_final.def: OK
+   build/eco/base_case/11_final.def: FAILED
+   base-check-case: the changed DEF was refused, as it must be
+
+The patched sources, their synthesis and the ECO stages to the 1.1 GDS
+ended at 11:49, and ``signoff run signoff/pqs-broadcast.toml --release``
+at 13:16 (87 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  faults       7 of 7 items passed, 532 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pqs-broadcast: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check compared the figures with those that run R12 wrote to
+``runs/signoff.csv``. The 1.1 layout was byte for byte R12's
+(``14_final.def`` md5 b2c02a0d042498c9eae696c464949eec), and the base
+R11's. The machine had at most 24.4 GB of memory in use by then, sampled
+every 20 s, other jobs included.
+
+Sign-off's figures of R13: setup at SS +22.3 ps (func) and +333.4 ps
+(shift); hold +34.3, +19.6 and +11.5 ps at SS, TT and FF; the goal of at
+least 3 ps of hold met; frozen placement, pins, pin order and outline kept,
+with 3,309 cells added and none removed, resized or moved, and 5,140 nets
+rerouted; IR drop 1.10%; power 81.0 mW; coverage 100% of lines and 99.5%
+of branches by the design's own bench; mutants 90% and 85%; 7 of 7 faults
+caught; no DRC, LVS or router violation.
