@@ -297,3 +297,25 @@ with 3,309 cells added and none removed, resized or moved, and 5,140 nets
 rerouted; IR drop 1.10%; power 81.0 mW; coverage 100% of lines and 99.5%
 of branches by the design's own bench; mutants 90% and 85%; 7 of 7 faults
 caught; no DRC, LVS or router violation.
+
+Every own script then passed on R13's 1.1 layout, each with its bad input,
+and ``make release`` ended with status 0 at 14:06 (9,523 s), with at most
+24.4 GB of memory in use:
+
+==========================  ====================================================
+Script                      Result on R13
+==========================  ====================================================
+eco-layout-check            pass (floorplan and scan targets before fill)
+target-check                pass: SLVT 0%, utilization 62.24%
+clock-insertion             pass: 322.5 ps at SS, 203.9 ps at FF, every sink
+scan-sim, scan-sim-case     pass: 16 chains at 5 ns; the broken netlist failed
+flat-timing, its case       pass: +187.0 ps setup at SS and +87.0 ps hold at
+                            FF on the chain, 3 cycles in both instances
+handoff                     pass: the 1.1 views in ``build/eco/handoff``
+handoff-sdc-check, case     pass: within 0.05 ps; the shifted delay was found
+model-agreement, its case   pass
+context-agreement, its      pass: worst 7.6 ps (``result_data[7]``), chain
+case                        within 1.15 ps
+eco-agreement, its case     pass: setup SS and hold SS, TT, FF within 0.35 ps
+worst-endpoints, pin-table  written; 258 pin pairs line up
+==========================  ====================================================
