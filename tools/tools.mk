@@ -11,7 +11,8 @@ SYNTH_EFFORT ?= medium
 SYNTH_VT ?= LVT RVT
 
 # Synthesis of the block: $(1) output folder, $(2) parameters, $(3) the
-# RTL files if not the checkout's
+# RTL files if not the checkout's, $(4) the constraints if not 1.0's, $(5)
+# the threshold voltages if not SYNTH_VT's
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) design.json constraints/pqs_func.sdc tools/synth.tcl
 LANES ?=
@@ -20,8 +21,8 @@ define synthesize
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	SYNTH_TOP=pqs SYNTH_OUT=$(1) SYNTH_FILES="$(or $(3),$(RTL_FILES))" \
-	SYNTH_PARAMETERS="$(2)" SYNTH_SDC=constraints/pqs_func.sdc \
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_PARAMETERS="$(2)" SYNTH_SDC=$(or $(4),constraints/pqs_func.sdc) \
+	SYNTH_VT="$(or $(5),$(SYNTH_VT))" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(1)/synth.log
 endef
