@@ -28,6 +28,7 @@ report_clock_arrivals 7_cts_tree
 # Repair hold, then setup, and legalize
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+run_hook POST_REPAIR_SETUP_TCL
 detailed_placement
 check_placement -verbose
 

@@ -22,6 +22,7 @@ if {$setup_worst < $::env(SETUP_MARGIN) || $hold_worst < $::env(ECO_HOLD_MARGIN)
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  run_hook POST_REPAIR_SETUP_TCL
   detailed_placement
   global_route -end_incremental
 } else {

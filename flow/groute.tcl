@@ -19,6 +19,7 @@ report_stage 8_groute_before_repair
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+run_hook POST_REPAIR_SETUP_TCL
 detailed_placement
 global_route -end_incremental
 

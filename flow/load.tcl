@@ -77,6 +77,14 @@ proc report_clock_arrivals {stage} {
   close $handle
 }
 
+# Sources the hook script that the settings name, if any
+proc run_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    puts "hook: $name $::env($name)"
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
 proc write_stage {stage} {
   write_db $::layout_dir/$stage.odb
   write_def $::layout_dir/$stage.def

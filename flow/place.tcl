@@ -126,6 +126,7 @@ buffer_ports -inputs -outputs
 
 # Place again with timing and routes in view
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -incremental
+run_hook POST_GLOBAL_PLACE_TCL
 
 # Repair slew, load and fanout, scan_en's tree among them, then legalize
 estimate_parasitics -placement
@@ -136,6 +137,7 @@ check_placement -verbose
 # Repair setup at the placement and legalize again
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+run_hook POST_REPAIR_SETUP_TCL
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,18 @@
+# 1.6 GHz grade settings
+
+# Views, named apart from release 1.1's
+export GRADE_NAME = pqs_1600
+GRADE_PERIOD_NS = 0.625
+
+# Constraints
+GRADE_SDC_FUNC = constraints/pqs_1600_func.sdc
+GRADE_SDC_SHIFT = constraints/pqs_1600_shift.sdc
+
+# Synthesis: the first flavour gives the flops and the clock buffers
+GRADE_SYNTH_VT = LVT RVT
+
+# Layout: cells of every flavour share footprints; SLVT stays barred from
+# ordinary repair and is spent by slack in a capped pass
+GRADE_CELL_VTS = L R SL
+GRADE_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+export SLVT_STOP_SHARE = 20
