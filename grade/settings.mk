@@ -16,3 +16,15 @@ GRADE_SYNTH_VT = LVT RVT
 GRADE_CELL_VTS = L R SL
 GRADE_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
 export SLVT_STOP_SHARE = 20
+
+# Hold repair at every corner in sign-off's timing, before fill
+export GRADE_HOLD_MARGIN = 5
+
+# Fill from the ordinary flavours
+GRADE_FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+# Spare gates in 1.1's mix, designed in at placement on a grid, with a
+# group added at any logic cell farther than the reach from a spare
+export GRADE_SPARE_PITCH = 16.0
+export GRADE_SPARE_REACH = 15

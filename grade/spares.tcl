@@ -162,6 +162,34 @@ proc add_spare_group {index group tie_loads x y} {
   return $added
 }
 
+# Adds each spare that stands inside a placement region to the region's
+# group. The legalizer moves spares that are no members out of the chain
+# guides, which leaves the guides' west cells up to 20 um from a spare.
+# Returns the number of cells added to a group.
+proc join_regions {insts} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst $insts {
+    if {[$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set inside 1
+        }
+      }
+      set groups [$region getGroups]
+      if {$inside && [llength $groups]} {
+        [lindex $groups 0] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
 proc print_spare_reach {label reach limit} {
   set kinds {}
   dict for {kind entry} [dict get $reach worst] {
@@ -186,6 +214,8 @@ proc place_spares {pitch limit group tie_loads {rounds 8}} {
   set grid_cells [place_spare_groups $pitch $group $tie_loads]
   set groups [llength $::spare_centers]
   set grid_groups $groups
+  set joined [join_regions [find_insts_by_prefix spare_]]
+  puts "spares: $joined grid cells join the placement region that holds them"
   detailed_placement
   set reach [measure_spare_reach $limit]
   print_spare_reach "grid of $grid_groups groups" $reach $limit
@@ -211,10 +241,12 @@ proc place_spares {pitch limit group tie_loads {rounds 8}} {
       if {$covered} continue
       lappend points [list $x $y]
       set cells [add_spare_group $groups $group $tie_loads [expr {round($x)}] [expr {round($y)}]]
+      incr joined [join_regions $cells]
       incr added_cells [llength $cells]
       incr groups
     }
-    puts "spares: round $round, [llength [dict get $reach far]] far cells, [llength $points] groups added"
+    puts "spares: round $round, [llength [dict get $reach far]] far cells, [llength $points] groups added,\
+      $joined spare cells in regions"
     detailed_placement
     set reach [measure_spare_reach $limit]
     print_spare_reach "round $round" $reach $limit
@@ -238,8 +270,9 @@ proc place_spares {pitch limit group tie_loads {rounds 8}} {
   if {$count != $grid_cells + $added_cells} {
     error "place_spares: $count spare cells in the block against [expr {$grid_cells + $added_cells}] added"
   }
-  puts [format "spares: %d groups (%d on the %.1f um grid, %d added in %d rounds), %d cells, %.1f um2, %.2f%% of the logic cells' area" \
-    $groups $grid_groups $pitch [expr {$groups - $grid_groups}] $round $count $area [expr {100.0 * $area / $logic_area}]]
+  puts [format "spares: %d groups (%d on the %.1f um grid, %d added in %d rounds), %d cells,\
+    %.1f um2, %.2f%% of the logic cells' area" $groups $grid_groups $pitch [expr {$groups - $grid_groups}] $round \
+    $count $area [expr {100.0 * $area / $logic_area}]]
   return $reach
 }
 

@@ -1,0 +1,114 @@
+# pqs release 1.2 sign-off: the 1.6 GHz speed grade of release 1.1
+
+include = ["signoff/pqs-1600.limits.toml", "signoff/pqs.bumps.toml"]
+name = "pqs-1600"
+design = "build/grade/src/design.json"
+patience = 3
+
+[files]
+synth = "build/grade/synth/pqs.v"
+def = "build/grade/layout/12_final.def"
+gds = "build/grade/layout/12_final.gds"
+
+# The grade's own target: hold at every corner at least 3 ps
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
+# Pins, pin order and outline of release 1.0's layout, as rebuilt, so that
+# a column can take instances of either grade
+[frozen]
+start = "build/layout/11_final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pqs_1600_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pqs_1600_shift.sdc"]
+
+# SRAMs, simulated by the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the 16 chains by location, after synthesis"
+
+# Strap
+[[crossing]]
+scheme = "static"
+from = ["inst_id"]
+reason = "inst_id may change only while rst_n is held low for at least 16 cycles, which the testbench asserts"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["code_keep[0]"]
+reason = "the interface fixes code_keep[0] at 1 on every beat, so the block reads only code_keep[1]; the bit stays on the port for the network stop's beat format, and an assertion in pqs_code_in checks it"
+
+# Planted failures of release 1.1, each moved onto the grade's copy of the
+# RTL
+[[fault]]
+name = "broadcast_ignored"
+patch = "build/grade/faults/fault_broadcast_ignored.patch"
+fails = "bench:run/test=codebook_order"
+
+# The backlog run's upper bound on the block time
+[[fault]]
+name = "half_rate_insert"
+patch = "build/grade/faults/fault_half_rate_insert.patch"
+fails = "bench:run/test=backlog"
+
+[[fault]]
+name = "first_block_fifo"
+patch = "build/grade/faults/fault_short_first_fifo.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "other_threshold"
+patch = "build/grade/faults/fault_other_threshold.patch"
+fails = "bench:run/test=prune"
+
+[[fault]]
+name = "short_block_end"
+patch = "build/grade/faults/fault_short_block_end.patch"
+fails = "bench:run/test=short_block"
+
+[[fault]]
+name = "credits_after_reset"
+patch = "build/grade/faults/fault_credits_after_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "codebook_not_held"
+patch = "build/grade/faults/fault_codebook_not_held.patch"
+fails = "bench:run/test=codebook_order"
+
+# Power on the workload
+[power]
+workload = "test=workload"
+
+# Column of 16 abutted instances, broadcast runs included
+[[extra_bench]]
+top = "pqs_column_tb"
+files = ["build/grade/src/tb/models/fakeram_256x128.sv", "build/grade/src/tb/models/fakeram_256x64.sv", "build/grade/src/tb/models/fakeram7_64x256.sv", "build/grade/src/tb/pqs_tb_pkg.sv", "build/grade/src/tb/pqs_column_tb.sv"]
+inc = ["build/grade/src/tb"]
+plusargs = ["+seed=1", "+test=reset_mid +seed=1",
+  "+test=broadcast +seed=1", "+test=broadcast_mid_batch +seed=1", "+test=broadcast_target +seed=1", "+test=broadcast_order +seed=1",
+  "+test=broadcast_back_to_back +seed=1", "+test=broadcast_reset +seed=1", "+test=broadcast_held +seed=1", "+test=targeted_only +seed=1"]
