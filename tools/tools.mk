@@ -58,6 +58,9 @@ synth-unit:
 
 .PHONY: synth-unit
 
+# The grade's hold repair on its routed layout
+HOLD_REPAIR_TCL := tools/hold_repair.tcl
+
 # Equivalence of the flow's last netlist with the RTL: the netlist of the
 # latest layout stage, else the synthesized one
 LAYOUT_DIR ?= build/layout
