@@ -93,8 +93,9 @@ GRADE_TIMING_INPUTS := $(GRADE_SDCS) eco/timing.tcl $(MODEL_TIMER_SETUP)
 
 # Hold repair to its margin at every corner in that timing, routed
 $(GL)/11_repair.odb $(GL)/11_repair.def $(GL)/11_repair.v &: $(GL)/10_eco.odb $(GL)/10_eco.spef \
-  $(GRADE_TIMING_INPUTS) grade/repair.tcl eco/edit.tcl grade/settings.mk $(LAYOUT_COMMON) | $(TIMER_SEQ_LIBS)
-	set -o pipefail; $(GRADE_TIMING_ENV) $(PNR) -exit grade/repair.tcl 2>&1 | tee $(GL)/logs/repair.log
+  $(GRADE_TIMING_INPUTS) grade/repair.tcl eco/edit.tcl grade/settings.mk $(HOLD_REPAIR_TCL) $(LAYOUT_COMMON) \
+  | $(TIMER_SEQ_LIBS)
+	set -o pipefail; $(GRADE_TIMING_ENV) HOLD_REPAIR_TCL=$(HOLD_REPAIR_TCL) $(PNR) -exit grade/repair.tcl 2>&1 | tee $(GL)/logs/repair.log
 
 # The repair's own timing report of the repaired layout
 $(GL)/reports/11_repair.timing.tsv: $(GL)/11_repair.odb $(GL)/11_repair.spef eco/report.tcl $(GRADE_TIMING_INPUTS) \

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../flow/load.tcl
 source [file dirname [info script]]/../eco/edit.tcl
 source [file dirname [info script]]/../eco/timing.tcl
+source $::env(HOLD_REPAIR_TCL)
 read_db $::layout_dir/10_eco.odb
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 setup_eco_timing $::layout_dir/10_eco.spef
@@ -17,7 +18,7 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 if {[eco_worst min] < $::env(GRADE_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(GRADE_HOLD_MARGIN)
+  repair_hold_to $::env(GRADE_HOLD_MARGIN)
 }
 if {[eco_worst max] < $::env(SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
