@@ -52,18 +52,35 @@ early: $(if $(wildcard $(PLACED_DEF)),,build/synth/pqs.v)
 bumps:
 	python3 signoff/bumps.py --def $(LAYOUT_DIR)/3_pdn.def --output signoff/pqs.bumps.toml
 
-# Whole sign-off of release 1.1: rebuild the base and check it against
-# release 1.0, apply the ECO, and run sign-off, the hand-off views and the
-# project's own sign-off scripts on the 1.1 layout, each script with its bad
-# input; every part runs, and any failure fails the target
+# The project's own sign-off scripts, each with its bad input where it has one
 SIGNOFF_SCRIPTS := layout-check target-check clock-insertion scan-sim scan-sim-case \
   flat-timing flat-timing-case handoff handoff-sdc-check handoff-sdc-case model-agreement model-agreement-case \
   context-agreement context-agreement-case worst-endpoints pin-table
 
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/pqs-broadcast.toml -j $(SIGNOFF_JOBS)
+GRADE_SIGNOFF_RUN := $(SIGNOFF) run signoff/pqs-1600.toml -j $(SIGNOFF_JOBS)
 
+# Whole sign-off of release 1.2: rebuild release 1.0's base and release
+# 1.1's layout and check each against its checksum, then lay out the 1.6 GHz
+# grade and run sign-off, the hand-off views and the project's own sign-off
+# scripts on it; every part runs, and any failure fails the target
 signoff:
+	status=0; \
+	$(MAKE) base-check base-check-case || status=1; \
+	$(MAKE) eco-inputs eco-layout || status=1; \
+	$(MAKE) eco-check eco-check-case || status=1; \
+	$(MAKE) grade-inputs grade-layout || exit 1; \
+	$(GRADE_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) grade-scripts grade-agreement || status=1; \
+	exit $$status
+
+# The same, held to the release bars
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# Whole sign-off of release 1.1, as it was signed off
+signoff-1.1:
 	status=0; \
 	$(MAKE) base-check base-check-case || status=1; \
 	$(MAKE) eco-inputs eco-layout || exit 1; \
@@ -71,9 +88,8 @@ signoff:
 	$(MAKE) eco-scripts eco-agreement eco-agreement-case || status=1; \
 	exit $$status
 
-# The same, held to the release bars
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+release-1.1:
+	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release
 
 # Whole sign-off of release 1.0, the base, as it was signed off
 signoff-base: build/synth/pqs.v layout
@@ -86,12 +102,15 @@ release-base:
 	$(MAKE) signoff-base SIGNOFF_FLAGS=--release
 
 # Renew the record of sign-off's main figures from the checks that make
-# them, on the 1.1 layout as it stands, or on the base. A release compares
-# with the record and cannot write it.
+# them, on the grade's layout as it stands, on the 1.1 layout, or on the
+# base. A release compares with the record and cannot write it.
 RECORD_CHECKS := bench,size,placement,routing,slack,sdc,exceptions,power
 
 record:
-	$(ECO_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
+	$(GRADE_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
+
+record-1.1:
+	$(ECO_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record-1.1
 
 record-base:
 	$(SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record-base
@@ -100,4 +119,5 @@ record-base:
 ci:
 	bash .ci/run
 
-.PHONY: synth bench test model-test early bumps signoff release signoff-base release-base record record-base ci
+.PHONY: synth bench test model-test early bumps signoff release signoff-1.1 release-1.1 signoff-base release-base \
+  record record-1.1 record-base ci

@@ -122,6 +122,21 @@ base-check-case: $(L)/11_final.def
 
 .PHONY: base-check base-check-case
 
+# The 1.1 layout must be release 1.1's as laid out by release run R13, and
+# the check must refuse a DEF that differs from it
+ECO_CASE_DEF := $(ECO_DIR)/eco_case/14_final.def
+
+eco-check: $(EL)/14_final.def
+	echo "$(ECO_DEF_MD5)  $(EL)/14_final.def" | md5sum -c -
+
+eco-check-case: $(EL)/14_final.def
+	@mkdir -p $(dir $(ECO_CASE_DEF))
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pqs_other ;/' $(EL)/14_final.def > $(ECO_CASE_DEF)
+	! echo "$(ECO_DEF_MD5)  $(ECO_CASE_DEF)" | md5sum -c -
+	@echo "eco-check-case: the changed DEF was refused, as it must be"
+
+.PHONY: eco-check eco-check-case
+
 # Floorplan and scan targets of the 1.1 layout before fill, against the
 # base floorplan
 eco-layout-check: $(EL)/13_repair.def

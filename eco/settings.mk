@@ -3,6 +3,9 @@
 # Checksum of the base layout's final DEF, as laid out by release run R11
 BASE_DEF_MD5 := 40cae87f4a3dcd07f12ded5f7ffdd867
 
+# Checksum of the 1.1 layout's final DEF, as laid out by runs R12 and R13
+ECO_DEF_MD5 := b2c02a0d042498c9eae696c464949eec
+
 # Spare gates: a group of six on a grid over the rows, inputs tied low by
 # one tie cell
 export SPARE_PITCH = 20.0

@@ -128,3 +128,41 @@ $(GRADE_DIR)/faults/%.patch: tests/cases/%.patch
 grade-inputs: $(GRADE_SRC)/design.json $(GRADE_DIR)/synth/pqs.v $(GRADE_FAULTS)
 
 .PHONY: grade-inputs
+
+# The project's own sign-off scripts on the grade's layout and its sign-off
+# run, each in folders of its own, with the grade's constraints and cells
+GRADE_SIGNOFF_OUT := build/signoff/pqs-1600
+GRADE_SCRIPT_VARS = $(GRADE_LAYOUT_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) HANDOFF_DIR=$(GRADE_DIR)/handoff \
+  CHECKS_DIR=$(GRADE_DIR)/checks SCAN_DIR=$(GRADE_DIR)/scan FLAT_DIR=$(GRADE_DIR)/flat \
+  CHECKS_DEF=$(GL)/12_final.def SCAN_NETLIST=$(GL)/12_final.v FINAL_DEF=$(abspath $(GL)/12_final.def) \
+  FINAL_GDS=$(abspath $(GL)/12_final.gds) FINAL_LEF=$(abspath $(GL)/$(TOP).lef) \
+  MODEL_SDC=constraints/pqs_1600_model.sdc FLAT_SDC=constraints/pqs_1600_column_flat.sdc \
+  FLAT_BLOCK_SDC=$(GRADE_SDC_FUNC) CONTEXT_LIMITS=signoff/pqs-1600.limits.toml \
+  SPARE_DEF=$(GL)/12_final.def SPARE_LIMIT=$(GRADE_SPARE_REACH)
+GRADE_SCRIPTS = $(SIGNOFF_SCRIPTS) spare-reach
+
+grade-scripts:
+	@status=0; \
+	for check in $(GRADE_SCRIPTS); do $(MAKE) $(GRADE_SCRIPT_VARS) $$check || status=1; done; \
+	exit $$status
+
+# Hand-off views of the grade, in build/grade/handoff
+grade-handoff:
+	$(MAKE) $(GRADE_SCRIPT_VARS) handoff
+
+.PHONY: grade-scripts grade-handoff
+
+# The repair's own timing report must agree with sign-off's within 1 ps
+grade-agreement: $(GL)/reports/11_repair.timing.tsv
+	@mkdir -p $(GRADE_DIR)/checks
+	python3 scripts/eco_agreement.py --eco $(GL)/reports/11_repair.timing.tsv \
+	  --signoff $(GRADE_SIGNOFF_OUT)/report.json --summary $(GRADE_DIR)/checks/grade_agreement.tsv
+
+.PHONY: grade-agreement
+
+# Picture of the grade's layout
+grade-layout-picture: $(GL)/12_final.def
+	python3 scripts/layout_picture.py --def $(GL)/12_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) \
+	  --mark spare_ --output $(GRADE_DIR)/layout.png
+
+.PHONY: grade-layout-picture
