@@ -46,8 +46,55 @@ eco-column-bench-case: $(ECO_SRC)/design.json
 	done; \
 	exit $$status
 
+# Single-instance runs outside sign-off's list, on the patched copy or on
+# another source folder (ECO_BENCH_SRC=build/grade/src for the grade)
+ECO_BENCH_SRC ?= $(ECO_SRC)
+ECO_BENCH_DIR ?= $(patsubst %/src,%,$(ECO_BENCH_SRC))/bench
+
+# Run pqs_tb from the source folder $(1) with the plusargs $(3), logged as
+# $(2), and pass only on exit status 0 with BENCH PASS in the log
+define eco_bench_run
+	@mkdir -p $(ECO_BENCH_DIR)
+	@log=$(ECO_BENCH_DIR)/$(2).log; start=$$SECONDS; status=0; \
+	$(SIM) sim -f $(1)/tb/pqs_tb.f --top pqs_tb --seed 1 \
+	  --threads $(ECO_SIM_THREADS) --build-threads $(ECO_SIM_THREADS) $(3) > $$log 2>&1 || status=1; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	  echo "$@: $(2) passed on $(1) in $$((SECONDS - start)) s"; \
+	else echo "$@: $(2) FAILED on $(1) ($$log)"; exit 1; fi
+endef
+
+# The codebook-order run with the broadcast test after the codebook-order test
+eco-order-bench: $(ECO_BENCH_SRC)/design.json
+	$(call eco_bench_run,$(ECO_BENCH_SRC),broadcast_last,+test=codebook_order +seed=1 +broadcast_last)
+
+# A batch before any codebook load must return its results. Release 1.1's
+# RTL fails it in a four-state simulation, because unknown codebook data
+# stops its survivor FIFOs. The grade's RTL passes.
+eco-unloaded-bench: $(ECO_BENCH_SRC)/design.json
+	$(call eco_bench_run,$(ECO_BENCH_SRC),unloaded,+test=unloaded +seed=1)
+
+# The reversed run must fail on a copy of the patched RTL whose receive
+# buffer ignores bit 8 of a codebook header
+ECO_ORDER_CASE_DIR ?= build/eco/order-case
+ECO_ORDER_CASE_SRC := $(ECO_ORDER_CASE_DIR)/$(ECO_SRC)
+
+eco-order-bench-case: $(ECO_SRC)/design.json
+	rm -rf $(ECO_ORDER_CASE_DIR)
+	mkdir -p $(ECO_ORDER_CASE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_ORDER_CASE_SRC)/
+	patch -s -p1 -d $(ECO_ORDER_CASE_DIR) < tests/cases/fault_broadcast_ignored.patch
+	sed -i 's|^\(+incdir+\)\?$(ECO_SRC)/|\1$(ECO_ORDER_CASE_SRC)/|' $(ECO_ORDER_CASE_SRC)/tb/pqs_tb.f
+	grep -q '^$(ECO_ORDER_CASE_SRC)/rtl/pqs_chain_rx.sv$$' $(ECO_ORDER_CASE_SRC)/tb/pqs_tb.f
+	@log=$(ECO_ORDER_CASE_DIR)/broadcast_last.log; start=$$SECONDS; \
+	if $(SIM) sim -f $(ECO_ORDER_CASE_SRC)/tb/pqs_tb.f --top pqs_tb --seed 1 --threads $(ECO_SIM_THREADS) \
+	  --build-threads $(ECO_SIM_THREADS) +test=codebook_order +seed=1 +broadcast_last > $$log 2>&1; then \
+	  echo "eco-order-bench-case: broadcast_last PASSED on the fault ($$log)"; exit 1; \
+	elif grep -q '^BENCH FAIL' $$log; then \
+	  echo "eco-order-bench-case: broadcast_last failed on the fault in $$((SECONDS - start)) s, as it must"; \
+	else echo "eco-order-bench-case: broadcast_last ended without a verdict ($$log)"; exit 1; fi
+
 # Self-test of the patched reference model
 eco-model-test: $(ECO_SRC)/design.json
 	python3 $(ECO_SRC)/model/test_model.py
 
-.PHONY: eco-column-bench eco-column-bench-case eco-model-test
+.PHONY: eco-column-bench eco-column-bench-case eco-order-bench eco-unloaded-bench eco-order-bench-case eco-model-test
