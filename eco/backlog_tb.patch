@@ -1,6 +1,6 @@
---- a/design.json	2026-12-25 09:42:27.204202726 +0000
-+++ b/design.json	2026-12-25 09:42:27.449422066 +0000
-@@ -36,7 +36,7 @@
+--- a/design.json
++++ b/design.json
+@@ -38,7 +38,7 @@
      "inc": ["tb"],
      "data": ["tests/cases"],
      "seconds": 40,
@@ -9,28 +9,53 @@
    },
    "spec": "doc/specification.rst",
    "model": "model/pqs_model.py",
---- a/tb/pqs_tb.sv	2026-12-25 09:42:27.203623695 +0000
-+++ b/tb/pqs_tb.sv	2026-12-25 09:43:04.078705872 +0000
-@@ -671,8 +671,15 @@
+--- a/tb/pqs_tb.sv
++++ b/tb/pqs_tb.sv
+@@ -159,6 +159,7 @@
+   codebook_t stream_codebook = '0;
+   bit     stream_codebook_valid = 1'b0;
+   int     batch_count = 0;
++  bit     values_undefined [int];
+ 
+   // Block timing at the code port
+   localparam int TIMED_BLOCKS = 256;
+@@ -490,7 +491,9 @@
+       end else begin
+         expected_t due;
+         due = expected.pop_front();
+-        if (result_data !== due.word || result_last !== due.last)
++        // Check only the query and rank of a batch without a codebook
++        if ((values_undefined.exists(int'(due.batch)) ? result_data[63:56] !== due.word[63:56] : result_data !== due.word) ||
++            result_last !== due.last)
+           fail($sformatf("batch %0d: expected %s last %b, seen %s last %b", due.batch,
+                          describe(due.word), due.last, describe(result_data), result_last));
+         if (due.last) begin
+@@ -671,8 +674,21 @@
        "backpressure":   test_backpressure();
        "reset":          test_reset();
        "reset_random":   test_reset_random();
 -      "codebook_order": test_codebook_order();
-+      // The broadcast comes before the codebook order in one run, since
-+      // sign-off takes at most 12 runs of the bench
++      // Both tests share one run, since sign-off takes at most 12 runs of
++      // the bench, and +broadcast_last swaps their order
 +      "codebook_order": begin
-+        test_broadcast();
-+        test_codebook_order();
++        if ($test$plusargs("broadcast_last")) begin
++          test_codebook_order();
++          test_broadcast();
++        end else begin
++          test_broadcast();
++          test_codebook_order();
++        end
 +      end
        "xcheck":         test_xcheck();
 +      "broadcast":      test_broadcast();
 +      "backlog":        test_backlog();
++      "unloaded":       test_unloaded();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      end_run();
---- a/tb/pqs_tb_tests.svh	2026-12-25 09:42:27.203962323 +0000
-+++ b/tb/pqs_tb_tests.svh	2026-12-25 09:42:27.211315408 +0000
-@@ -686,3 +686,275 @@
+--- a/tb/pqs_tb_tests.svh
++++ b/tb/pqs_tb_tests.svh
+@@ -686,3 +686,306 @@
      run_batch(4, 99, batch);
      finish_test(4000);
    endtask
@@ -96,9 +121,14 @@
 +  task automatic test_broadcast();
 +    pqs_batch batch;
 +    int old_strap;
-+    cycle_limit = 60000;
++    int done;
++
++    // Count cycles and batches from here, because a test may run before this one and a reset
++    // keeps batches_done. An absolute count would pass its waits at once and queue every batch.
++    cycle_limit = cycle + 60000;
 +    reset_block(20);
 +    wait_reset_credits();
++    done = batches_done;
 +
 +    // Load a broadcast for another target, with its reserved bits set, after one for this instance
 +    send_codebook(inst_id_next, data_random.codebook());
@@ -106,7 +136,7 @@
 +    batch = broadcast_batch(1, ", broadcast from another target");
 +    send_queries(batch, 0, 4);
 +    release_codes(batch);
-+    wait_batches(1, 12000);
++    wait_batches(done + 1, 12000);
 +
 +    // Skip a codebook for another target without bit 8
 +    send_codebook_packet(codebook_header_all(other_instance(), 1'b0, 1'b1), data_random.codebook());
@@ -124,7 +154,7 @@
 +    send_queries(batch, 0, 4);
 +    release_codes(batch);
 +
-+    wait_batches(3, 20000);
++    wait_batches(done + 3, 20000);
 +
 +    // Broadcast during a batch's build is used by the next batch
 +    batch = broadcast_batch(2, ", broadcast during its build");
@@ -143,7 +173,7 @@
 +    batch = broadcast_batch(1, ", uses the held broadcast");
 +    send_queries(batch, 0, 4);
 +    release_codes(batch);
-+    wait_batches(6, 30000);
++    wait_batches(done + 6, 30000);
 +
 +    // With a new strap, a broadcast for the old one is loaded and a plain one skipped
 +    old_strap = inst_id_next;
@@ -305,4 +335,30 @@
 +      end
 +    end
 +    finish_test(4000);
++  endtask
++
++  // A batch before any codebook load returns 16 results a query, whose distances and code IDs are
++  // undefined, so only their query, rank and last flag are checked. The next batch, on a codebook
++  // loaded behind the first, must be exact.
++  task automatic test_unloaded();
++    pqs_batch batch;
++    cycle_limit = 20000;
++    reset_block(16);
++    wait_reset_credits();
++
++    // Scan a batch with neither codebook loaded since reset
++    values_undefined[batch_count] = 1'b1;
++    batch = new(batch_count, 4, data_random.codebook());
++    batch_count++;
++    for (int q = 0; q < 4; q++) batch.set_query(q, data_random.dims(), -1);
++    send_queries(batch, 0, 4);
++    add_random_codes(batch, BLOCK_CODES + 37);
++    close_batch(batch, data_random.code());
++    release_codes(batch);
++    describe_batch(batch, ", no codebook loaded, distances and code IDs unchecked");
++
++    // Load a codebook and scan an exact batch on it
++    send_codebook(inst_id_next, data_random.codebook());
++    run_batch(4, 300, batch);
++    finish_test(12000);
 +  endtask
