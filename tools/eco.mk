@@ -93,8 +93,34 @@ eco-order-bench-case: $(ECO_SRC)/design.json
 	  echo "eco-order-bench-case: broadcast_last failed on the fault in $$((SECONDS - start)) s, as it must"; \
 	else echo "eco-order-bench-case: broadcast_last ended without a verdict ($$log)"; exit 1; fi
 
+# The bench's bound checks must fail on each of the two mutants that
+# sign-off's mutants check left alive, planted by hand: $(1) fault, $(2) run,
+# $(3) the check's name in its message
+ECO_BOUND_CASE_DIR ?= build/eco/bound-case
+
+define bound_case
+	rm -rf $(ECO_BOUND_CASE_DIR)/$(1)
+	mkdir -p $(ECO_BOUND_CASE_DIR)/$(1)/$(ECO_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_BOUND_CASE_DIR)/$(1)/$(ECO_SRC)/
+	sed 's#^\(---\|+++\) \([ab]\)/rtl/#\1 \2/$(ECO_SRC)/rtl/#' tests/cases/fault_$(1).patch \
+	  | patch -s -p1 -d $(ECO_BOUND_CASE_DIR)/$(1)
+	sed -i 's|^\(+incdir+\)\?$(ECO_SRC)/|\1$(ECO_BOUND_CASE_DIR)/$(1)/$(ECO_SRC)/|' $(ECO_BOUND_CASE_DIR)/$(1)/$(ECO_SRC)/tb/pqs_tb.f
+	@log=$(ECO_BOUND_CASE_DIR)/$(1)/$(2).log; start=$$SECONDS; \
+	if $(SIM) sim -f $(ECO_BOUND_CASE_DIR)/$(1)/$(ECO_SRC)/tb/pqs_tb.f --top pqs_tb --seed 1 --threads $(ECO_SIM_THREADS) \
+	  --build-threads $(ECO_SIM_THREADS) +test=$(2) +seed=1 > $$log 2>&1; then \
+	  echo "eco-bound-checks-case: $(1) PASSED test=$(2) ($$log)"; exit 1; \
+	elif grep -q '$(3)' $$log; then \
+	  echo "eco-bound-checks-case: $(1) failed test=$(2) on $(3) in $$((SECONDS - start)) s, as it must"; \
+	else echo "eco-bound-checks-case: $(1) failed test=$(2) without $(3) ($$log)"; exit 1; fi
+endef
+
+eco-bound-checks-case: $(ECO_SRC)/design.json
+	$(call bound_case,held_bound_lost,backlog,threshold_reaches_lane)
+	$(call bound_case,free_count_bit,workload,free_count_matches)
+
 # Self-test of the patched reference model
 eco-model-test: $(ECO_SRC)/design.json
 	python3 $(ECO_SRC)/model/test_model.py
 
-.PHONY: eco-column-bench eco-column-bench-case eco-order-bench eco-unloaded-bench eco-order-bench-case eco-model-test
+.PHONY: eco-column-bench eco-column-bench-case eco-order-bench eco-unloaded-bench eco-order-bench-case \
+  eco-bound-checks-case eco-model-test
