@@ -112,3 +112,11 @@ inc = ["build/grade/src/tb"]
 plusargs = ["+seed=1", "+test=reset_mid +seed=1",
   "+test=broadcast +seed=1", "+test=broadcast_mid_batch +seed=1", "+test=broadcast_target +seed=1", "+test=broadcast_order +seed=1",
   "+test=broadcast_back_to_back +seed=1", "+test=broadcast_reset +seed=1", "+test=broadcast_held +seed=1", "+test=targeted_only +seed=1"]
+
+# The block's bench beyond sign-off's 12 runs: a batch before any codebook
+# load, and the codebook-order run with the broadcast test last
+[[extra_bench]]
+top = "pqs_tb"
+files = ["build/grade/src/tb/models/fakeram_256x128.sv", "build/grade/src/tb/models/fakeram_256x64.sv", "build/grade/src/tb/models/fakeram7_64x256.sv", "build/grade/src/tb/pqs_tb_pkg.sv", "build/grade/src/tb/pqs_tb.sv"]
+inc = ["build/grade/src/tb"]
+plusargs = ["+test=unloaded +seed=1", "+test=codebook_order +broadcast_last +seed=1"]
