@@ -285,10 +285,78 @@ the nearest point 1 um outside it, if that is within 10 um, so that the
 channels between the SRAMs are served too. Points off the rows, in the
 notch, are left out. On run R12 that gave 115 groups and 805 cells, 0.94%
 of the 85,783 synthesized cells, and the farthest logic cell lay 14.8 um
-from a group.
+from a grid point. Measured from the placed spare cells on the final 1.1
+layout (``make spare-reach``), the farthest logic cell lies 21.6 um from
+any spare and 22.7 um from a spare NAND2, and 51 cells lie more than 15 um
+from every spare. All of them are in the three chain guides at the west
+edge: three grid points fell inside the guides, and legalization moved
+those groups out of the guides' regions, the lowest of them by 11.6 um.
 
 The last ECO stage times the block as sign-off does and repairs hold to a
 5 ps margin (Release 1.1 ECO run record).
+
+1.6 GHz grade
+-------------
+
+Release 1.2's grade (``pqs_1600``) is release 1.1's function laid out
+afresh at 625.0 ps. The floorplan, macro placement, power grid and pins are
+1.0's, built by the same stages from the grade's netlist, so the outline
+and every pin are those of 1.0 and 1.1 and a column can hold either grade
+(never both, since a column runs at one clock). The grade's settings are
+in ``grade/settings.mk`` and its stages in ``grade/``. You build it with
+``make grade-layout``.
+
+The budgets at 625.0 ps follow from release 1.1's figures:
+
+======================================  ==========================================
+Budget                                  Value
+======================================  ==========================================
+Period, setup uncertainty               625.0 ps, 20 ps
+Release 1.1's worst path at 625.0 ps    +22.3 - 52.9 = -30.6 ps, so every path
+                                        under 52.9 ps of slack in 1.1 must gain
+Chain port paths (305 ps each way)      625.0 - 305 - 20 = 300 ps, less the
+                                        register's offset from the mean arrival
+Code and result port paths (240 ps)     365 ps, less the offset
+Flat pair of abutted instances          about +134 ps (1.1: +187.0 at 677.9 ps)
+Cell area                               at most 63.0% of the 50,008 um2 L core
+                                        (31,505 um2), 378 um2 over 1.1's 62.24%
+SLVT                                    at most 25% of the cells; the flow's
+                                        SLVT pass stops at 20%
+======================================  ==========================================
+
+ASAP7's RVT, LVT and SLVT cells share footprints, so a threshold swap costs
+no area. Synthesis maps to LVT and RVT, and the flow's repairs move cells
+to LVT where a path needs them. After every setup repair an SLVT pass
+(``grade/vt.tcl``) swaps cells on failing paths to SLVT, one round at a
+time, and stops at 20% of the cells, which leaves room for later ECOs under
+the specification's 25%. On the grade's layout (run F4, 1.6 GHz grade
+record) setup was met at every stage, so the pass swapped nothing:
+
+==============  ================  ================
+Flavour         Release 1.1       Grade (run F4)
+==============  ================  ================
+LVT             15.6%             21.0%
+RVT             84.4%             79.0%
+SLVT            0%                0%
+Utilization     62.24%            61.98%
+==============  ================  ================
+
+Spares are designed in at placement, after the timing-driven global
+placement and before legalization (``grade/spares.tcl``), with release
+1.1's group of six gates and a tie cell. Groups stand on a 16 um grid, and
+a group joins the placement region of the chain guide it falls in, so that
+legalization keeps it there. Once the cells are legal, the reach is
+measured from each logic cell to the nearest placed spare of each kind,
+and a group is added at every logic cell that lies farther than 15 um,
+until none does. Run F4 needed no added group: 171 groups and 1,197 cells
+(107.2 um2), and on the final layout every logic cell lies within 14.3 um
+of a spare of each kind (``make spare-reach``). A 16 um grid leaves at
+most 11.3 um from a grid point, and legalization adds the rest.
+
+Hold is repaired last, before fill, in sign-off's timing at SS, TT and FF
+(constraints written per corner by sign-off's timer, the sign-off
+extractor's parasitics), to a margin of 5 ps, and only the endpoints under
+that margin get buffers.
 
 Check
 -----

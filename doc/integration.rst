@@ -360,10 +360,11 @@ A start from reset goes as follows:
    or forwards a beat.
 3. Release ``rst_n``. The chain source holds no credits and waits for the
    column to return them.
-4. Send a codebook packet to every instance, because the SRAMs and both
-   codebooks of an instance are undefined after reset. A batch that starts
-   before a complete codebook load returns undefined distances and code
-   IDs.
+4. Send a codebook packet to every instance, or one broadcast, because the
+   SRAMs and both codebooks of an instance are undefined after reset. A
+   batch that starts before a complete codebook load returns undefined
+   distances and code IDs, and in a four-state simulation of release 1.1
+   it returns nothing (Four-state simulation).
 5. Send batches. The code source restarts with the first beat of a batch,
    because an instance numbers codes from 0 at the first beat after reset.
 
@@ -396,6 +397,32 @@ codebooks of all 16 instances                    10,628
 
 The 16-instance column testbench (``pqs_column_tb``), as the whole sign-off
 of run R8 ran it.
+
+
+Four-state simulation
+---------------------
+
+The SRAM models return unknown data from a word that was never written.
+If you simulate a column in four states and an instance scans a batch
+before its codebook was ever loaded, the unknown codebook data reaches the
+LUT entries and the lane sums, and from there the compares of each lane's
+survivor FIFO. In release 1.1 that instance then stops: each FIFO keeps a
+head and a count that never fall, the scan unit never ends, and
+``result_valid`` stays low. Its control outputs stay known, so a check for
+unknown outputs does not catch it, and only a time-out does. The same
+happens in a column whose broadcast an instance ignores. The column's
+chain keeps running, and every other instance returns its results.
+
+To avoid the hang with release 1.1, load a codebook into every instance
+before its first batch after each reset, as the start-up sequence above
+requires. No gate-level simulation of release 1.1 was run, so it is not
+known whether a gate-level run hangs in the same way.
+
+The 1.6 GHz grade reads a codebook bank that has not been loaded since
+reset as zero. Such a batch then returns 16 results a query with known but
+undefined values, and the next batch on a loaded codebook is exact
+(``make eco-unloaded-bench ECO_BENCH_SRC=build/grade/src``). With a loaded
+codebook the results of the two grades are identical.
 
 Instance strap
 --------------

@@ -173,9 +173,15 @@ slowest instance's swap. The chain waits for the slowest instance in the
 same way when the next batch's queries fill the receive buffers. No beat is
 lost, and every instance still forwards every beat 3 cycles later.
 
-After reset both codebooks are undefined, and a batch that starts before a
-complete codebook load returns its 16 results a query with undefined
-distances and code IDs.
+After reset both codebooks are undefined. A batch that starts before a
+complete codebook load returns 16 results a query, in the usual order and
+with ``result_last`` on the last. Their query and rank fields are defined,
+and their distances and code IDs are undefined. The first batch whose
+first query packet follows a complete load is exact.
+
+In a four-state simulation of release 1.1 such a batch never returns its
+results (Motherwort-PQS integration, Four-state simulation). The 1.6 GHz
+grade of release 1.2 returns them.
 
 Code port
 ---------

@@ -121,12 +121,21 @@ FIFOs at once. A row is compared only with bounds of its own unit. Its
 threshold is the lower of two bounds:
 
 * the list threshold, entry 15 of the unit's list, which is not valid
-  while the list holds fewer than 16 entries or is not yet loaded, and
-  which reaches every lane within 4 cycles of an insert;
+  while the list holds fewer than 16 entries or is not yet loaded;
 * the local bound. Each lane keeps its ``ceil(16/LANES)`` smallest
   sums of the current unit (4 with 4 lanes). Once every lane has that
   many, the largest of them is a bound, because at least 16 codes of the
   unit lie at or below it.
+
+The largest of the lanes' local bounds is the unit's global bound. The
+top-k unit keeps the lowest global bound of each list slot's unit, so the
+bound still applies after the lanes have moved on to the next unit. A slot
+takes a global bound only after the bound tree has shown another unit, or
+none, since the slot was loaded, because a bound with the same tag can
+belong to an earlier unit. A unit's threshold falls whenever entry 15 of
+its list or its global bound falls in ``pqs_topk``. Within 4 cycles every
+lane's compare must apply the new threshold, or a lower one, to the unit's
+rows and heads, and it must keep doing so while the unit holds its slot.
 
 The compare works in the sum's scale. A distance ``(sum << shift) + M``
 exceeds a list distance ``T`` exactly when ``sum > (T - M) >> shift``, so
@@ -155,6 +164,8 @@ back to the top-k store only after its last row has passed the compare and
 its last entry has left every FIFO. The controller issues no row read while
 any FIFO has fewer free entries than the rows in flight, including the one
 it would issue. The head register is not counted among the free entries.
+The controller's copy of a lane's free entries is exactly that FIFO's
+count of the cycle before, which is 32 less the entries behind the head.
 
 The depth was chosen with the scan cycle model (Survivor FIFO sizing run
 record). At 4 lanes, on 20 seeds of uniformly random data, 32 entries kept

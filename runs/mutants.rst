@@ -151,3 +151,63 @@ that flags a head popped with a sum above a global bound announced at least
 few events on the unmutated design in other runs, which were not analysed,
 so it is not in the testbench. Mutant 29 needs the converse of the read
 stall rule in the specification before a test can catch it.
+
+Bound checks in the testbench
+-----------------------------
+
+Release 1.2 adds two checks to the patched testbench
+(``eco/assertions_tb.patch``), bound into the design, that read registers
+inside it. ``pqs_tb_threshold_check`` is bound into ``pqs_topk``. For each
+list slot it forms the slot's bound from entry 15 of the list register,
+shifted by the query's shift, and from the lowest global bound of the
+slot's unit at the last stage of the bound tree, counted once the tree has
+shown another unit or none since the slot was loaded. From the 4th cycle of
+a slot's unit on, every lane must apply to that unit a bound at or below
+the slot's bound of 4 cycles before (Pruning and the threshold, in the
+specification). A copy set to 3 cycles passed the workload, backlog and
+prune runs, and one set to 2 failed all three, so the slowest path takes 3
+cycles and 1 is spare. ``pqs_tb_free_check`` is bound into ``pqs_ctrl`` and
+holds the controller's registered free count of each lane to 32 less the
+FIFO's count of the cycle before, counted from its pushes and head loads.
+
+Each mutation was applied by hand to a copy of the patched RTL
+(``tests/cases/fault_held_bound_lost.patch`` for mutant 23,
+``tests/cases/fault_free_count_bit.patch`` for mutant 29). In the four-state
+simulator every run starts from unknown values, and in Verilator, built
+with sign-off's bench options, every run started from all ones:
+
+==========  ==================================  ==================================
+Mutant      Simulator, runs that fail           Verilator from all ones
+==========  ==================================  ==================================
+23          basic, stall, backlog (3 of 12)     basic, short_block, stall, reset,
+                                                backlog (5 of 12)
+29          all 12                              all 12, and the column's
+                                                ``+seed=1`` run
+==========  ==================================  ==================================
+
+.. code-block:: text
+
+   ...g_lane_check[0].g_slot[0].threshold_reaches_lane: lane 0 applies 1410 to unit 0 of slot 0,
+     above the bound 1235 of 4 cycles earlier
+   ...g_lane_check[2].free_count_matches: lane 2: the controller counts 27 free entries,
+     the FIFO had 1 of 32 in use
+
+``make eco-bound-checks-case`` repeats the two failing runs in the
+simulator on every ``make test``. Without a mutant, all 12 runs of
+``pqs_tb`` and all 10 column runs pass in both simulators. Note that the
+four-state simulator still prints BENCH PASS after a failed check, but
+exits with status 1, which the make targets read.
+
+The checks do not count in sign-off. Its design check refuses a bench that
+reaches inside the design (``fail bench/inside: 2 places where the bench
+reaches inside the design``, run of the 1.1 configuration with the checks
+in ``design.json``'s bench), so the checks are kept out of ``design.json``
+and stand in the simulator's file lists only. Its mutants check runs a flat
+mutated netlist with no ``pqs_topk`` or ``pqs_ctrl`` under the bench, so
+even bound there the checks could not see the mutants. A run of the
+mutants check on the 1.1 configuration with the checks bound in (814 s)
+drew the same survivors as run R12 (17, 23, 29, 92, 102 and 104) and
+caught 27 of 30 (90%) and 17 of 20 (85%). Mutants 23 and 29 therefore stay
+survivors in sign-off. Only a check at the ports can catch them there, and
+the testbench has no cycle-exact expectation of the arbiter and the read
+stall from which to build one.

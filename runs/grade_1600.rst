@@ -1,0 +1,120 @@
+1.6 GHz grade
+=============
+
+Release 1.2 lays out release 1.1's function afresh at 625.0 ps, in 1.0's
+outline with 1.0's floorplan, macro placement and pins. The runs below were
+made in the working build at 8 threads with the grade's settings
+(``grade/settings.mk``): runs F1 and F2 on release 1.1's RTL, runs F3 and F4
+with the grade's fix of the unloaded codebook
+(``grade/patches/unloaded_codebook.patch``, Bench order record). Every
+figure is the flow's own at SS unless a row says otherwise.
+
+Synthesis at 625.0 ps
+---------------------
+
+Synthesis read the grade's functional constraints. With LVT and RVT cells
+(LVT first, so that flops and clock buffers are LVT) it met the clock by its
+layout estimate with 3 ps to spare, in 83,503 cells and 27,090.5 um2, the
+area of release 1.1's synthesis at 677.9 ps (27,086.9 um2). With LVT alone
+it had 11 ps to spare in 86,218 cells and 27,029.6 um2. Both were laid out
+side by side (run F1).
+
+First placement and global route
+--------------------------------
+
+=====================================  ==============  ==============
+Run F1, no spares                      LVT and RVT     LVT only
+=====================================  ==============  ==============
+Placement, ideal clocks                +20.6 ps        +25.8 ps
+Global route, after repair             +11.4 ps        +18.3 ps
+Cells at global route                  99,994          106,657
+Cell area at global route              31,017 um2      31,224 um2
+Hold buffers of the tree stage         3,716 (F2)      9,172
+=====================================  ==============  ==============
+
+Both variants closed at global route with no SLVT cell, so the first lever
+(threshold voltage) was enough and no RTL stage was needed. The all-LVT
+variant kept 7 ps more setup slack but cost 207 um2 more, mostly hold
+buffers (9,172 at the tree stage), because its faster paths break hold
+more often. With an area
+budget of about 380 um2 over release 1.1 for the spares and the hold repair
+as well, the mix of LVT and RVT was kept. The flow's repairs move cells
+from RVT to LVT where a path needs it (12,778 of them at the tree stage of
+run F1), which is the free part of the Vt lever. The SLVT pass
+(``grade/vt.tcl``, stopping at 20% of the cells) ran after every setup
+repair and found nothing to do, since setup was met each time.
+
+The worst setup endpoints at placement lay in the top-k unit (the list
+excess compare, +15.8 ps), and after routing in the builder's squares
+(``u_builder.magnitude`` to ``u_builder.square``), as the plan expected.
+No useful skew was used: the repairs changed no clock net.
+
+Spares and the hold repair
+--------------------------
+
+Run F2 added the spares at placement (``grade/spares.tcl``): 171 groups of
+release 1.1's mix on a 16 um grid, 1,197 cells and 107.2 um2, with the
+farthest logic cell 13.9 um from a placed spare of each kind, so no group
+was added. Setup at placement fell from +20.6 to +15.8 ps.
+
+The routed layout was then timed at SS, TT and FF in sign-off's timing
+(constraints written per corner by sign-off's timer, the sign-off
+extractor's parasitics). Hold at FF was +2.79 ps, with 2 endpoints under
+the 5 ps margin, both SRAM inputs of the LUT stores. The router's hold
+repair padded far more than those two:
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+       0 |       0 |       0 |            0 |    +0.0% |   2.793 |   0.000 | u_lut_store.g_store\[2\].u_sram.u_ram/wd_in[122]
+   final |       4 |    2539 |            0 |    +0.6% |   9.261 |   0.000 | g_lane\[0\].u_lane.slot\[28\]$_DFF_P_/SI
+
+2,539 buffers (185 um2) took the utilization to 63.17%, over the project's
+62% plus one point. A repair that pads only the endpoints under the margin
+(``tools/hold_repair.tcl``) took one buffer and left hold at FF at +5.6 ps,
+at 62.80%.
+
+============================  ===========  ===========
+Run F2                        Utilization  Hold FF
+============================  ===========  ===========
+Release 1.1 (R13)             62.24%       +11.5 ps
+Every endpoint padded         63.17%       +9.3 ps
+Endpoints under 5 ps only     62.80%       +5.6 ps
+============================  ===========  ===========
+
+Grade's RTL
+-----------
+
+Runs F3 and F4 carry the fix of the unloaded codebook, which adds two
+registers and a select in front of the builder (83,585 synthesized cells,
+7 ps to spare by the layout estimate). Run F4 is run F3 with the final
+hold repair and is the grade's layout:
+
+=====================================  ===========
+Run F4                                 Figure
+=====================================  ===========
+Placement, ideal clocks                +18.2 ps
+Clock tree stage                       +11.8 ps
+Global route, after repair             +13.5 ps
+Global route overflow                  1 track on 1 edge, none short of tracks
+Routed, sign-off's extraction          +13.7 ps setup, +3.3 ps hold at FF
+Router violations                      0
+Repair, in sign-off's timing           1 hold buffer, hold FF +3.29 to +5.22 ps
+Logic cells, final                     99,382 (LVT 21.0%, RVT 79.0%, SLVT 0%)
+Spares                                 171 groups, 1,197 cells; farthest logic cell 14.3 um from a spare NOR2, 13.5 um from any spare
+Utilization                            61.98% (release 1.1: 62.24%)
+=====================================  ===========
+
+The repair's own report of run F4, before fill:
+
+=======  ==========  ==========
+Scene    Setup (ps)  Hold (ps)
+=======  ==========  ==========
+func SS  +14.66      +22.25
+func TT  +119.65     +16.80
+func FF  +168.88     +5.22
+=======  ==========  ==========
+
+The spares' reach of run F4 was measured on the final DEF from the placed
+spare cells (``make spare-reach``): every logic cell lies within 14.3 um
+of a spare of each kind.
