@@ -62,30 +62,40 @@ synth-unit:
 HOLD_REPAIR_TCL := tools/hold_repair.tcl
 
 # Equivalence of the flow's last netlist with the RTL: the netlist of the
-# latest layout stage, else the synthesized one
+# latest layout stage, else the synthesized one. The RTL files, synthesis,
+# layout and output folders and the cell flavours can be set, for example
+# to those of the 1.6 GHz grade.
 LAYOUT_DIR ?= build/layout
-EQUIV_DB ?= $(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/,11_final.odb 10_eco.odb 9_route.odb 8_groute.odb 7_cts.odb 6_place.odb)))
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_STAGES ?= build/synth/stages
+EQUIV_SYNTH_NETLIST ?= $(patsubst %/stages,%/pqs.v,$(EQUIV_STAGES))
+EQUIV_LAYOUT_DIR ?= $(LAYOUT_DIR)
+EQUIV_DIR ?= build/equiv
+EQUIV_VT ?= $(SYNTH_VT)
+EQUIV_FILL_VTS ?= L
+EQUIV_DB ?= $(firstword $(wildcard $(addprefix $(EQUIV_LAYOUT_DIR)/,12_final.odb 11_repair.odb 11_final.odb 10_eco.odb \
+  9_route.odb 8_groute.odb 7_cts.odb 6_place.odb)))
 EQUIV_WALL_S ?= 3600
 EQUIV_THREADS ?= 4
-EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
-EQUIV_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
-  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_L)
+EQUIV_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(foreach vt,$(EQUIV_FILL_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder with every input one level below. It takes the layout as it
 # stands and never starts a layout stage.
-equiv: $(if $(EQUIV_DB),,build/synth/pqs.v)
-	rm -rf build/equiv
-	mkdir -p build/equiv/in/lib
-	$(if $(EQUIV_DB),LAYOUT_DB=$(EQUIV_DB) LAYOUT_NETLIST=build/equiv/flow.v $(PNR) -exit tools/write_netlist.tcl,cp build/synth/pqs.v build/equiv/flow.v)
-	@echo "equiv: $(or $(EQUIV_DB),build/synth/pqs.v) against the RTL"
-	cp $(EQUIV_LIBS) build/equiv/in/lib/
-	gunzip -f build/equiv/in/lib/*.gz
-	$(SYNTH) ref --top pqs $(foreach lib,$(notdir $(EQUIV_LIBS:.gz=)),--lib build/equiv/in/lib/$(lib)) \
-	  --remove-port scan_out --findings build/equiv/in/findings.txt -o build/equiv/in/ref.v $(RTL_FILES)
-	python3 tools/remove_ports.py build/equiv/flow.v build/equiv/in/pqs.v scan_out
-	cp -r build/synth/stages build/equiv/in/stages
+equiv: $(if $(EQUIV_DB),,$(EQUIV_SYNTH_NETLIST))
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in/lib
+	$(if $(EQUIV_DB),LAYOUT_DB=$(EQUIV_DB) LAYOUT_NETLIST=$(EQUIV_DIR)/flow.v $(PNR) -exit tools/write_netlist.tcl,cp $(EQUIV_SYNTH_NETLIST) $(EQUIV_DIR)/flow.v)
+	@echo "equiv: $(or $(EQUIV_DB),$(EQUIV_SYNTH_NETLIST)) against the RTL"
+	cp $(EQUIV_LIBS) $(EQUIV_DIR)/in/lib/
+	gunzip -f $(EQUIV_DIR)/in/lib/*.gz
+	$(SYNTH) ref --top pqs $(foreach lib,$(notdir $(EQUIV_LIBS:.gz=)),--lib $(EQUIV_DIR)/in/lib/$(lib)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL_FILES)
+	python3 tools/remove_ports.py $(EQUIV_DIR)/flow.v $(EQUIV_DIR)/in/pqs.v scan_out
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/pqs.v', 'in/ref.v.boxes']"; \
@@ -103,8 +113,8 @@ equiv: $(if $(EQUIV_DB),,build/synth/pqs.v)
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: equiv.log"; \
-	} > build/equiv/job.yaml
-	cd $$(realpath build/equiv) && $(EQUIV) --config job.yaml
+	} > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
 
 comma := ,
 
