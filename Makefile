@@ -30,14 +30,31 @@ model-test:
 	python3 model/test_model.py
 
 # Release 1.1's patched sources: its bench, model and the checks' bad inputs
-ECO_TEST_CHECKS ?= lock,design,bench,mutants
-ECO_QUICK_CHECKS := eco-model-test eco-column-bench eco-column-bench-case eco-agreement-case
+ECO_TEST_CHECKS ?= lock,design,bench,mutants,coverage
+ECO_QUICK_CHECKS := eco-model-test eco-column-bench eco-column-bench-case eco-agreement-case eco-order-bench \
+  eco-order-bench-case eco-bound-checks-case
 
-test: $(QUICK_CHECKS) $(ECO_QUICK_CHECKS) eco-inputs
+# The 1.6 GHz grade's sources, and the bad input of the spare reach
+GRADE_TEST_CHECKS ?= lock,design,bench,mutants,coverage
+GRADE_QUICK_CHECKS := grade-bench spare-reach-case
+
+# The quick checks, then sign-off on each configuration in a folder of its
+# own. CI runs the parts side by side: TEST_CONFIGS= for the quick checks
+# alone, and TEST_QUICK= TEST_CONFIGS=NAME for one configuration.
+TEST_QUICK ?= $(QUICK_CHECKS) $(ECO_QUICK_CHECKS) $(GRADE_QUICK_CHECKS)
+TEST_CONFIGS ?= pqs pqs-broadcast pqs-1600
+TEST_OUT ?= build/signoff/test
+TEST_CHECKS_pqs = $(TEST_CHECKS)
+TEST_CHECKS_pqs-broadcast = $(ECO_TEST_CHECKS)
+TEST_CHECKS_pqs-1600 = $(GRADE_TEST_CHECKS)
+TEST_INPUTS_pqs-broadcast = eco-inputs
+TEST_INPUTS_pqs-1600 = grade-inputs
+
+test: $(TEST_QUICK) $(foreach config,$(TEST_CONFIGS),$(TEST_INPUTS_$(config)))
 	status=0; \
-	$(SIGNOFF_RUN) --only $(TEST_CHECKS) --out build/signoff/test || status=1; \
-	$(SIGNOFF) run signoff/pqs-broadcast.toml -j $(SIGNOFF_JOBS) --only $(ECO_TEST_CHECKS) --out build/signoff/eco-test \
-	  || status=1; \
+	$(foreach config,$(TEST_CONFIGS),$(if $(TEST_CHECKS_$(config)),,$(error test: no checks for $(config))) \
+	  $(SIGNOFF) run signoff/$(config).toml -j $(SIGNOFF_JOBS) --only $(TEST_CHECKS_$(config)) \
+	  --out $(TEST_OUT)-$(config) || status=1;) \
 	exit $$status
 
 # Constraints and taps on the placed layout, else on the netlist. This never

@@ -188,5 +188,6 @@ foreach range $excluded {
 }
 place_pins -hor_layers $::env(WEST_PIN_LAYERS) -ver_layers $::env(CODE_PIN_LAYER) \
   -min_distance 4 -min_distance_in_tracks {*}$exclude_options
+run_hook POST_PINS_TCL
 
 write_stage 4_pins

@@ -45,23 +45,27 @@ grade-synth: $(GRADE_DIR)/synth/pqs.v
 # folder: grade-layout-place runs the flow's layout-place there, and so on
 GRADE_LAYOUT_VARS = LAYOUT_DIR=$(GL) NETLIST=$(GRADE_DIR)/synth/pqs.v SDC_FUNC=$(GRADE_SDC_FUNC) \
   SDC_SHIFT=$(GRADE_SDC_SHIFT) CELL_VTS="$(GRADE_CELL_VTS)" DONT_USE_CELLS="$(GRADE_DONT_USE)" \
-  FILL_CELLS="$(GRADE_FILL_CELLS)" POST_GLOBAL_PLACE_TCL=grade/spares.tcl POST_REPAIR_SETUP_TCL=grade/vt.tcl
+  FILL_CELLS="$(GRADE_FILL_CELLS)" POST_PINS_TCL=grade/pins.tcl GRADE_PIN_DEF=$(GRADE_PIN_DEF) \
+  POST_GLOBAL_PLACE_TCL=grade/spares.tcl POST_REPAIR_SETUP_TCL=grade/vt.tcl
 
-# The hooks are inputs of the stages that source them
+# The hooks are inputs of the stages that source them, and the grade's pins
+# are those of release 1.0's rebuilt pin stage
+GRADE_PIN_DEF := build/layout/4_pins.def
+$(GL)/4_pins.odb: grade/pins.tcl $(GRADE_PIN_DEF)
 $(GL)/6_place.odb: grade/spares.tcl eco/edit.tcl eco/settings.mk grade/vt.tcl grade/settings.mk
 $(GL)/7_cts.odb $(GL)/8_groute.odb $(GL)/10_eco.odb: grade/vt.tcl grade/settings.mk
 
-grade-layout-%: $(GRADE_DIR)/synth/pqs.v
+grade-layout-%: $(GRADE_DIR)/synth/pqs.v $(GRADE_PIN_DEF)
 	$(MAKE) $(GRADE_LAYOUT_VARS) layout-$*
 
 # One stage's database of the grade's layout, such as grade-stage-8_groute
-grade-stage-%: $(GRADE_DIR)/synth/pqs.v
+grade-stage-%: $(GRADE_DIR)/synth/pqs.v $(GRADE_PIN_DEF)
 	$(MAKE) $(GRADE_LAYOUT_VARS) $(GL)/$*.odb
 
 # The stages below run in a make of their own with the grade's settings
 # (GRADE_LAYOUT_VARS), so that the cell lists and libraries hold every
 # flavour. grade-layout runs them all.
-grade-layout: $(GRADE_DIR)/synth/pqs.v
+grade-layout: $(GRADE_DIR)/synth/pqs.v $(GRADE_PIN_DEF)
 	$(MAKE) $(GRADE_LAYOUT_VARS) grade-layout-final
 
 # Netlist of the routed layout, for the constraints' writer
@@ -115,6 +119,20 @@ $(GL)/12_final.gds: $(GL)/12_final.def scripts/merge_gds.py
 grade-layout-final: $(GL)/12_final.gds $(GL)/reports/11_repair.timing.tsv
 
 .PHONY: grade-layout grade-layout-final
+
+# The single-instance runs beyond sign-off's list, on the grade's sources:
+# a batch before any codebook load, and the broadcast test last
+grade-bench: $(GRADE_SRC)/design.json
+	$(MAKE) eco-unloaded-bench eco-order-bench ECO_BENCH_SRC=$(GRADE_SRC)
+
+.PHONY: grade-bench
+
+# Equivalence of the grade's last netlist with its RTL
+grade-equiv: $(GRADE_DIR)/synth/pqs.v
+	$(MAKE) equiv EQUIV_RTL_FILES="$(GRADE_RTL_FILES)" EQUIV_STAGES=$(GRADE_DIR)/synth/stages EQUIV_LAYOUT_DIR=$(GL) \
+	  EQUIV_DIR=$(GRADE_DIR)/equiv EQUIV_VT="LVT RVT SLVT" EQUIV_FILL_VTS="L R"
+
+.PHONY: grade-equiv
 
 # Release 1.1's planted faults, moved onto the grade's copy of the RTL
 GRADE_FAULTS := $(patsubst tests/cases/%,$(GRADE_DIR)/faults/%,$(wildcard tests/cases/fault_*.patch))

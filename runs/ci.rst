@@ -1,41 +1,104 @@
 Continuous integration run
 ==========================
 
-``.ci/run`` was run end to end on a fresh clone of commit d9142bc, with an
-empty ``HOME`` and an empty build folder, on the 15-core build machine
-while two other jobs of up to 4 threads each ran beside it. It passed all
-11 steps in 2,898 s (48.3 minutes):
+``.ci/run`` covers the three configurations: release 1.0
+(``signoff/pqs.toml``), release 1.1 (``signoff/pqs-broadcast.toml``) and
+the 1.6 GHz grade (``signoff/pqs-1600.toml``). It runs three chains side
+by side, and each step writes its output to ``build/ci/STEP.log``:
 
-==================  ========  ==================================================
-Step                Seconds   What takes the time
-==================  ========  ==================================================
-install             5         the packages were already installed
-test                764       sign-off's mutants check (752 s), beside bench
-                              and coverage
-synth               12
-layout-floorplan    10
-layout-place        82
-layout-cts          86
-layout-route        110
-signoff-routed      1,349     sign-off's routing check of the routed layout
-                              (1,345 s); slack took 1,048 s and macros 1,005 s
-                              beside it
-early               442       sign-off's constraint checks (sdc, 441 s)
-floorplan-check     6
-equiv               29
-==================  ========  ==================================================
+* Release 1.0 runs sign-off's source checks, synthesis and ``make
+  base-check``, which lays out the base and compares its final DEF with
+  its checksum.
+* Release 1.1 builds its patched sources, then runs the quick checks of
+  ``make test`` beside sign-off's source checks.
+* The grade builds its sources and netlist, then runs sign-off's source
+  checks beside its layout. Once placement is done, the early checks and
+  the floorplan check run on ``6_place.def`` while routing goes on. The
+  routed layout then gets sign-off's placement, macros, grid, routing and
+  slack checks (as ``pqs-1600-routed``), and the equivalence check of its
+  netlist with the grade's RTL.
 
-The run aims at 30 minutes and took 18 minutes more. The full route is
-cheap (under 5 minutes for every layout stage together); the time goes to
-three sign-off checks: the routing check of the routed layout, the mutants
-check in ``make test`` and the constraint checks of ``make early``. Each
-runs as the sign-off command schedules it, so the project has no setting
-that shortens it short of leaving the check out of CI.
+The source checks are lock, design, bench, mutants and coverage for every
+configuration (``TEST_CHECKS``, ``ECO_TEST_CHECKS`` and
+``GRADE_TEST_CHECKS`` in the Makefile). Sign-off runs at ``-j 4``. The
+layout flows run at the 8 threads that ``flow/settings.mk`` sets. A step
+whose inputs failed is counted as failed and marked as not run. The
+summary (``build/ci/summary.txt``) lists each step's start and wall time,
+and the machine's memory and load are sampled every 15 s into
+``build/ci/memory.log``.
 
-The layout that the clone built was byte for byte the layout of run R9,
-built in the working folder from the same netlist at 8 threads: the
-synthesized netlist and the DEF of every stage from the floorplan to the
-detailed route had equal checksums.
+Trial run
+---------
 
-Later commits added the column testbench and its bad input to ``make
-test`` (about 15 s).
+The run was made once, end to end, on a fresh clone of commit 29f5b76.
+The working tree's changes to ``.ci/run``, the Makefile's ``test`` target,
+the ``equiv`` target in ``tools/tools.mk``, and the ``[vars]`` table and
+``$stage`` name in ``signoff/pqs-1600.toml`` were copied in on top of that
+commit and were not yet committed. ``HOME`` was an empty folder, and
+``build/`` was created by the run. Other jobs shared the 15-core, 48 GB
+machine. The load average was 6.1 at the start, and over the run it
+averaged 27 with a peak of 48.
+
+All 15 steps passed in 3,592 s (59.9 minutes):
+
+=======================  ==========  ========  =============================================
+Step                     Start (s)   Wall (s)  Notes
+=======================  ==========  ========  =============================================
+install                  0           6         the packages were already installed
+synth                    6           21
+signoff-pqs              6           1,955     mutants 1,951 s, coverage 713 s, bench 569 s
+eco-inputs               6           21
+grade-inputs             6           22
+base-check               27          1,798     ``build/layout/11_final.def: OK``
+quick                    27          229
+signoff-pqs-broadcast    27          2,366     mutants 2,364 s, coverage 991 s
+signoff-pqs-1600         28          2,360     mutants 2,356 s, coverage 1,154 s
+grade-place              28          466
+grade-early              494         1,570     sdc, constrained and exceptions, 1,566 s
+grade-floorplan-check    494         26        ``check_floorplan: PASS (0 failed)``
+grade-route              494         826
+grade-routed             1,320       2,272     routing 2,264 s, slack 1,945 s, macros 1,748 s
+grade-equiv              1,321       110       ``Verdict: EQUIVALENT (exit 0)``
+=======================  ==========  ========  =============================================
+
+The routed checks of the grade printed:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 149 s
+   PASS  grid         7 of 7 items passed, 486 s
+   PASS  macros       15 of 15 items passed, 1748 s
+   PASS  slack        36 of 36 items passed, 1945 s
+   PASS  routing      6 of 6 items passed, 2264 s
+   figures: ... period_ns=0.625 setup_slack_ns=0.017139 hold_slack_ns=0.003059
+   SIGNOFF PARTIAL pqs-1600-routed (not signed off): 5 passed; not run: lock, ...
+
+Nothing failed, so ``signoff/pending`` needs no row for the routed grade.
+The lock check reads ``../shared/lock``, which a clone does not have, so
+every configuration reported it as N/A.
+
+Where the time goes
+-------------------
+
+The run aims at 30 minutes and took about 30 minutes more. The previous
+run did fewer steps, one after another, and took 48.3 minutes. Its table
+is replaced by the one above.
+
+The grade chain sets the wall time. Placement, routing and the routed
+checks follow one another, and together they took 3,564 of the 3,592 s.
+They ran on a machine that was oversubscribed about two times over while
+the three mutants checks (4 jobs each), the two layout flows and the other
+jobs ran together. The mean load was 37 between 1,320 and 1,800 s. The
+three source-check runs ended at about 2,400 s, and after that the mean
+load was 17. For comparison, release 1.0's routed checks took 1,349 s in
+the previous run and the grade's took 2,272 s here, and release 1.0's
+early checks took 442 s against the grade's 1,570 s. The grade's steps
+were not timed on an idle machine.
+
+The peak memory in use was 39 GB, at 1,777 s. This figure covers the whole
+machine, including jobs outside this run, so the run's own share was not
+measured.
+
+What was not tried: giving the grade chain priority over the other
+chains, or starting the mutants checks later, to see whether the routed
+checks then start sooner. No change of step order was measured.

@@ -1,13 +1,18 @@
 # pqs release 1.2 sign-off: the 1.6 GHz speed grade of release 1.1
 
 include = ["signoff/pqs-1600.limits.toml", "signoff/pqs.bumps.toml"]
-name = "pqs-1600"
+name = "pqs-1600-$stage"
 design = "build/grade/src/design.json"
 patience = 3
 
+# The final layout, or an earlier stage's DEF with -D stage=NAME -D layout_def=FILE
+[vars]
+stage = "final"
+layout_def = "build/grade/layout/12_final.def"
+
 [files]
 synth = "build/grade/synth/pqs.v"
-def = "build/grade/layout/12_final.def"
+def = "$layout_def"
 gds = "build/grade/layout/12_final.gds"
 
 # The grade's own target: hold at every corner at least 3 ps
