@@ -5,8 +5,9 @@ The plan of Motherwort-PQS was reviewed before any design work by working
 concrete cases through it. Every row below is a fault that was shown with a
 failing case, together with its severity, the fix made to the plan and the
 test or run that covers it. Rows R1 to R10 come from the design review and
-rows S1 to S4 from a second review of the fixed plan, and rows E1 to E4
-from the review of the release 1.1 plan (Release 1.1). A row stays open
+rows S1 to S4 from a second review of the fixed plan, rows E1 to E4
+from the review of the release 1.1 plan (Release 1.1), and rows G1 to G5
+from the review of the release 1.2 plan (Release 1.2). A row stays open
 until its test or run exists and has passed.
 
 Test names are runs of the testbench (``+test=NAME``). ``pqs_column_tb`` is
@@ -359,3 +360,80 @@ of the ECO.
      - Scan shift simulation of the 1.1 layout through every chain; the
        spare count and mix in the Floorplan document
      - passed, run R12 (16 chains; 115 groups of six gates and a tie)
+
+Release 1.2
+-----------
+
+The plan of release 1.2, a 1.6 GHz speed grade of release 1.1 in the same
+outline with the same pins, was reviewed in the same way. The period and
+port arithmetic (625.0 ps, a 30.6 ps miss on 1.1's worst path, port paths
+of 300 and 365 ps, the flat pair near +134 ps), the insertion, the SRAM
+read timing, the cycle-counted rules, the scaled SRAM power and the IR
+estimate were found sound. Every fault found lies in how the grade is
+built beside the two earlier releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The grade reused 1.1's clock files, which all state 677.9 ps. The
+       sdc check then fails against the locked 0.625 ns, the flat chain is
+       timed at 677.9 ps, and the strap bound stays 158.7 ps looser than
+       three periods. Editing the files in place changes 1.0's rebuild.
+     - high
+     - The grade has its own design description, constraints (strap bound
+       1,875 ps in both modes) and synthesis and layout settings; 1.0's
+       files stay as they are.
+     - Sign-off's sdc and slack of ``pqs-1600`` at 625.0 ps; flat chain at
+       625.0 ps; base checksum equal to R11's
+     - STATUS_G1
+   * - G2
+     - The outline leaves about 380 um2 of cell area (62.24% of a 50,008
+       um2 L core against the check's 63.0%), and the plan sized cells
+       before swapping Vt. A 3% growth in cell area fails the utilization
+       check.
+     - medium
+     - Vt swaps first, then sizing; the budget covers hold buffers and
+       spares; only endpoints under the hold margin are padded.
+     - Utilization check on the grade's layout; cell area per step in the
+       1.6 GHz grade record
+     - STATUS_G2
+   * - G3
+     - Both grades' views were named ``pqs`` with port arcs only. A 1.6 GHz
+       column built from 1.1's views passes the chain crossing while the
+       builder's paths inside each instance miss by about 31 ps, and a chip
+       with both grades holds two cells of one name.
+     - medium
+     - The grade's views are named ``pqs_1600``; each grade's Liberty
+       states the minimum period of ``clk``; the integration guide tables
+       the grades.
+     - Hand-off views of the grade read back: names and the minimum period
+       in each Liberty
+     - STATUS_G3
+   * - G4
+     - The new locked limits make a checkout of 17665f2 or 87299a2 fail the
+       lock check, so a release can no longer be rebuilt from its own
+       commit.
+     - medium
+     - Every release is built from the latest checkout; release 1.2's
+       release run rebuilds 1.0's base and 1.1's layout to their
+       checksums, then signs off the grade.
+     - Release run of 1.2: both checksums equal, grade ``SIGNOFF PASS``
+     - STATUS_G4
+   * - G5
+     - Spares cannot be held within 15 um of a placed spare on 1.1's 20 um
+       grid: a cell 14.8 um from a grid point whose group was legalized
+       3.24 um away lies about 18 um from a spare.
+     - low
+     - Reach measured from the placed spares; a group added wherever a cell
+       lies beyond 15 um; a 16 um grid.
+     - The grade's spare reach from placed cells, at most 15 um
+     - STATUS_G5
+

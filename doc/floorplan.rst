@@ -299,10 +299,13 @@ The last ECO stage times the block as sign-off does and repairs hold to a
 -------------
 
 Release 1.2's grade (``pqs_1600``) is release 1.1's function laid out
-afresh at 625.0 ps. The floorplan, macro placement, power grid and pins are
-1.0's, built by the same stages from the grade's netlist, so the outline
-and every pin are those of 1.0 and 1.1 and a column can hold either grade
-(never both, since a column runs at one clock). The grade's settings are
+afresh at 625.0 ps. The floorplan, macro placement and power grid are 1.0's,
+built by the same stages from the grade's netlist. The pin stage places the
+west edge's strap, reset and scan pins with the pin placer, which follows
+the netlist, so the grade's pin stage copies every signal pin's layer and
+box from release 1.0's rebuilt pin stage instead (``grade/pins.tcl``). The
+outline and every pin are therefore those of 1.0 and 1.1, and a column can
+hold either grade (never both, since a column runs at one clock). The grade's settings are
 in ``grade/settings.mk`` and its stages in ``grade/``. You build it with
 ``make grade-layout``.
 
@@ -329,16 +332,16 @@ no area. Synthesis maps to LVT and RVT, and the flow's repairs move cells
 to LVT where a path needs them. After every setup repair an SLVT pass
 (``grade/vt.tcl``) swaps cells on failing paths to SLVT, one round at a
 time, and stops at 20% of the cells, which leaves room for later ECOs under
-the specification's 25%. On the grade's layout (run F4, 1.6 GHz grade
+the specification's 25%. On the grade's layout (run F5, 1.6 GHz grade
 record) setup was met at every stage, so the pass swapped nothing:
 
 ==============  ================  ================
-Flavour         Release 1.1       Grade (run F4)
+Flavour         Release 1.1       Grade (run F5)
 ==============  ================  ================
-LVT             15.6%             21.0%
-RVT             84.4%             79.0%
+LVT             15.6%             20.5%
+RVT             84.4%             79.5%
 SLVT            0%                0%
-Utilization     62.24%            61.98%
+Utilization     62.24%            61.80%
 ==============  ================  ================
 
 Spares are designed in at placement, after the timing-driven global
@@ -348,8 +351,8 @@ a group joins the placement region of the chain guide it falls in, so that
 legalization keeps it there. Once the cells are legal, the reach is
 measured from each logic cell to the nearest placed spare of each kind,
 and a group is added at every logic cell that lies farther than 15 um,
-until none does. Run F4 needed no added group: 171 groups and 1,197 cells
-(107.2 um2), and on the final layout every logic cell lies within 14.3 um
+until none does. Run F5 needed no added group: 171 groups and 1,197 cells
+(107.2 um2), and on the final layout every logic cell lies within 14.2 um
 of a spare of each kind (``make spare-reach``). A 16 um grid leaves at
 most 11.3 um from a grid point, and legalization adds the rest.
 

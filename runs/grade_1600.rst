@@ -4,10 +4,11 @@
 Release 1.2 lays out release 1.1's function afresh at 625.0 ps, in 1.0's
 outline with 1.0's floorplan, macro placement and pins. The runs below were
 made in the working build at 8 threads with the grade's settings
-(``grade/settings.mk``): runs F1 and F2 on release 1.1's RTL, runs F3 and F4
+(``grade/settings.mk``): runs F1 and F2 on release 1.1's RTL, runs F3 to F5
 with the grade's fix of the unloaded codebook
-(``grade/patches/unloaded_codebook.patch``, Bench order record). Every
-figure is the flow's own at SS unless a row says otherwise.
+(``grade/patches/unloaded_codebook.patch``, Bench order record), and run F5
+with release 1.0's pins as well. Every figure is the flow's own at SS unless
+a row says otherwise.
 
 Synthesis at 625.0 ps
 ---------------------
@@ -87,34 +88,54 @@ Grade's RTL
 
 Runs F3 and F4 carry the fix of the unloaded codebook, which adds two
 registers and a select in front of the builder (83,585 synthesized cells,
-7 ps to spare by the layout estimate). Run F4 is run F3 with the final
-hold repair and is the grade's layout:
+7 ps to spare by the layout estimate). Run F4 ended at +14.7 ps setup at SS
+and +5.2 ps hold at FF in sign-off's timing, at 61.98%.
+
+Pins
+----
+
+Sign-off's ``frozen`` check on run F4, against release 1.0's rebuilt final
+DEF with pins, pin order and outline kept, failed:
+
+.. code-block:: text
+
+   FAIL  frozen       1 of 3 items passed, 673 s
+           fail pins: 22 changes: inst_id[0] (was M4 0.0 109.392 0.084 109.416, is M6 0.0 73.152 0.069 73.184), ...
+           fail pin_order: 18 changes: inst_id[0] (was left edge after scan_out[2], is left edge after inst_id[3]), ...
+
+The pin stage places the chain, code, result and clock pins by rule, but
+leaves the strap, reset and scan pins on the west edge to the pin placer,
+which assigns them by the netlist, so the grade's netlist moved them. The
+grade's pin stage now takes every signal pin's layer and box from release
+1.0's rebuilt pin stage (``grade/pins.tcl``, a hook that 1.0 leaves
+unset). On run F5 the grade's pin section equals 1.0's, and the scan
+chains, stitched by location, follow the same pins.
+
+Run F5 is the grade's layout:
 
 =====================================  ===========
-Run F4                                 Figure
+Run F5                                 Figure
 =====================================  ===========
-Placement, ideal clocks                +18.2 ps
-Clock tree stage                       +11.8 ps
-Global route, after repair             +13.5 ps
-Global route overflow                  1 track on 1 edge, none short of tracks
-Routed, sign-off's extraction          +13.7 ps setup, +3.3 ps hold at FF
+Placement, ideal clocks                +22.0 ps
+Clock tree stage                       +10.4 ps
+Global route, after repair             +13.9 ps
+Global route overflow                  4 tracks on 4 edges, none short of tracks
+Routed, sign-off's extraction          +25.3 ps setup, +2.4 ps hold at FF
 Router violations                      0
-Repair, in sign-off's timing           1 hold buffer, hold FF +3.29 to +5.22 ps
-Logic cells, final                     99,382 (LVT 21.0%, RVT 79.0%, SLVT 0%)
-Spares                                 171 groups, 1,197 cells; farthest logic cell 14.3 um from a spare NOR2, 13.5 um from any spare
-Utilization                            61.98% (release 1.1: 62.24%)
+Repair, in sign-off's timing           3 hold buffers, hold FF +2.25 to +6.59 ps
+Logic cells, final                     98,602 (LVT 20.5%, RVT 79.5%, SLVT 0%)
+Spares                                 171 groups, 1,197 cells, 107.2 um2
+Spare reach, placed cells              14.2 um at most, to a spare of each kind
+Utilization                            61.80% (release 1.1: 62.24%)
 =====================================  ===========
 
-The repair's own report of run F4, before fill:
+The repair's own report of run F5, after the repair and before fill:
 
 =======  ==========  ==========
 Scene    Setup (ps)  Hold (ps)
 =======  ==========  ==========
-func SS  +14.66      +22.25
-func TT  +119.65     +16.80
-func FF  +168.88     +5.22
+func SS  +25.82      +18.21
+func TT  +134.59     +12.04
+func FF  +179.13     +6.59
+shift    +302.00     +6.59 (FF)
 =======  ==========  ==========
-
-The spares' reach of run F4 was measured on the final DEF from the placed
-spare cells (``make spare-reach``): every logic cell lies within 14.3 um
-of a spare of each kind.
