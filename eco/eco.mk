@@ -56,8 +56,9 @@ ECO_SDC_DIR := $(EL)/sdc
 ECO_SDCS := $(foreach mode,func shift,$(foreach corner,$(ECO_CORNERS),$(ECO_SDC_DIR)/pqs_$(mode)_$(corner).sdc))
 
 define eco_sdc_rule
-$(ECO_SDC_DIR)/pqs_$(1)_$(2).sdc: $(EL)/12_broadcast.v $(EL)/12_broadcast.spef constraints/pqs_$(1).sdc \
-  scripts/handoff_sdc.tcl | $(TIMER_SEQ_LIBS)
+$(ECO_SDC_DIR)/pqs_$(1)_$(2).sdc $(ECO_SDC_DIR)/fixed/pqs_$(1)_$(2).sdc &: $(EL)/12_broadcast.v \
+  $(EL)/12_broadcast.spef constraints/pqs_$(1).sdc scripts/handoff_sdc.tcl scripts/reference_register.tcl \
+  | $(TIMER_SEQ_LIBS)
 	@mkdir -p $(ECO_SDC_DIR) $(EL)/logs
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=constraints/pqs_$(1).sdc HANDOFF_SDC=$$@ \
 	HANDOFF_LIB_FILES="$$(call timer_libs,$(2))" HANDOFF_NETLIST=$(EL)/12_broadcast.v \
@@ -172,12 +173,17 @@ eco-agreement: $(EL)/reports/13_repair.timing.tsv
 	python3 scripts/eco_agreement.py --eco $(EL)/reports/13_repair.timing.tsv --signoff $(ECO_SIGNOFF_OUT)/report.json \
 	  --summary $(ECO_DIR)/checks/eco_agreement.tsv
 
-# The same comparison must refuse a report whose hold at FF is 2.5 ps off
+# The same comparison must refuse a report whose hold at FF is 2.5 ps off,
+# and run R12's report, whose output budgets counted from the reference
+# pin, against R12's sign-off
 eco-agreement-case:
 	@mkdir -p $(ECO_DIR)
 	! python3 scripts/eco_agreement.py --eco tests/cases/eco_agreement_shifted.tsv \
 	  --signoff tests/cases/eco_agreement_signoff.json | tee $(ECO_DIR)/eco_agreement_case.log
 	grep -q 'FAIL func hold FF' $(ECO_DIR)/eco_agreement_case.log
+	! python3 scripts/eco_agreement.py --eco tests/cases/eco_agreement_reference_pin.tsv \
+	  --signoff tests/cases/eco_agreement_signoff_r12.json | tee $(ECO_DIR)/eco_agreement_pin_case.log
+	grep -q 'FAIL func setup TT' $(ECO_DIR)/eco_agreement_pin_case.log
 
 .PHONY: eco-agreement eco-agreement-case
 

@@ -82,8 +82,8 @@ GRADE_SDC_shift := $(GRADE_SDC_SHIFT)
 GRADE_SDCS := $(foreach mode,func shift,$(foreach corner,$(GRADE_CORNERS),$(GRADE_SDC_DIR)/pqs_$(mode)_$(corner).sdc))
 
 define grade_sdc_rule
-$(GRADE_SDC_DIR)/pqs_$(1)_$(2).sdc: $(GL)/10_eco.v $(GL)/10_eco.spef $(GRADE_SDC_$(1)) scripts/handoff_sdc.tcl \
-  | $(TIMER_SEQ_LIBS)
+$(GRADE_SDC_DIR)/pqs_$(1)_$(2).sdc $(GRADE_SDC_DIR)/fixed/pqs_$(1)_$(2).sdc &: $(GL)/10_eco.v $(GL)/10_eco.spef \
+  $(GRADE_SDC_$(1)) scripts/handoff_sdc.tcl scripts/reference_register.tcl | $(TIMER_SEQ_LIBS)
 	@mkdir -p $(GRADE_SDC_DIR) $(GL)/logs
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=$(GRADE_SDC_$(1)) HANDOFF_SDC=$$@ \
 	HANDOFF_LIB_FILES="$$(call timer_libs,$(2))" HANDOFF_NETLIST=$(GL)/10_eco.v \

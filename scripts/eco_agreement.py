@@ -27,31 +27,25 @@ for row in rows:
 with open(args.signoff) as handle:
     figures = json.load(handle)["figures"]
 
-# Judge setup at SS and hold at every corner, in both modes; list the rest
-judged = [(mode, "setup", "SS") for mode in ("func", "shift")]
-judged += [(mode, "hold", corner) for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]
+# Judge setup and hold at every corner, in both modes
 failed = 0
-lines = ["mode\tcheck\tcorner\teco_ps\tsignoff_ps\tdifference_ps\tjudged"]
+lines = ["mode\tcheck\tcorner\teco_ps\tsignoff_ps\tdifference_ps\tverdict"]
 for mode in ("func", "shift"):
     for check in ("setup", "hold"):
         for corner in ("SS", "TT", "FF"):
             scene = f"{mode}_{corner}"
             figure = f"{check}_slack_{mode}_{corner}_ns"
-            is_judged = (mode, check, corner) in judged
             if scene not in eco or figure not in figures:
-                if is_judged:
-                    print(f"eco_agreement: FAIL {mode} {check} {corner}: missing from "
-                          f"{args.eco if scene not in eco else args.signoff}")
-                    failed += 1
+                print(f"eco_agreement: FAIL {mode} {check} {corner}: missing from "
+                      f"{args.eco if scene not in eco else args.signoff}")
+                failed += 1
                 continue
             ours = eco[scene][check]
             theirs = figures[figure] * 1000.0
             difference = ours - theirs
-            verdict = "-"
-            if is_judged:
-                verdict = "pass" if abs(difference) <= args.limit_ps else "FAIL"
-                if verdict == "FAIL":
-                    failed += 1
+            verdict = "pass" if abs(difference) <= args.limit_ps else "FAIL"
+            if verdict == "FAIL":
+                failed += 1
             lines.append(f"{mode}\t{check}\t{corner}\t{ours:.2f}\t{theirs:.2f}\t{difference:+.2f}\t{verdict}")
             print(f"eco_agreement: {verdict:4} {mode} {check} {corner}: ECO {ours:.2f} ps, "
                   f"sign-off {theirs:.2f} ps, {difference:+.2f} ps")
@@ -62,4 +56,4 @@ if args.summary:
 if failed:
     print(f"eco_agreement: FAIL, {failed} readings differ by more than {args.limit_ps} ps or are missing")
     sys.exit(1)
-print(f"eco_agreement: PASS, every judged reading within {args.limit_ps} ps")
+print(f"eco_agreement: PASS, every reading within {args.limit_ps} ps")

@@ -29,6 +29,35 @@ set_cmd_units -time ps -capacitance fF
 set written $output.written
 write_sdc -no_timestamp -digits 4 $written
 
+# Find the reference register that the block's constraints chose. With
+# HANDOFF_REFERENCE=ungated the port budgets count instead from a register
+# outside every clock gate, the chosen one where it lies there. The ECO's
+# hold repair reads the constraints' own choice, which must stay as it is
+# for release 1.1's layout to repeat.
+set handle [open $written]
+set chosen [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} [read $handle]]]
+close $handle
+if {[llength $chosen] != 1 || ![regexp {\{([^\}]*)\}} [lindex $chosen 0] -> chosen]} {
+  error "handoff_sdc: the port delays name [llength $chosen] reference pins, not one"
+}
+source [file dirname [info script]]/reference_register.tcl
+set rule [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : "constraints"}]
+if {$rule eq "ungated"} {
+  lassign [reference_register::pick clk [get_pins $chosen]] reference early late distance
+} elseif {$rule eq "constraints"} {
+  set reference $chosen
+  lassign [reference_register::reported clk [get_pins $chosen]] early late
+  set distance 0.0
+} else {
+  error "handoff_sdc: HANDOFF_REFERENCE is '$rule', not constraints or ungated"
+}
+set mean [mean_clock_arrival clk]
+puts [format "handoff_sdc: reference register %s (%s), clock at %.4f to %.4f ps, %.4f ps from %s's, mean arrival %.4f ps" \
+  $reference $rule $early $late $distance $chosen $mean]
+if {abs(($early + $late) / 2 - $mean) > 0.1} {
+  error "handoff_sdc: the clock at $reference lies more than 0.1 ps from the mean arrival"
+}
+
 # Returns the commands of an SDC, each with the comment lines right above it
 proc sdc_commands {path} {
   set handle [open $path]
@@ -65,6 +94,30 @@ proc first_word {command} {
   lindex [regexp -inline {\S+} $command] 0
 }
 
+# Returns a port delay with its reference pin replaced or, given the
+# clock's early and late arrival there, with no reference pin and the
+# arrival in the delay: the late one in a -max delay and the early one in
+# a -min delay, as sign-off's timer takes them
+proc port_delay {command reference {arrivals {}}} {
+  set pattern {\s-reference_pin \[get_pins \{[^\}]*\}\]}
+  if {[llength [regexp -all -inline $pattern $command]] != 1} {
+    error "handoff_sdc: no single reference pin in '$command'"
+  }
+  if {![llength $arrivals]} {
+    return [regsub $pattern $command " -reference_pin \[get_pins {[string map {\\ \\\\ & \\&} $reference]}\]"]
+  }
+  set sides [regexp -all -inline {\s-(?:max|min)\s} $command]
+  if {[string first \n $command] >= 0 || [llength $sides] != 1
+      || [regexp {\s-(clock_fall|network_latency_included|source_latency_included)\s} $command]
+      || ![regexp {^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$} [regsub $pattern $command ""] -> name delay rest]} {
+    error "handoff_sdc: port delay not written as a number: '$command'"
+  }
+  lassign $arrivals early late
+  set arrival [expr {[string trim [lindex $sides 0]] eq "-max" ? $late : $early}]
+  set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
+  format "%s %.4f %s" $name [expr {$delay + $sign * $arrival}] $rest
+}
+
 # Returns what an exception is known by: its command, its -setup or -hold
 # and the ports it names, without bit indices
 proc exception_key {command} {
@@ -94,37 +147,70 @@ foreach entry [sdc_commands $source_sdc] {
   dict set reasons [exception_key $command] $comment
 }
 
-# Write the hand-off file with each exception's reason above it, and
-# without the writer's banners. The file must stand alone, so a line that
+# Writes a hand-off file with each exception's reason above it, and
+# without the writer's banners, and returns the counts of commands,
+# exceptions and port delays. The file must stand alone, so a line that
 # reads another file or the environment stops the step.
-set copied 0
-set explained 0
-set handle [open $output w]
-puts $handle "# pqs [dict get {func functional shift {scan shift}} $mode] mode, hand-off constraints"
-puts $handle ""
-puts $handle "# Written by scripts/handoff_sdc.tcl from $source_sdc on the signed-off"
-puts $handle "# netlist and parasitics at $::env(HANDOFF_CORNER). Times are in ps and capacitances in fF."
-puts $handle "# Port delays count from the clock arrival at a reference register, which the"
-puts $handle "# block's constraints chose nearest the mean arrival of the tree at this"
-puts $handle "# corner, so each corner has a file of its own."
-foreach entry [sdc_commands $written] {
-  set command [lindex $entry 0]
-  if {[regexp {(^|\s)(source|read_sdc|include)\s|::env|\$env|/opt/} $command]} {
-    error "handoff_sdc: the written constraints do not stand alone: [lindex [split $command \n] 0]"
-  }
-  if {[first_word $command] in $exception_commands} {
-    set key [exception_key $command]
-    if {![dict exists $reasons $key]} {
-      error "handoff_sdc: no written reason for the exception $key"
+proc write_constraints {path header reference arrivals} {
+  upvar #0 written written reasons reasons exception_commands exception_commands
+  set copied 0
+  set explained 0
+  set delays 0
+  file mkdir [file dirname $path]
+  set handle [open $path w]
+  puts $handle [join $header \n]
+  foreach entry [sdc_commands $written] {
+    set command [lindex $entry 0]
+    if {[regexp {(^|\s)(source|read_sdc|include)\s|::env|\$env|/opt/} $command]} {
+      error "handoff_sdc: the written constraints do not stand alone: [lindex [split $command \n] 0]"
     }
-    puts $handle ""
-    puts $handle [join [dict get $reasons $key] \n]
-    incr explained
+    if {[first_word $command] in $exception_commands} {
+      set key [exception_key $command]
+      if {![dict exists $reasons $key]} {
+        error "handoff_sdc: no written reason for the exception $key"
+      }
+      puts $handle ""
+      puts $handle [join [dict get $reasons $key] \n]
+      incr explained
+    }
+    if {[first_word $command] in {set_input_delay set_output_delay}} {
+      set command [port_delay $command $reference $arrivals]
+      incr delays
+    }
+    puts $handle $command
+    incr copied
   }
-  puts $handle $command
-  incr copied
+  close $handle
+  list $copied $explained $delays
 }
-close $handle
-file delete $written
 
-puts "handoff_sdc: wrote $output, $copied commands, $explained exceptions with their reasons"
+set title "# pqs [dict get {func functional shift {scan shift}} $mode] mode, hand-off constraints"
+set origin [list "# Written by scripts/handoff_sdc.tcl from $source_sdc on the signed-off" \
+  "# netlist and parasitics at $::env(HANDOFF_CORNER). Times are in ps and capacitances in fF."]
+
+# Write the hand-off file
+set notes [dict create constraints [list "# The block's constraints chose the register."] \
+  ungated [list "# No clock gate serves the register. It is the constraints' choice, or else" \
+    "# the register whose clock edges lie nearest that one's."]]
+set header [list $title "" {*}$origin \
+  "# Port delays count from the clock arrival at a reference register near the" \
+  "# mean arrival of the tree at this corner, so each corner has a file of its own." \
+  {*}[dict get $notes $rule]]
+lassign [write_constraints $output $header $reference {}] copied explained delays
+puts "handoff_sdc: wrote $output, $copied commands, $explained exceptions with their reasons,\
+  $delays port delays from $reference"
+
+# Write the same constraints with the reference register's arrival in
+# every port delay, for a timer that takes an output delay's reference pin
+# as a capture clock. Such a timer counts a -max output delay from the
+# early arrival with a reconvergence credit, and read scan_out[12] 23 ps
+# tighter than sign-off's timer at TT on the 1.1 layout.
+set fixed [expr {[info exists ::env(HANDOFF_FIXED_SDC)] ? $::env(HANDOFF_FIXED_SDC) :
+  [file join [file dirname $output] fixed [file tail $output]]}]
+set header [list $title "" {*}$origin \
+  "# Port delays include the clock arrival at $reference at this corner," \
+  [format "# %.4f ps late in every -max delay and %.4f ps early in every -min delay." $late $early]]
+lassign [write_constraints $fixed $header $reference [list $early $late]] copied explained delays
+puts "handoff_sdc: wrote $fixed, $copied commands, $explained exceptions with their reasons,\
+  $delays port delays as numbers"
+file delete $written
