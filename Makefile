@@ -71,7 +71,8 @@ bumps:
 
 # The project's own sign-off scripts, each with its bad input where it has one
 SIGNOFF_SCRIPTS := layout-check target-check clock-insertion scan-sim scan-sim-case \
-  flat-timing flat-timing-case handoff handoff-sdc-check handoff-sdc-case model-agreement model-agreement-case \
+  flat-timing flat-timing-case handoff view-names view-names-case rename-views-case handoff-sdc-check handoff-sdc-case \
+  model-agreement model-agreement-case \
   context-agreement context-agreement-case worst-endpoints pin-table
 
 SIGNOFF_FLAGS ?=

@@ -36,6 +36,8 @@ read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
 
-# Write the view
-write_timing_model -library_name pqs_$corner -cell_name $::env(TOP) $::env(MODEL_LIB)
+# Write the view under the hand-off name, which a speed grade sets apart
+# from the layout's own
+set name $::env(MODEL_NAME)
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(MODEL_LIB)
 puts "abstract: wrote $::env(MODEL_LIB)"

@@ -4,9 +4,16 @@ SIGNOFF_OUT ?= build/signoff/pqs
 HANDOFF_DIR ?= build/handoff
 MODEL_THREADS ?= 4
 MODEL_CORNERS := SS TT FF
-MODEL_SDC := constraints/pqs_model.sdc
+MODEL_SDC ?= constraints/pqs_model.sdc
+
+# The views carry this name in their files and inside them: the abstract's
+# macro, the layout's top cell, the netlist's module, the timing views'
+# cell and library and the parasitics' design. A speed grade sets it apart
+# from the layout's own, which the signed-off files keep.
+HANDOFF_NAME ?= pqs
 
 H := $(HANDOFF_DIR)
+VIEW := $(H)/$(HANDOFF_NAME)
 
 # Settings of the router's timer that make the views' sessions time as
 # sign-off does
@@ -22,35 +29,41 @@ FINAL_LEF := $(abspath $(LAYOUT_DIR)/$(TOP).lef)
 # Cell libraries of a corner, with the SRAMs' typical views
 model_libs = $(call cell_libs,$(1)) $(MACRO_LIBS)
 
+# The clock's period, which each timing view states as the minimum of clk
+MODEL_PERIOD := $(shell awk '$$1 == "set" && $$2 == "period" {print $$3}' $(MODEL_SDC))
+
 # The port budgets count from a reference register that the block's
 # constraints pick at each corner, so the constraints are handed off one
-# file a mode and corner.
+# file a mode and corner, from the layout flow's constraints of each mode.
 HANDOFF_MODES := func shift
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(H)/pqs_$(mode)_$(corner).sdc))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(VIEW)_$(mode)_$(corner).sdc))
+HANDOFF_SOURCE_func = $(SDC_FUNC)
+HANDOFF_SOURCE_shift = $(SDC_SHIFT)
 
-HANDOFF_VIEWS := $(H)/pqs.gds $(H)/pqs.lef $(H)/pqs.v $(HANDOFF_SDCS) \
-  $(foreach corner,$(MODEL_CORNERS),$(H)/pqs_$(corner).lib $(H)/pqs_$(corner).spef)
+HANDOFF_VIEWS := $(VIEW).gds $(VIEW).lef $(VIEW).v $(HANDOFF_SDCS) \
+  $(foreach corner,$(MODEL_CORNERS),$(VIEW)_$(corner).lib $(VIEW)_$(corner).spef)
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-# Layout, abstract and netlist
-$(H)/pqs.gds: $(FINAL_GDS)
+# Layout, abstract and netlist, copied under the views' name
+$(VIEW).gds: $(FINAL_GDS) scripts/rename_views.py
 	@mkdir -p $(H)
-	cp $< $@
+	python3 scripts/rename_views.py gds --input $< --old $(TOP) --new $(HANDOFF_NAME) --output $@
 
-$(H)/pqs.lef: $(FINAL_LEF) $(FINAL_DEF) scripts/lef_outline.py
+$(VIEW).lef: $(FINAL_LEF) $(FINAL_DEF) scripts/lef_outline.py
 	@mkdir -p $(H)
-	python3 scripts/lef_outline.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(FINAL_LEF) --output $@
+	python3 scripts/lef_outline.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(FINAL_LEF) \
+	  --macro $(HANDOFF_NAME) --output $@
 
-$(H)/pqs.v: $(SIGNOFF_OUT)/layout/final.v
+$(VIEW).v: $(SIGNOFF_OUT)/layout/final.v scripts/rename_views.py
 	@mkdir -p $(H)
-	cp $< $@
+	python3 scripts/rename_views.py netlist --input $< --old $(TOP) --new $(HANDOFF_NAME) --output $@
 
 # Sign-off's parasitics
-$(H)/pqs_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
+$(VIEW)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef scripts/rename_views.py
 	@mkdir -p $(H)
-	cp $< $@
+	python3 scripts/rename_views.py spef --input $< --old $(TOP) --new $(HANDOFF_NAME) --output $@
 
 # Steps that must reproduce sign-off's figures run in the timer that
 # sign-off runs, with the cell libraries as it reads them. The writer of the
@@ -75,80 +88,145 @@ $(TIMER_LIB_DIR)/asap7sc7p5t_SEQ_%_nldm_220123.lib: $(call seq_lib,%)
 
 # Hand-off constraints of a mode at a corner: $(1) mode, $(2) corner. The
 # timer writes them from the block's constraints on the signed-off netlist,
-# with the exceptions' reasons copied above them.
+# with the exceptions' reasons copied above them. The sessions on the
+# hand-off netlist link it under the views' name.
 define handoff_sdc_rule
-$(H)/pqs_$(1)_$(2).sdc: $(H)/pqs.v $(H)/pqs_$(2).spef constraints/pqs_$(1).sdc scripts/handoff_sdc.tcl | $(TIMER_SEQ_LIBS)
+$(VIEW)_$(1)_$(2).sdc: $(VIEW).v $(VIEW)_$(2).spef $(HANDOFF_SOURCE_$(1)) scripts/handoff_sdc.tcl \
+  scripts/reference_register.tcl | $(TIMER_SEQ_LIBS)
 	@mkdir -p $(H)/logs
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=constraints/pqs_$(1).sdc HANDOFF_SDC=$$@ \
-	HANDOFF_LIB_FILES="$$(call timer_libs,$(2))" HANDOFF_NETLIST=$(H)/pqs.v HANDOFF_SPEF=$(H)/pqs_$(2).spef \
-	$$(SIGNOFF_TIMER) scripts/handoff_sdc.tcl 2>&1 | tee $(H)/logs/sdc_$(1)_$(2).log
+	HANDOFF_REFERENCE=ungated HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_$(1)) HANDOFF_SDC=$$@ \
+	HANDOFF_LIB_FILES="$$(call timer_libs,$(2))" HANDOFF_NETLIST=$(VIEW).v HANDOFF_SPEF=$(VIEW)_$(2).spef \
+	TOP=$(HANDOFF_NAME) $$(SIGNOFF_TIMER) scripts/handoff_sdc.tcl 2>&1 | tee $(H)/logs/sdc_$(1)_$(2).log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # Timing views, each corner in a session of its own: $(1) corner,
-# $(2) parasitics, $(3) 1 to extract them first
+# $(2) parasitics, $(3) 1 to extract them first. The router writes each
+# view into MODEL_DIR, and the hand-off copy adds the minimum period of clk.
+MODEL_DIR := $(H)/model
+
 define write_model
-	@mkdir -p $(H)/logs
+	@mkdir -p $(H)/logs $(MODEL_DIR)
 	MODEL_CORNER=$(1) MODEL_LIB_FILES="$(call model_libs,$(1))" MODEL_SPEF=$(2) MODEL_EXTRACT=$(3) \
-	MODEL_DEF=$(FINAL_DEF) MODEL_SDC=$(MODEL_SDC) MODEL_LIB=$(H)/pqs_$(1).lib MODEL_THREADS=$(MODEL_THREADS) \
-	MODEL_TIMER_SETUP=$(MODEL_TIMER_SETUP) $(PNR) -exit flow/abstract.tcl 2>&1 | tee $(H)/logs/abstract_$(1).log
+	MODEL_DEF=$(FINAL_DEF) MODEL_SDC=$(MODEL_SDC) MODEL_NAME=$(HANDOFF_NAME) MODEL_LIB=$(MODEL_DIR)/$(HANDOFF_NAME)_$(1).lib \
+	MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMER_SETUP=$(MODEL_TIMER_SETUP) $(PNR) -exit flow/abstract.tcl 2>&1 \
+	  | tee $(H)/logs/abstract_$(1).log
+	python3 scripts/rename_views.py min-period --input $(MODEL_DIR)/$(HANDOFF_NAME)_$(1).lib --pin clk \
+	  --period-ps $(MODEL_PERIOD) --output $(VIEW)_$(1).lib
 endef
 
-MODEL_INPUTS := flow/abstract.tcl $(MODEL_SDC) $(MODEL_TIMER_SETUP) $(FINAL_DEF)
-
-$(H)/pqs_SS.lib: $(H)/pqs_SS.spef $(MODEL_INPUTS)
-	$(call write_model,SS,$(H)/pqs_SS.spef,0)
-
-$(H)/pqs_FF.lib: $(H)/pqs_FF.spef $(MODEL_INPUTS)
-	$(call write_model,FF,$(H)/pqs_FF.spef,0)
+MODEL_INPUTS := flow/abstract.tcl $(MODEL_SDC) $(MODEL_TIMER_SETUP) $(FINAL_DEF) scripts/rename_views.py
 
 # Every view takes sign-off's own extraction, so that the views and the
 # signed-off timing read the same wires. TT_EXTRACT = 1 extracts the typical
-# corner again from the final layout in the view's own session instead.
+# corner again from the final layout in the view's own session instead. The
+# sessions on the layout read the parasitics under the layout's own design
+# name.
 TT_EXTRACT ?= 0
+layout_spef = $(if $(filter TT:1,$(1):$(TT_EXTRACT)),$(MODEL_DIR)/TT.spef,$(SIGNOFF_OUT)/parasitics/$(1).spef)
+
+$(VIEW)_SS.lib: $(VIEW)_SS.spef $(MODEL_INPUTS)
+	$(call write_model,SS,$(call layout_spef,SS),0)
+
+$(VIEW)_FF.lib: $(VIEW)_FF.spef $(MODEL_INPUTS)
+	$(call write_model,FF,$(call layout_spef,FF),0)
 
 ifeq ($(TT_EXTRACT),1)
-$(H)/pqs_TT.lib $(H)/pqs_TT.spef &: $(MODEL_INPUTS)
-	$(call write_model,TT,$(H)/pqs_TT.spef,1)
+$(VIEW)_TT.lib $(VIEW)_TT.spef $(MODEL_DIR)/TT.spef &: $(MODEL_INPUTS)
+	$(call write_model,TT,$(MODEL_DIR)/TT.spef,1)
+	python3 scripts/rename_views.py spef --input $(MODEL_DIR)/TT.spef --old $(TOP) --new $(HANDOFF_NAME) \
+	  --output $(VIEW)_TT.spef
 else
-$(H)/pqs_TT.lib: $(H)/pqs_TT.spef $(MODEL_INPUTS)
-	$(call write_model,TT,$(H)/pqs_TT.spef,0)
+$(VIEW)_TT.lib: $(VIEW)_TT.spef $(MODEL_INPUTS)
+	$(call write_model,TT,$(call layout_spef,TT),0)
 endif
+
+# Names inside the views
+# Each view is read back, the layout by KLayout, and must carry the views'
+# name, and each timing view the model constraints' period as the minimum
+# of clk.
+view-names: $(HANDOFF_VIEWS) scripts/check_view_names.py
+	python3 scripts/check_view_names.py --name $(HANDOFF_NAME) --min-period-ps $(MODEL_PERIOD) \
+	  $(foreach corner,$(MODEL_CORNERS),--liberty $(corner) $(VIEW)_$(corner).lib --spef $(VIEW)_$(corner).spef) \
+	  --lef $(VIEW).lef --gds $(VIEW).gds --netlist $(VIEW).v $(foreach sdc,$(HANDOFF_SDCS),--sdc $(sdc)) \
+	  | tee $(H)/view_names.txt
+
+# The check must refuse copies that each carry one wrong name or period,
+# and the router's own view, which states no minimum period
+VIEW_NAMES_CASE_DIR := $(H)/names_case
+VIEW_NAMES_OTHER := $(if $(filter pqs,$(HANDOFF_NAME)),pqs_1600,pqs)
+VIEW_NAMES_CASE = $(VIEW_NAMES_CASE_DIR)/$(HANDOFF_NAME)
+
+view-names-case: $(HANDOFF_VIEWS) tests/cases/view_names_case.py scripts/check_view_names.py
+	python3 tests/cases/view_names_case.py --name $(HANDOFF_NAME) --other $(VIEW_NAMES_OTHER) \
+	  --liberty $(foreach corner,$(MODEL_CORNERS),$(VIEW)_$(corner).lib) --lef $(VIEW).lef --netlist $(VIEW).v \
+	  --spef $(VIEW)_SS.spef --sdc $(VIEW)_func_SS.sdc --output-dir $(VIEW_NAMES_CASE_DIR)
+	status=0; python3 scripts/check_view_names.py --name $(HANDOFF_NAME) --min-period-ps $(MODEL_PERIOD) \
+	  $(foreach corner,$(MODEL_CORNERS),--liberty $(corner) $(VIEW_NAMES_CASE)_$(corner).lib) \
+	  --liberty SS $(MODEL_DIR)/$(HANDOFF_NAME)_SS.lib --lef $(VIEW_NAMES_CASE).lef --gds $(VIEW_NAMES_CASE).gds \
+	  --netlist $(VIEW_NAMES_CASE).v --spef $(VIEW_NAMES_CASE)_SS.spef --sdc $(VIEW_NAMES_CASE)_func_SS.sdc \
+	  > $(VIEW_NAMES_CASE_DIR)/check.txt || status=$$?; \
+	cat $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	echo "view-names-case: wrong names and periods, check exit $$status"; \
+	test $$status -eq 1; \
+	grep -q '^FAIL liberty $(VIEW_NAMES_CASE)_SS.lib: min_period .* ps on clk, expected' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL liberty $(VIEW_NAMES_CASE)_TT.lib: library $(HANDOFF_NAME)_SS, expected $(HANDOFF_NAME)_TT' \
+	  $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL liberty $(VIEW_NAMES_CASE)_FF.lib: cells $(VIEW_NAMES_OTHER), expected' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL liberty $(MODEL_DIR)/$(HANDOFF_NAME)_SS.lib: pin clk has no min_period' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL lef .*: macros $(VIEW_NAMES_OTHER), expected' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL gds .*: top cells $(VIEW_NAMES_OTHER), expected' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL netlist .*: modules $(VIEW_NAMES_OTHER), expected' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL spef .*: designs $(VIEW_NAMES_OTHER), expected' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^FAIL sdc .*: current_design $(VIEW_NAMES_OTHER), expected' $(VIEW_NAMES_CASE_DIR)/check.txt; \
+	grep -q '^view_names: FAIL, 9 of 9 views carry another name or period' $(VIEW_NAMES_CASE_DIR)/check.txt
+	@echo "view-names-case: every wrong name and period was found, as it must be"
+
+# The renamer must refuse a netlist that already holds a module of the new
+# name
+rename-views-case: tests/cases/rename_taken.v scripts/rename_views.py
+	@mkdir -p $(VIEW_NAMES_CASE_DIR)
+	status=0; python3 scripts/rename_views.py netlist --input tests/cases/rename_taken.v --old pqs --new pqs_1600 \
+	  --output $(VIEW_NAMES_CASE_DIR)/rename_taken.v > $(VIEW_NAMES_CASE_DIR)/rename_taken.log || status=$$?; \
+	cat $(VIEW_NAMES_CASE_DIR)/rename_taken.log; \
+	test $$status -eq 1; test ! -e $(VIEW_NAMES_CASE_DIR)/rename_taken.v; \
+	grep -q 'already declares a module pqs_1600' $(VIEW_NAMES_CASE_DIR)/rename_taken.log
+	@echo "rename-views-case: the taken name was refused, as it must be"
 
 # Agreement of the views with the block's own timing
 AGREEMENT_DIR := $(H)/agreement
 
-$(AGREEMENT_DIR)/%.tsv: $(H)/pqs_%.spef scripts/model_agreement.tcl $(MODEL_SDC) $(MODEL_TIMER_SETUP) $(FINAL_DEF)
+$(AGREEMENT_DIR)/%.tsv: $(VIEW)_%.spef scripts/model_agreement.tcl $(MODEL_SDC) $(MODEL_TIMER_SETUP) $(FINAL_DEF)
 	@mkdir -p $(AGREEMENT_DIR)
-	MODEL_CORNER=$* MODEL_LIB_FILES="$(call model_libs,$*)" MODEL_SPEF=$(H)/pqs_$*.spef \
+	MODEL_CORNER=$* MODEL_LIB_FILES="$(call model_libs,$*)" MODEL_SPEF=$(call layout_spef,$*) \
 	MODEL_DEF=$(FINAL_DEF) MODEL_SDC=$(MODEL_SDC) AGREEMENT_TSV=$@ MODEL_THREADS=$(MODEL_THREADS) \
 	MODEL_TIMER_SETUP=$(MODEL_TIMER_SETUP) $(PNR) -exit scripts/model_agreement.tcl 2>&1 | tee $(AGREEMENT_DIR)/$*.log
 
-AGREEMENT_INPUTS := $(foreach corner,$(MODEL_CORNERS),$(H)/pqs_$(corner).lib $(AGREEMENT_DIR)/$(corner).tsv)
+AGREEMENT_INPUTS := $(foreach corner,$(MODEL_CORNERS),$(VIEW)_$(corner).lib $(AGREEMENT_DIR)/$(corner).tsv)
 
 TT_SOURCE := $(if $(filter 1,$(TT_EXTRACT)),extracted from the final layout by flow/abstract.tcl,$(SIGNOFF_OUT)/parasitics/TT.spef)
 
 model-agreement: $(AGREEMENT_INPUTS) scripts/model_agreement.py
 	python3 scripts/model_agreement.py --output $(H)/agreement.txt \
 	  --note "SS and FF parasitics from $(SIGNOFF_OUT)/parasitics, TT parasitics $(TT_SOURCE)" \
-	  $(foreach corner,$(MODEL_CORNERS),--compare $(corner) $(H)/pqs_$(corner).lib $(AGREEMENT_DIR)/$(corner).tsv)
+	  $(foreach corner,$(MODEL_CORNERS),--compare $(corner) $(VIEW)_$(corner).lib $(AGREEMENT_DIR)/$(corner).tsv)
 
 # The comparison must refuse a view with one setup arc moved by 20 ps, and
 # one with a clock-to-output arc taken out
 CASE_DIR := $(H)/cases
-CASE_INPUT := $(H)/pqs_TT.lib $(AGREEMENT_DIR)/TT.tsv
+CASE_INPUT := $(VIEW)_TT.lib $(AGREEMENT_DIR)/TT.tsv
 
 model-agreement-case: $(CASE_INPUT) tests/cases/model_arc_case.py scripts/model_agreement.py
 	@mkdir -p $(CASE_DIR)
-	python3 tests/cases/model_arc_case.py --input $(H)/pqs_TT.lib --output $(CASE_DIR)/pqs_TT_shifted.lib \
+	python3 tests/cases/model_arc_case.py --input $(VIEW)_TT.lib --output $(CASE_DIR)/$(HANDOFF_NAME)_TT_shifted.lib \
 	  --pin 'chain_in_data[0]' --type setup_rising --shift 20
-	python3 tests/cases/model_arc_case.py --input $(H)/pqs_TT.lib --output $(CASE_DIR)/pqs_TT_removed.lib \
+	python3 tests/cases/model_arc_case.py --input $(VIEW)_TT.lib --output $(CASE_DIR)/$(HANDOFF_NAME)_TT_removed.lib \
 	  --pin 'chain_out_data[0]' --type rising_edge --remove
-	status=0; python3 scripts/model_agreement.py --compare TT $(CASE_DIR)/pqs_TT_shifted.lib $(AGREEMENT_DIR)/TT.tsv \
+	status=0; python3 scripts/model_agreement.py --compare TT $(CASE_DIR)/$(HANDOFF_NAME)_TT_shifted.lib $(AGREEMENT_DIR)/TT.tsv \
 	  > $(CASE_DIR)/shifted.log || status=$$?; \
 	echo "model-agreement-case: shifted arc, comparer exit $$status"; \
 	test $$status -eq 1; grep 'FAIL TT chain_in_data\[0\] setup' $(CASE_DIR)/shifted.log
-	status=0; python3 scripts/model_agreement.py --compare TT $(CASE_DIR)/pqs_TT_removed.lib $(AGREEMENT_DIR)/TT.tsv \
+	status=0; python3 scripts/model_agreement.py --compare TT $(CASE_DIR)/$(HANDOFF_NAME)_TT_removed.lib $(AGREEMENT_DIR)/TT.tsv \
 	  > $(CASE_DIR)/removed.log || status=$$?; \
 	echo "model-agreement-case: removed arc, comparer exit $$status"; \
 	test $$status -eq 2; grep 'MISSING TT chain_out_data\[0\]: delay' $(CASE_DIR)/removed.log
@@ -164,8 +242,8 @@ HANDOFF_SDC_LIMIT := 0.5
 define handoff_timing
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_TIMING=$(4) \
 	HANDOFF_PATHS=$(HANDOFF_CHECK_DIR)/expected_$(1)_$(2).tsv HANDOFF_LIB_FILES="$(call timer_libs,$(2))" \
-	HANDOFF_NETLIST=$(H)/pqs.v HANDOFF_SPEF=$(H)/pqs_$(2).spef \
-	$(TIMER) scripts/handoff_timing.tcl 2>&1 | tee $(basename $(4)).log
+	HANDOFF_NETLIST=$(VIEW).v HANDOFF_SPEF=$(VIEW)_$(2).spef \
+	TOP=$(HANDOFF_NAME) $(TIMER) scripts/handoff_timing.tcl 2>&1 | tee $(basename $(4)).log
 endef
 
 define handoff_check_rule
@@ -174,8 +252,8 @@ $(HANDOFF_CHECK_DIR)/expected_$(1)_$(2).tsv: $(SIGNOFF_OUT)/timing/$(1)/$(2)/set
 	python3 scripts/handoff_sdc_check.py paths --setup $(SIGNOFF_OUT)/timing/$(1)/$(2)/setup.rpt \
 	  --hold $(SIGNOFF_OUT)/timing/$(1)/$(2)/hold.rpt --output $$@
 
-$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: $(H)/pqs_$(1)_$(2).sdc $(HANDOFF_CHECK_DIR)/expected_$(1)_$(2).tsv scripts/handoff_timing.tcl | $(TIMER_SEQ_LIBS)
-	$$(call handoff_timing,$(1),$(2),$(H)/pqs_$(1)_$(2).sdc,$$@)
+$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv: $(VIEW)_$(1)_$(2).sdc $(HANDOFF_CHECK_DIR)/expected_$(1)_$(2).tsv scripts/handoff_timing.tcl | $(TIMER_SEQ_LIBS)
+	$$(call handoff_timing,$(1),$(2),$(VIEW)_$(1)_$(2).sdc,$$@)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call handoff_check_rule,$(mode),$(corner)))))
 
@@ -192,12 +270,12 @@ handoff-sdc-check: $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_CHECK_DIR)/$(chec
 # from a port there
 HANDOFF_SDC_CASE_DIR := $(H)/sdc_case
 
-handoff-sdc-case: $(H)/pqs_func_FF.sdc $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv tests/cases/sdc_delay_case.py \
+handoff-sdc-case: $(VIEW)_func_FF.sdc $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv tests/cases/sdc_delay_case.py \
   scripts/handoff_timing.tcl scripts/handoff_sdc_check.py | $(TIMER_SEQ_LIBS)
 	@mkdir -p $(HANDOFF_SDC_CASE_DIR)
-	python3 tests/cases/sdc_delay_case.py --input $(H)/pqs_func_FF.sdc --output $(HANDOFF_SDC_CASE_DIR)/pqs_func_FF.sdc \
+	python3 tests/cases/sdc_delay_case.py --input $(VIEW)_func_FF.sdc --output $(HANDOFF_SDC_CASE_DIR)/$(HANDOFF_NAME)_func_FF.sdc \
 	  --expected $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv --side max --shift 1
-	$(call handoff_timing,func,FF,$(HANDOFF_SDC_CASE_DIR)/pqs_func_FF.sdc,$(HANDOFF_SDC_CASE_DIR)/func_FF.tsv)
+	$(call handoff_timing,func,FF,$(HANDOFF_SDC_CASE_DIR)/$(HANDOFF_NAME)_func_FF.sdc,$(HANDOFF_SDC_CASE_DIR)/func_FF.tsv)
 	status=0; python3 scripts/handoff_sdc_check.py compare --limit $(HANDOFF_SDC_LIMIT) \
 	  --compare FF $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv $(HANDOFF_SDC_CASE_DIR)/func_FF.tsv \
 	  > $(HANDOFF_SDC_CASE_DIR)/check.txt || status=$$?; \
@@ -212,7 +290,7 @@ handoff-sdc-case: $(H)/pqs_func_FF.sdc $(HANDOFF_CHECK_DIR)/expected_func_FF.tsv
 # of two abutted copies is timed flat and with the views, setup at SS and
 # hold at FF. The clock period and case analysis are the model constraints'.
 CONTEXT_DIR := $(H)/context
-CONTEXT_LIMITS := signoff/pqs.limits.toml
+CONTEXT_LIMITS ?= signoff/pqs.limits.toml
 CONTEXT_LIMIT := 10
 CONTEXT_PERIOD := $(shell awk '$$1 == "set" && $$2 == "period" {print $$3}' $(MODEL_SDC))
 CONTEXT_CASES := $(shell sed -n 's/^set_case_analysis \([01]\) \[get_ports \([a-z_]*\)\]$$/\2 \1/p' $(MODEL_SDC))
@@ -228,31 +306,31 @@ define context_session
 	@mkdir -p $(CONTEXT_DIR)
 	CONTEXT_SCOPE=$(1) CONTEXT_CORNER=$(2) CONTEXT_LIB_FILES="$(3)" CONTEXT_NETLISTS="$(4)" CONTEXT_TOP=$(5) \
 	CONTEXT_OUT=$(6) CONTEXT_CONDITIONS=$(7) CONTEXT_CHECK=$(7) CONTEXT_CONDITION=$(8) CONTEXT_PERIOD=$(CONTEXT_PERIOD) \
-	CONTEXT_CASES="$(CONTEXT_CASES)" CONTEXT_SPEF=$(H)/pqs_$(2).spef CONTEXT_JOINED_SPEF=$(CONTEXT_DIR)/joined_$(2).spef \
+	CONTEXT_CASES="$(CONTEXT_CASES)" CONTEXT_SPEF=$(VIEW)_$(2).spef CONTEXT_JOINED_SPEF=$(CONTEXT_DIR)/joined_$(2).spef \
 	CONTEXT_SDC=$(FLAT_SDC) $(TIMER) scripts/context_agreement.tcl 2>&1 | tee $(basename $(6)).log
 endef
 
-$(CONTEXT_DIR)/pqs_context.v: $(H)/pqs.v scripts/context_agreement.py
+$(CONTEXT_DIR)/pqs_context.v: $(VIEW).v scripts/context_agreement.py
 	@mkdir -p $(CONTEXT_DIR)
-	python3 scripts/context_agreement.py wrapper --netlist $(H)/pqs.v --output $@
+	python3 scripts/context_agreement.py wrapper --netlist $(VIEW).v --block $(HANDOFF_NAME) --output $@
 
 # The timer wants the SPEF header's date, vendor, program and version
 # lines, which the pair's parasitics lack
-$(CONTEXT_DIR)/pqs_pair.v $(CONTEXT_DIR)/joined_SS.spef $(CONTEXT_DIR)/joined_FF.spef &: $(H)/pqs.v $(H)/pqs_SS.spef $(H)/pqs_FF.spef scripts/flat_top.py
-	$(call flat_pair,$(CONTEXT_DIR),$(H)/pqs.v,SS:$(H)/pqs_SS.spef FF:$(H)/pqs_FF.spef)
+$(CONTEXT_DIR)/pqs_pair.v $(CONTEXT_DIR)/joined_SS.spef $(CONTEXT_DIR)/joined_FF.spef &: $(VIEW).v $(VIEW)_SS.spef $(VIEW)_FF.spef scripts/flat_top.py
+	$(call flat_pair,$(CONTEXT_DIR),$(VIEW).v,SS:$(VIEW)_SS.spef FF:$(VIEW)_FF.spef,$(HANDOFF_NAME))
 	sed -i 's/^\*DESIGN ".*"$$/&\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""/' $(CONTEXT_DIR)/joined_SS.spef $(CONTEXT_DIR)/joined_FF.spef
 
 # Sessions of a corner, one a condition: $(1) corner, $(2) condition
 define context_rules
-$(CONTEXT_DIR)/block_$(1)_$(2).tsv: $(CONTEXT_DIR)/conditions_$(1).tsv $(H)/pqs.v $(H)/pqs_$(1).spef scripts/context_agreement.tcl $(MODEL_SDC) | $(TIMER_SEQ_LIBS)
-	$$(call context_session,block,$(1),$$(call timer_libs,$(1)),$(H)/pqs.v,$(TOP),$$@,$$<,$(2))
+$(CONTEXT_DIR)/block_$(1)_$(2).tsv: $(CONTEXT_DIR)/conditions_$(1).tsv $(VIEW).v $(VIEW)_$(1).spef scripts/context_agreement.tcl $(MODEL_SDC) | $(TIMER_SEQ_LIBS)
+	$$(call context_session,block,$(1),$$(call timer_libs,$(1)),$(VIEW).v,$(HANDOFF_NAME),$$@,$$<,$(2))
 
-$(CONTEXT_DIR)/view_$(1)_$(2).tsv: $(CONTEXT_DIR)/conditions_$(1).tsv $(H)/pqs_$(1).lib $(CONTEXT_DIR)/pqs_context.v scripts/context_agreement.tcl $(MODEL_SDC)
-	$$(call context_session,view,$(1),$$(call cell_libs,$(1)) $(H)/pqs_$(1).lib,$(CONTEXT_DIR)/pqs_context.v,pqs_context,$$@,$$<,$(2))
+$(CONTEXT_DIR)/view_$(1)_$(2).tsv: $(CONTEXT_DIR)/conditions_$(1).tsv $(VIEW)_$(1).lib $(CONTEXT_DIR)/pqs_context.v scripts/context_agreement.tcl $(MODEL_SDC)
+	$$(call context_session,view,$(1),$$(call cell_libs,$(1)) $(VIEW)_$(1).lib,$(CONTEXT_DIR)/pqs_context.v,pqs_context,$$@,$$<,$(2))
 endef
 $(foreach corner,$(MODEL_CORNERS),$(foreach condition,$(CONTEXT_CONDITIONS),$(eval $(call context_rules,$(corner),$(condition)))))
 
-$(CONTEXT_DIR)/conditions_%.tsv: $(H)/pqs_%.lib $(CONTEXT_LIMITS) scripts/context_agreement.py
+$(CONTEXT_DIR)/conditions_%.tsv: $(VIEW)_%.lib $(CONTEXT_LIMITS) scripts/context_agreement.py
 	@mkdir -p $(CONTEXT_DIR)
 	python3 scripts/context_agreement.py conditions --view $< --limits $(CONTEXT_LIMITS) --output $@
 
@@ -263,11 +341,11 @@ $(CONTEXT_DIR)/view_%.tsv: $(foreach condition,$(CONTEXT_CONDITIONS),$(CONTEXT_D
 	cat $^ > $@
 
 define chain_rules
-$(CONTEXT_DIR)/flat_pair_$(1).tsv: $(CONTEXT_DIR)/pqs_pair.v $(CONTEXT_DIR)/joined_$(1).spef $(H)/pqs_$(1).spef $(FLAT_SDC) scripts/context_agreement.tcl | $(TIMER_SEQ_LIBS)
-	$$(call context_session,flat_pair,$(1),$$(call timer_libs,$(1)),$(H)/pqs.v $(CONTEXT_DIR)/pqs_pair.v,pqs_pair,$$@,$(CONTEXT_CHECK_$(1)))
+$(CONTEXT_DIR)/flat_pair_$(1).tsv: $(CONTEXT_DIR)/pqs_pair.v $(CONTEXT_DIR)/joined_$(1).spef $(VIEW)_$(1).spef $(FLAT_SDC) scripts/context_agreement.tcl | $(TIMER_SEQ_LIBS)
+	$$(call context_session,flat_pair,$(1),$$(call timer_libs,$(1)),$(VIEW).v $(CONTEXT_DIR)/pqs_pair.v,pqs_pair,$$@,$(CONTEXT_CHECK_$(1)))
 
-$(CONTEXT_DIR)/view_pair_$(1).tsv: $(CONTEXT_DIR)/pqs_pair.v $(H)/pqs_$(1).lib $(FLAT_SDC) scripts/context_agreement.tcl
-	$$(call context_session,view_pair,$(1),$$(call cell_libs,$(1)) $(H)/pqs_$(1).lib,$(CONTEXT_DIR)/pqs_pair.v,pqs_pair,$$@,$(CONTEXT_CHECK_$(1)))
+$(CONTEXT_DIR)/view_pair_$(1).tsv: $(CONTEXT_DIR)/pqs_pair.v $(VIEW)_$(1).lib $(FLAT_SDC) scripts/context_agreement.tcl
+	$$(call context_session,view_pair,$(1),$$(call cell_libs,$(1)) $(VIEW)_$(1).lib,$(CONTEXT_DIR)/pqs_pair.v,pqs_pair,$$@,$(CONTEXT_CHECK_$(1)))
 endef
 $(foreach corner,SS FF,$(eval $(call chain_rules,$(corner))))
 
@@ -276,9 +354,9 @@ CONTEXT_INPUTS := $(foreach corner,$(MODEL_CORNERS),$(CONTEXT_DIR)/block_$(corne
 
 context-agreement: $(CONTEXT_INPUTS) scripts/context_agreement.py
 	python3 scripts/context_agreement.py compare --limit $(CONTEXT_LIMIT) --output $(H)/context_agreement.txt \
-	  --note "Views $(H)/pqs_CORNER.lib, block $(H)/pqs.v with $(H)/pqs_CORNER.spef (sign-off's parasitics)" \
+	  --note "Views $(VIEW)_CORNER.lib, block $(VIEW).v with $(VIEW)_CORNER.spef (sign-off's parasitics)" \
 	  --note "Specified drivers and loads from $(CONTEXT_LIMITS), column constraints $(FLAT_SDC)" \
-	  $(foreach corner,$(MODEL_CORNERS),--arcs $(corner) $(H)/pqs_$(corner).lib $(CONTEXT_DIR)/block_$(corner).tsv $(CONTEXT_DIR)/view_$(corner).tsv) \
+	  $(foreach corner,$(MODEL_CORNERS),--arcs $(corner) $(VIEW)_$(corner).lib $(CONTEXT_DIR)/block_$(corner).tsv $(CONTEXT_DIR)/view_$(corner).tsv) \
 	  $(foreach corner,SS FF,--chain $(corner) $(CONTEXT_CHECK_$(corner)) $(CONTEXT_DIR)/flat_pair_$(corner).tsv $(CONTEXT_DIR)/view_pair_$(corner).tsv)
 
 # The comparison must refuse the SS view with the setup of chain_in_data[0]
@@ -286,16 +364,16 @@ context-agreement: $(CONTEXT_INPUTS) scripts/context_agreement.py
 # to output of chain_out_data[0] taken out
 CONTEXT_CASE_DIR := $(CONTEXT_DIR)/cases
 
-$(CONTEXT_CASE_DIR)/pqs_SS_shifted.lib: $(H)/pqs_SS.lib tests/cases/model_arc_case.py
+$(CONTEXT_CASE_DIR)/$(HANDOFF_NAME)_SS_shifted.lib: $(VIEW)_SS.lib tests/cases/model_arc_case.py
 	@mkdir -p $(CONTEXT_CASE_DIR)
 	python3 tests/cases/model_arc_case.py --input $< --output $@ --pin 'chain_in_data[0]' --type setup_rising --shift 20
 
-$(CONTEXT_CASE_DIR)/pqs_SS_removed.lib: $(H)/pqs_SS.lib tests/cases/model_arc_case.py
+$(CONTEXT_CASE_DIR)/$(HANDOFF_NAME)_SS_removed.lib: $(VIEW)_SS.lib tests/cases/model_arc_case.py
 	@mkdir -p $(CONTEXT_CASE_DIR)
 	python3 tests/cases/model_arc_case.py --input $< --output $@ --pin 'chain_out_data[0]' --type rising_edge --remove
 
 define context_case_rules
-$(CONTEXT_CASE_DIR)/view_$(1)_$(2).tsv: $(CONTEXT_CASE_DIR)/pqs_SS_$(1).lib $(CONTEXT_DIR)/conditions_SS.tsv $(CONTEXT_DIR)/pqs_context.v scripts/context_agreement.tcl
+$(CONTEXT_CASE_DIR)/view_$(1)_$(2).tsv: $(CONTEXT_CASE_DIR)/$(HANDOFF_NAME)_SS_$(1).lib $(CONTEXT_DIR)/conditions_SS.tsv $(CONTEXT_DIR)/pqs_context.v scripts/context_agreement.tcl
 	$$(call context_session,view,SS,$$(call cell_libs,SS) $$<,$(CONTEXT_DIR)/pqs_context.v,pqs_context,$$@,$(CONTEXT_DIR)/conditions_SS.tsv,$(2))
 endef
 $(foreach case,shifted removed,$(foreach condition,$(CONTEXT_CONDITIONS),$(eval $(call context_case_rules,$(case),$(condition)))))
@@ -303,13 +381,13 @@ $(foreach case,shifted removed,$(foreach condition,$(CONTEXT_CONDITIONS),$(eval 
 $(CONTEXT_CASE_DIR)/view_%.tsv: $(foreach condition,$(CONTEXT_CONDITIONS),$(CONTEXT_CASE_DIR)/view_%_$(condition).tsv)
 	cat $^ > $@
 
-$(CONTEXT_CASE_DIR)/view_pair_shifted.tsv: $(CONTEXT_CASE_DIR)/pqs_SS_shifted.lib $(CONTEXT_DIR)/pqs_pair.v $(FLAT_SDC) scripts/context_agreement.tcl
+$(CONTEXT_CASE_DIR)/view_pair_shifted.tsv: $(CONTEXT_CASE_DIR)/$(HANDOFF_NAME)_SS_shifted.lib $(CONTEXT_DIR)/pqs_pair.v $(FLAT_SDC) scripts/context_agreement.tcl
 	$(call context_session,view_pair,SS,$(call cell_libs,SS) $<,$(CONTEXT_DIR)/pqs_pair.v,pqs_pair,$@,setup)
 
 context-agreement-case: $(CONTEXT_DIR)/block_SS.tsv $(CONTEXT_DIR)/flat_pair_SS.tsv $(CONTEXT_CASE_DIR)/view_shifted.tsv \
   $(CONTEXT_CASE_DIR)/view_removed.tsv $(CONTEXT_CASE_DIR)/view_pair_shifted.tsv scripts/context_agreement.py
 	status=0; python3 scripts/context_agreement.py compare --limit $(CONTEXT_LIMIT) \
-	  --arcs SS $(CONTEXT_CASE_DIR)/pqs_SS_shifted.lib $(CONTEXT_DIR)/block_SS.tsv $(CONTEXT_CASE_DIR)/view_shifted.tsv \
+	  --arcs SS $(CONTEXT_CASE_DIR)/$(HANDOFF_NAME)_SS_shifted.lib $(CONTEXT_DIR)/block_SS.tsv $(CONTEXT_CASE_DIR)/view_shifted.tsv \
 	  --chain SS setup $(CONTEXT_DIR)/flat_pair_SS.tsv $(CONTEXT_CASE_DIR)/view_pair_shifted.tsv \
 	  > $(CONTEXT_CASE_DIR)/shifted.txt || status=$$?; \
 	echo "context-agreement-case: shifted arc, comparer exit $$status"; \
@@ -317,10 +395,10 @@ context-agreement-case: $(CONTEXT_DIR)/block_SS.tsv $(CONTEXT_DIR)/flat_pair_SS.
 	grep 'FAIL SS chain_in_data\[0\] spec setup' $(CONTEXT_CASE_DIR)/shifted.txt; \
 	grep 'chain setup SS data: .* at u_south/chain_in_data\[0\] FAIL' $(CONTEXT_CASE_DIR)/shifted.txt
 	status=0; python3 scripts/context_agreement.py compare --limit $(CONTEXT_LIMIT) \
-	  --arcs SS $(CONTEXT_CASE_DIR)/pqs_SS_removed.lib $(CONTEXT_DIR)/block_SS.tsv $(CONTEXT_CASE_DIR)/view_removed.tsv \
+	  --arcs SS $(CONTEXT_CASE_DIR)/$(HANDOFF_NAME)_SS_removed.lib $(CONTEXT_DIR)/block_SS.tsv $(CONTEXT_CASE_DIR)/view_removed.tsv \
 	  > $(CONTEXT_CASE_DIR)/removed.txt || status=$$?; \
 	echo "context-agreement-case: removed arc, comparer exit $$status"; \
 	test $$status -eq 2; grep 'MISSING SS chain_out_data\[0\]: spec delay max rise has no path in the view' $(CONTEXT_CASE_DIR)/removed.txt
 	@echo "context-agreement-case: the shifted and the removed arcs were found, as they must be"
 
-.PHONY: handoff model-agreement model-agreement-case handoff-sdc-check handoff-sdc-case context-agreement context-agreement-case
+.PHONY: handoff view-names view-names-case rename-views-case model-agreement model-agreement-case handoff-sdc-check handoff-sdc-case context-agreement context-agreement-case

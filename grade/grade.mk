@@ -156,7 +156,7 @@ GRADE_SCRIPT_VARS = $(GRADE_LAYOUT_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) HANDOF
   FINAL_GDS=$(abspath $(GL)/12_final.gds) FINAL_LEF=$(abspath $(GL)/$(TOP).lef) \
   MODEL_SDC=constraints/pqs_1600_model.sdc FLAT_SDC=constraints/pqs_1600_column_flat.sdc \
   FLAT_BLOCK_SDC=$(GRADE_SDC_FUNC) CONTEXT_LIMITS=signoff/pqs-1600.limits.toml \
-  SPARE_DEF=$(GL)/12_final.def SPARE_LIMIT=$(GRADE_SPARE_REACH)
+  SPARE_DEF=$(GL)/12_final.def SPARE_LIMIT=$(GRADE_SPARE_REACH) HANDOFF_NAME=$(GRADE_NAME)
 GRADE_SCRIPTS = $(SIGNOFF_SCRIPTS) spare-reach
 
 grade-scripts:

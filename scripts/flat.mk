@@ -18,10 +18,11 @@ FLAT_SS = SS setup "$(SLOW_LIB_FILES)" $(FLAT_SPEF_SS)
 FLAT_FF = FF hold "$(FAST_LIB_FILES)" $(FLAT_SPEF_FF)
 
 # Writes the pair netlist and the top's nets: $(1) folder, $(2) block
-# netlist, $(3) its parasitics at each corner as 'CORNER FILE' pairs
+# netlist, $(3) its parasitics at each corner as 'CORNER FILE' pairs, $(4)
+# the block's module if not pqs
 define flat_pair
 	@mkdir -p $(1)
-	python3 scripts/flat_top.py --netlist $(2) --output $(1)/pqs_pair.v \
+	python3 scripts/flat_top.py --netlist $(2) $(if $(4),--block $(4)) --output $(1)/pqs_pair.v \
 	  $(foreach corner,$(3),--spef $(lastword $(subst :, ,$(corner))) $(1)/joined_$(firstword $(subst :, ,$(corner))).spef)
 endef
 

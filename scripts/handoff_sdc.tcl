@@ -184,7 +184,7 @@ proc write_constraints {path header reference arrivals} {
   list $copied $explained $delays
 }
 
-set title "# pqs [dict get {func functional shift {scan shift}} $mode] mode, hand-off constraints"
+set title "# $::env(TOP) [dict get {func functional shift {scan shift}} $mode] mode, hand-off constraints"
 set origin [list "# Written by scripts/handoff_sdc.tcl from $source_sdc on the signed-off" \
   "# netlist and parasitics at $::env(HANDOFF_CORNER). Times are in ps and capacitances in fF."]
 

@@ -191,6 +191,7 @@ def main():
     parser.add_argument("--lef", required=True, help="block LEF as the flow writes it")
     parser.add_argument("--notch-layers", nargs="*", default=[],
                         help="routing layers to block over the notch; default none, so the notch stays free for the top")
+    parser.add_argument("--macro", help="name of the macro in the output; default the flow's own")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -252,6 +253,27 @@ def main():
     else:
         end = lines.index(f"END {macros[0]}")
         lines[end:end] = ["  OBS"] + added + ["  END"]
+
+    # Rename the macro and the layout cell that it names, for a speed grade
+    # whose views are named apart
+    name = options.macro or macros[0]
+    if name != macros[0]:
+        if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name):
+            sys.exit(f"lef_outline: {name!r} is not a plain macro name")
+        renames = {f"MACRO {macros[0]}": f"MACRO {name}", f"END {macros[0]}": f"END {name}"}
+        foreign = re.compile(r"(\s*FOREIGN\s+)" + re.escape(macros[0]) + r"(\s)")
+        renamed = 0
+        for index, line in enumerate(lines):
+            if line in renames:
+                lines[index] = renames[line]
+                renamed += 1
+            elif foreign.match(line):
+                lines[index] = foreign.sub(r"\g<1>" + name + r"\2", line, count=1)
+                renamed += 1
+        if renamed != 3:
+            sys.exit(f"lef_outline: renamed {renamed} MACRO, FOREIGN and END lines of {macros[0]}, expected 3")
+        print(f"lef_outline: macro {macros[0]} renamed {name}")
+
     header = f"# Notch and outline from the DIEAREA of {options.def_path}, added by scripts/lef_outline.py"
     lines.insert(1 if lines and lines[0].startswith("#") else 0, header)
 
