@@ -49,15 +49,34 @@ The kit has no layout of the SRAMs, and you merge it from your SRAM
 library.
 
 The SDCs stand alone. The timer writes them from the block's constraints on
-the final layout, with every port delay as a number, and each exception
-carries its reason as a comment. They source no file and read no
-environment variable. The port budgets count from the register nearest
-the mean clock arrival, which is another register at each corner, so each
-corner has its own file. ``make handoff-sdc-check`` reads each file back
-into a fresh timer session with only the hand-off netlist, SPEF and
-libraries, and holds the worst slacks and the reported paths to sign-off's
-within 0.5 ps. They serve to time the block alone, while your top is timed
-with the Liberty views.
+the final layout, and each exception carries its reason as a comment. They
+source no file and read no environment variable. Every port delay counts
+from the clock arrival at a reference register near the mean arrival of
+the tree, which differs from corner to corner, so each corner has its own
+file. No clock gate serves that register. The writer takes the register
+that the block's constraints chose or, where a clock gate serves that one,
+the register reached through buffers alone whose early and late arrival
+lie nearest it. The kit's own sequential libraries give their clock gates
+no rising edge while ``scan_en`` is held at 1, so in a timer that reads
+them a reference register behind a gate leaves every port budget of the
+shift mode unchecked. On run R12's layout at SS, 1.1's earlier shift file
+left all 882 data ports without a setup path there, and the new one gives
+863 of them a path.
+
+Each file also has a copy in ``fixed/``, in which every port delay
+includes the reference register's arrival as a number, the late arrival
+in ``-max`` delays and the early one in ``-min`` delays. The two forms give
+the same slack in a timer that counts a ``-max`` output delay from the
+reference pin's late arrival. If your timer takes the reference pin as a
+capture clock instead, with its early arrival and a reconvergence credit,
+use the ``fixed/`` copies, because with the reference pin such a timer
+reads every output budget tighter, by 23 ps on ``scan_out[12]`` at TT.
+The numbers hold for this layout only.
+
+``make handoff-sdc-check`` reads each file back into a fresh timer session
+with only the hand-off netlist, SPEF and libraries, and holds the worst
+slacks and the reported paths to sign-off's within 0.5 ps. They serve to
+time the block alone, while your top is timed with the Liberty views.
 
 The Liberty views are written from the final layout and sign-off's
 parasitics with the functional constraints less their drivers and loads,
@@ -608,18 +627,31 @@ change: two abutted 1.1 instances give +187.0 ps of setup at SS and
 R12), as under release 1.0.
 
 The hand-off SDCs are written from the same constraints as before, one file
-for each mode and corner, and read back to within 0.05 ps of sign-off's
-slack on run R12. Their port budgets count from a reference register near
-the tree's mean arrival, and at some corners that register is not the one
-that 1.0's files named. At FF, for example, 1.0's files count from a LUT
-slice register and 1.1's from ``u_topk.list_excess[849]``. The clock tree
-itself was not changed, and the cause of the new choice was not traced.
+for each mode and corner. Their port budgets count from these registers:
+
+======  ========================================================  ===========================
+Corner  Reference register, 1.1                                   1.0 (R11)
+======  ========================================================  ===========================
+SS      ``g_lane[2].u_lane.u_survivor.threshold_sum_q[20]``       not recorded
+TT      ``u_chain_rx.buffer[4][62]``                              not recorded
+FF      ``u_topk.list_excess[849]``                               a LUT slice ``load_entry``
+======  ========================================================  ===========================
+
+At SS the block's constraints chose
+``u_bank.g_quarter[0].u_quarter.g_slice[1].u_slice.entry[5]``, behind a
+clock gate, and the file counts from the ungated register whose early
+and late arrival lie within 0.011 ps of that register's. The choice changes between layouts because
+many registers lie within 0.01 ps of the mean, and the ECO moved arrivals
+at FF by up to 0.10 ps. The clock tree itself was not changed. Read back
+on run R12's layout, the SS files gave sign-off's slack within 0.05 ps.
 Use the 1.1 files with the 1.1 views.
 
 The spare gates stand in groups of six (two NAND2, a NOR2, an inverter, an
 AOI22 and an OAI21) with a tie cell that holds their inputs low, on a 20 um
 grid over the rows, 115 groups in all (Floorplan document, Release 1.1
-ECO). No logic cell is more than about 15 um from a group. The spares
+ECO). 51 logic cells in the chain guides at the west edge lie more than
+15 um from every spare, the farthest 21.6 um, measured from the placed
+spare cells. The spares
 hold no flop, so every register stays on one of the 16 scan chains and the
 chains keep their lengths. A later fix that uses them changes only metal
 and vias.

@@ -41,9 +41,15 @@ R10    4      25,939     release (failed)   +25.8 (s)   0           +2.8 (s)   7
 R11    4      25,939     release            +22.3 (s)   0           +1.3 (s)   15        0      218.0 x 261.6, 61.7%
 R12    4      25,939     1.1 ECO, sign-off  +22.3 (s)   0           +11.5 (s)  n/m       0      218.0 x 261.6, 62.2%
 R13    4      25,939     release 1.1        +22.3 (s)   0           +11.5 (s)  n/m       0      218.0 x 261.6, 62.2%
+F1     4      25,939     global route       +11.4       0           +10.3      n/m       n/m    218.0 x 261.6
+F2     4      25,939     final, 625 ps      +17.1 (e)   0           +5.6 (e)   n/m       0      218.0 x 261.6, 62.8%
+F3     4      25,941     final, 625 ps      +13.7       0           +3.3       1         0      218.0 x 261.6
+F4     4      25,941     final, 625 ps      +14.7 (e)   0           +5.2 (e)   1         0      218.0 x 261.6, 62.0%
+F5     4      25,941     final, 625 ps      +25.8 (e)   0           +6.6 (e)   4         0      218.0 x 261.6, 61.8%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
-(s) Sign-off's figure. The flow's report read +21.8 and +5.8 ps on R10, and
+(s) Sign-off's figure. (e) The grade's repair report, in sign-off's timing
+at SS and FF before fill. The flow's report read +21.8 and +5.8 ps on R10, and
 +21.4 and +3.1 ps on R11 (Flow and sign-off timing record).
 
 Run R12 is release 1.1's ECO on the base that release 1.0's flow rebuilt
@@ -76,7 +82,12 @@ Records
 * Release runs (R10, R11, R13): the clean-checkout release runs.
 * Release 1.1 ECO (run R12): the netlist patch, the spare grid, the hold
   repair in sign-off's timing, the frozen figures and the ECO report
-  against sign-off.
+  against sign-off, and why its setup at TT and FF read worse.
+* 1.6 GHz grade (runs F1 to F5): synthesis and the first placement at
+  625.0 ps, the Vt lever, the spares, the hold repair's padding and the
+  pins, with the grade's sign-off.
+* Bench order and the unloaded codebook: the two bench findings of release
+  1.1 traced to the cycle.
 
 From run R4 the outline is sized for the cells after layout (27% over the
 synthesized ones, measured in run R3), from run R5 the grid has the denser

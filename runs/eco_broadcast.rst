@@ -74,24 +74,109 @@ sign-off's slack of the filled layout. Every judged reading agreed within
    eco_agreement: pass shift setup SS: ECO 333.02 ps, sign-off 333.37 ps, -0.35 ps
    eco_agreement: PASS, every judged reading within 1.0 ps
 
-Setup at TT and FF in the functional mode, which the comparison lists but
-does not judge, read 16.5 and 12.9 ps worse in the ECO's report than at
-sign-off (+145.0 against +161.5 ps at TT). A later session of the ECO's
-timing on ``13_repair`` showed the cause at TT. The ECO's worst path there
-is ``scan_out[12]``, whose output budget counts from the reference register
-that the ECO's constraints name at TT, ``u_builder.pair_minimum[12]``,
-behind the builder's clock gate. The ECO's timer puts that register's clock
-at 201.0 ps, 16.5 ps before the tree's mean arrival at TT (217.5 ps in
-sign-off), so every port budget at TT starts 16.5 ps early. Sign-off's own
-constraints at TT count from ``u_chain_rx.buffer[4][62]``, near the mean,
-and through the same path as sign-off's worst (``code_keep[1]`` to
-``u_code_in.half_last[0]``) the ECO's timer reads +161.1 ps against
-sign-off's +161.5 ps. The ECO's constraints were written before the
-repair, on ``12_broadcast``, by the same writer as the hand-off
-constraints. Why it picked a register so far from the mean there, and
-whether the two timers put that gated register's clock at different times,
-was not traced. Setup at SS, where the block is signed off for setup, and
-hold at every corner agree.
+Port budgets in the ECO's report
+--------------------------------
+
+Setup at TT and FF read 16.5 and 12.9 ps worse in the ECO's report than at
+sign-off. The cause is how the two timers apply a reference pin to an
+output delay, and not where they put that register's clock.
+
+The constraints' helper picks the reference register in each timer by the
+same rule. The candidates are the clock pins of the rising-edge registers,
+less the SRAMs and the clock gates themselves. Registers behind a clock
+gate are candidates, and they are about half of the 25,939. The mean is
+taken over the same registers, each at the midpoint of its early and late
+arrival. The register whose midpoint lies nearest the mean wins, and ties
+go to the first name. Sign-off and the constraints' writer each load one
+corner, so each corner gets its own register. A session that loads several
+corners, such as the flow's, takes the register whose largest distance
+over those corners is smallest.
+
+Both timers put the register that the ECO's constraints named at TT at the
+same time:
+
+==============================  ==============  ===============  ==========
+``u_builder.pair_minimum[12]``  Early, late     Midpoint (ps)    Mean (ps)
+at TT                           (ps)
+==============================  ==============  ===============  ==========
+Sign-off's timer, 12_broadcast  200.94, 234.06  217.50           217.50
+Sign-off's timer, 13_repair     200.95, 234.08  217.52           217.51
+The router's timer, 13_repair   201.03, 234.18  217.60           217.55
+==============================  ==============  ===============  ==========
+
+The router read the same midpoint with the TT libraries alone, so neither
+the corner set, the libraries, the parasitics nor the stage moves the
+register by more than 0.1 ps. The 201.0 ps of the earlier reading is the
+register's early arrival, and the mean of 217.5 ps is a midpoint.
+
+The difference lies in the output budgets. For a ``-max`` output delay,
+sign-off's timer counts from the reference register's late arrival, with
+no reconvergence credit. The router takes the reference pin as a capture
+clock, with the early arrival and a reconvergence credit. For
+``scan_out[12]`` at TT that is 234.08 ps against 201.03 + 10.00 ps:
+
+.. code-block:: text
+
+   sign-off's timer   911.9780 ^ u_builder.pair_minimum[12]$_DFF_P_/CLK
+                        0.0000   clock reconvergence pessimism
+                      168.1711   slack (MET)
+   the router         878.9280 ^ u_builder.pair_minimum[12]$_DFF_P_/CLK
+                       10.0048   clock reconvergence pessimism
+                      144.9944   slack (MET)
+
+In hold the roles swap, with the early arrival at sign-off and the late
+one less the credit in the router. Input delays are counted alike by both
+timers (``code_keep[1]``, +161.13 against +161.11 ps), and so the worst
+setup agreed wherever an input or a path between registers limits it. At
+TT and FF the router's worst path became an output (``scan_out[12]`` and
+``scan_out[11]``), 23.2 and 13.6 ps below sign-off's reading of the same
+path.
+
+The register itself changes between layouts because dozens of registers
+lie within 0.01 ps of the mean (92 at FF on R11, 73 on R12), and any edit
+moves arrivals by more than that. The hold repair moved them by up to
+0.14 ps, so at TT the writer named ``u_builder.pair_minimum[12]`` on
+``12_broadcast`` and sign-off named ``u_chain_rx.buffer[4][62]`` on the
+final layout. From R11 to R12 the arrivals at FF moved by at most 0.10 ps,
+and the choice went from
+``u_bank.g_quarter[0].u_quarter.g_slice[3].u_slice.load_entry[103]`` to
+``u_topk.list_excess[849]``. The clock tree was not changed.
+
+The constraints' writer now also writes a copy of each file in
+``fixed/``, in which every port delay holds the reference register's
+arrival as a number, the late one in ``-max`` delays and the early one in
+``-min`` delays. The ECO's report reads those copies, and
+``make eco-agreement`` now judges setup at every corner too:
+
+===============  =========  ===============  ==================  ==================
+Setup slack      Sign-off   ECO report, R12  ECO report, fixed   ECO report, fixed
+(ps)             (R12)      (reference pin)  copies written on   copies written on
+                                             ``12_broadcast``    ``13_repair``
+===============  =========  ===============  ==================  ==================
+func SS          +22.30     +22.26           +22.26              +22.26
+func TT          +161.47    +144.99          +161.23             +161.55
+func FF          +211.94    +199.05          +212.63             +211.86
+shift SS         +333.37    +333.02          +333.00             +333.40
+shift TT         +532.52    +532.05          +532.16             +532.49
+shift FF         +640.50    +639.63          +639.74             +640.52
+===============  =========  ===============  ==================  ==================
+
+Hold agreed within 0.01 ps in every case. What remains with the copies
+written on ``12_broadcast`` (up to 0.76 ps) is the spread between the
+early and late arrival of that stage's register against sign-off's
+(191.41 against 190.63 ps late at FF). Copies written on ``13_repair``
+name sign-off's own registers and agree within 0.08 ps.
+
+The hold repair still reads the constraints as written on
+``12_broadcast``, with the constraints' own reference register. With an
+ungated register in their place the repair inserted 2,507 buffers instead
+of 2,502, which would have changed the 1.1 layout. Repeated with the
+unchanged constraints, the repair and the final stage gave
+``14_final.def`` md5 b2c02a0d042498c9eae696c464949eec again.
+
+Not done: the 1.6 GHz grade's repair still reads the reference-pin
+files, so its output budgets carry the router's pessimism. The report
+files written on ``13_repair`` need make rules that do not exist yet.
 
 Frozen figures
 --------------
