@@ -74,6 +74,11 @@ The routed checks of the grade printed:
    SIGNOFF PARTIAL pqs-1600-routed (not signed off): 5 passed; not run: lock, ...
 
 Nothing failed, so ``signoff/pending`` needs no row for the routed grade.
+The trial laid out the grade before it took release 1.0's pins (run F4's
+flow). Since commit eb44b6e the grade's pin stage copies the pins of
+release 1.0's rebuilt pin stage, so ``.ci/run`` now runs synthesis and
+release 1.0's stages up to the pins (``base-pins``) ahead of the three
+chains. That order has not been run end to end.
 The lock check reads ``../shared/lock``, which a clone does not have, so
 every configuration reported it as N/A.
 
