@@ -126,6 +126,95 @@ FF +87.3 against +87.0 ps).
 The kit has one set of RC rules, so the SPEF files of the three corners are
 one extraction under three names.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades of the same function, release 1.1's
+broadcast codebook load included. Each grade has a layout and a set of
+views of its own, and the views are named after the grade, so that both
+sets can stand in one library of your chip.
+
+============  =========  =========  ==============================  ==========================
+Grade         Clock      Period of  Layout                          Views
+                         ``clk``
+============  =========  =========  ==============================  ==========================
+``pqs``       1.475 GHz  677.9 ps   release 1.1 (release 1.0's      ``make eco-handoff``, in
+                                    layout with the broadcast ECO)  ``build/eco/handoff``
+``pqs_1600``  1.6 GHz    625.0 ps   laid out afresh in              ``make grade-handoff``, in
+                                    release 1.2                     ``build/grade/handoff``
+============  =========  =========  ==============================  ==========================
+
+A column holds 16 instances of one grade. The chain is timed between two
+abutted copies of the same view (``make context-agreement``) at that
+grade's period, and each grade's outline, pin offsets and clock insertion
+are those of its own layout. An instance of one grade next to an instance
+of the other is therefore covered by no check. Clock every instance of a
+column at the column's period, which must not be shorter than the grade's.
+A chip can hold columns of both grades, each on a clock of its own.
+
+Names in the views
+^^^^^^^^^^^^^^^^^^
+
+Every view of a grade carries the grade's name, in its file name and inside
+it. The signed-off layout files keep the layout's own name (``pqs``), and
+only the hand-off copies are renamed.
+
+=======  ===========================================  ===========================================
+View     Files (grade ``pqs_1600``)                   Name inside
+=======  ===========================================  ===========================================
+GDS      ``pqs_1600.gds``                             top cell ``pqs_1600``
+LEF      ``pqs_1600.lef``                             ``MACRO pqs_1600``, ``FOREIGN pqs_1600``
+Liberty  ``pqs_1600_SS.lib``, ``pqs_1600_TT.lib``,    library ``pqs_1600_SS`` (``_TT``, ``_FF``),
+         ``pqs_1600_FF.lib``                          cell ``pqs_1600``, ``min_period : 625.0``
+                                                      on ``clk``
+Netlist  ``pqs_1600.v``                               module ``pqs_1600``
+SPEF     ``pqs_1600_SS.spef``, ``pqs_1600_TT.spef``,  ``*DESIGN "pqs_1600"``
+         ``pqs_1600_FF.spef``
+SDC      ``pqs_1600_func_SS.sdc`` to                  ``current_design pqs_1600``
+         ``pqs_1600_shift_FF.sdc``
+=======  ===========================================  ===========================================
+
+The views of grade ``pqs`` carry ``pqs`` in the same places, with the
+libraries ``pqs_SS``, ``pqs_TT`` and ``pqs_FF`` and a ``min_period`` of
+677.9 on ``clk``. ``make grade-handoff`` sets the variables below for the
+grade. Liberty times are in ps (``time_unit : "1ps"``).
+
+Each Liberty view states the grade's period as the ``min_period`` of
+``clk`` at every corner, since the grade is specified at the slow corner
+and your column clock is the same at every corner. The timer that writes
+the views also puts a ``minimum_period`` check on ``clk``, the block's own
+shortest period at that corner (on release 1.1's views 655.6 ps at SS,
+457.4 ps at TT and 381.0 ps at FF), and OpenSTA takes that check where
+both are given. The hand-off copy therefore holds each such check to the
+grade's period as well, so a top timed in OpenSTA reports a column clock
+shorter than the grade's as a minimum-period violation at every corner.
+
+``make view-names`` reads every view back, the GDS through KLayout, and
+fails unless each carries the name in ``HANDOFF_NAME`` and each Liberty
+view the period of ``MODEL_SDC`` on ``clk``. ``make view-names-case`` shows
+that it refuses nine copies, each with one wrong name or period, among them
+the timer's own view without the ``min_period``.
+
+Building a grade's views
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hand-off takes these variables, whose defaults give grade ``pqs``:
+
+==================  ===================================  ========================================
+Variable            Default                              Grade ``pqs_1600``
+==================  ===================================  ========================================
+``HANDOFF_NAME``    ``pqs``                              ``pqs_1600``
+``MODEL_SDC``       ``constraints/pqs_model.sdc``        ``constraints/pqs_1600_model.sdc``
+``SDC_FUNC``        ``constraints/pqs_func.sdc``         ``constraints/pqs_1600_func.sdc``
+``SDC_SHIFT``       ``constraints/pqs_shift.sdc``        ``constraints/pqs_1600_shift.sdc``
+``FLAT_SDC``        ``constraints/pqs_column_flat.sdc``  ``constraints/pqs_1600_column_flat.sdc``
+``CONTEXT_LIMITS``  ``signoff/pqs.limits.toml``          ``signoff/pqs-1600.limits.toml``
+==================  ===================================  ========================================
+
+``LAYOUT_DIR``, ``SIGNOFF_OUT``, ``HANDOFF_DIR`` and the ``FINAL_DEF``,
+``FINAL_GDS`` and ``FINAL_LEF`` files name the grade's layout and sign-off
+run, as they do for release 1.1.
+
 Outline and notch
 -----------------
 
