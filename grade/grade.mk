@@ -170,8 +170,9 @@ grade-handoff:
 
 .PHONY: grade-scripts grade-handoff
 
-# The repair's own timing report must agree with sign-off's within 1 ps
-grade-agreement: $(GL)/reports/11_repair.timing.tsv
+# The repair's own timing report, which grade-layout writes, must agree
+# with sign-off's within 1 ps
+grade-agreement:
 	@mkdir -p $(GRADE_DIR)/checks
 	python3 scripts/eco_agreement.py --eco $(GL)/reports/11_repair.timing.tsv \
 	  --signoff $(GRADE_SIGNOFF_OUT)/report.json --summary $(GRADE_DIR)/checks/grade_agreement.tsv

@@ -46,6 +46,7 @@ F2     4      25,939     final, 625 ps      +17.1 (e)   0           +5.6 (e)   n
 F3     4      25,941     final, 625 ps      +13.7       0           +3.3       1         0      218.0 x 261.6
 F4     4      25,941     final, 625 ps      +14.7 (e)   0           +5.2 (e)   1         0      218.0 x 261.6, 62.0%
 F5     4      25,941     final, 625 ps      +25.8 (e)   0           +6.6 (e)   4         0      218.0 x 261.6, 61.8%
+R14    4      25,941     grade, sign-off    +25.8 (s)   0           +6.6 (s)   4         0      218.0 x 261.6, 61.8%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
 (s) Sign-off's figure. (e) The grade's repair report, in sign-off's timing
@@ -83,9 +84,9 @@ Records
 * Release 1.1 ECO (run R12): the netlist patch, the spare grid, the hold
   repair in sign-off's timing, the frozen figures and the ECO report
   against sign-off, and why its setup at TT and FF read worse.
-* 1.6 GHz grade (runs F1 to F5): synthesis and the first placement at
-  625.0 ps, the Vt lever, the spares, the hold repair's padding and the
-  pins, with the grade's sign-off.
+* 1.6 GHz grade (runs F1 to F5 and R14): synthesis and the first
+  placement at 625.0 ps, the Vt lever, the spares, the hold repair's
+  padding and the pins, and the whole sign-off of run F5's layout (R14).
 * Bench order and the unloaded codebook: the two bench findings of release
   1.1 traced to the cycle.
 

@@ -139,3 +139,51 @@ func TT  +134.59     +12.04
 func FF  +179.13     +6.59
 shift    +302.00     +6.59 (FF)
 =======  ==========  ==========
+
+Sign-off, run R14
+-----------------
+
+Run R14 is ``signoff run signoff/pqs-1600.toml --record`` on run F5's
+layout in the working build (5,505 s). Its ``frozen`` check compared the
+layout with release 1.0's final DEF, rebuilt from this checkout to run
+R11's checksum, and kept pins, pin order and outline:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 542 s
+   PASS  slack        36 of 36 items passed, 1064 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS pqs-1600-final: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The worst setup endpoints at SS lie where the plan expected them, in the
+builder's squares, the top-k unit's insert and the lanes' sums, all logic
+between registers:
+
+.. code-block:: text
+
+   slack ps  unit                limited by                endpoint / startpoint
+       25.8  u_builder           logic between registers   u_builder.square[14]$_DFF_P_/D / u_builder.magnitude[5]$_DFF_P_/QN
+       26.6  u_topk              logic between registers   u_topk.list_code[430]$_DFFE_PP_/D / u_topk.candidate_code[24]$_DFFE_PP_/QN
+       27.1  g_lane[*].u_lane    logic between registers   g_lane[3].u_lane.lane_sum[10]$_DFF_P_/D / g_lane[3].u_lane.partial_q[33]$_DFF_P_/QN
+   by unit, worst 20: u_topk 12, u_builder 4, g_lane[*].u_lane 4
+
+The worst hold endpoint at FF is a scan input port path
+(``scan_in[2]`` to ``u_chain.stage2_data[7]``, +6.6 ps). The repair's own
+report (constraints with the port delays as numbers) agreed with sign-off
+within 0.10 ps at every corner and in both modes (``make grade-agreement``).
+
+==============================  ==============================  ===========
+Figure                          Run R14                         Limit
+==============================  ==============================  ===========
+Setup at SS, func and shift     +25.8 and +301.9 ps             met
+Hold at SS, TT and FF           +18.3, +12.1 and +6.6 ps        3 ps (goal)
+Static IR drop, VSS and VDD     1.07% and 1.00%                 2%
+Power on the workload, TT       87.3 mW (leakage 1.45 mW)       recorded
+Clock insertion, SS             302.1 ps                        380 ps
+==============================  ==============================  ===========
+
+Release 1.1's power was 81.0 mW at 677.9 ps (run R13), so the grade draws
+7.9% more at 8.5% more clock, close to the clock ratio. Its leakage at TT
+is nearly that of 1.1 (1.45 against 1.45 mW), since the grade moved 5% of
+the cells from RVT to LVT and added none in SLVT.
+

@@ -1,4 +1,18 @@
 name,figure,value
+pqs-1600-final,bench_block_cycles,2179
+pqs-1600-final,cell_area_um2,16745.2
+pqs-1600-final,core_area_um2,56003.5
+pqs-1600-final,die_area_um2,57034.8
+pqs-1600-final,excepted_endpoints,32
+pqs-1600-final,exceptions,6
+pqs-1600-final,hold_slack_ns,0.006578
+pqs-1600-final,max_delays_ns,1.875
+pqs-1600-final,period_ns,0.625
+pqs-1600-final,power_mw,87.349
+pqs-1600-final,setup_slack_ns,0.025818
+pqs-1600-final,synth_cells,83574
+pqs-1600-final,timed_endpoints,108154
+pqs-1600-final,wire_length_um,846201
 pqs-broadcast,bench_block_cycles,2179
 pqs-broadcast,cell_area_um2,16965
 pqs-broadcast,core_area_um2,56003.5
