@@ -187,3 +187,12 @@ Release 1.1's power was 81.0 mW at 677.9 ps (run R13), so the grade draws
 is nearly that of 1.1 (1.45 against 1.45 mW), since the grade moved 5% of
 the cells from RVT to LVT and added none in SLVT.
 
+``make grade-scripts`` then ran every own script on the same layout and
+R14's extraction, each with its bad input, and ended with status 0 after
+3,755 s: the floorplan and target checks (61.80%, no SLVT cell), clock
+insertion (302.1 ps at SS, 187.1 ps at FF), the scan shift through all 16
+chains, flat timing of two abutted instances (+191.4 ps setup, +85.1 ps
+hold, 3 cycles), the hand-off views named ``pqs_1600`` and read back, the
+hand-off SDCs (within 0.08 ps), model agreement, context agreement (every
+arc within 8.1 ps, the chain within 1.5 ps), the pin table and the spare
+reach (14.2 um).
