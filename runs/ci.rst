@@ -79,8 +79,8 @@ flow). Since commit eb44b6e the grade's pin stage copies the pins of
 release 1.0's rebuilt pin stage, so ``.ci/run`` now runs synthesis and
 release 1.0's stages up to the pins (``base-pins``) ahead of the three
 chains. That order has not been run end to end.
-The lock check reads ``../shared/lock``, which a clone does not have, so
-every configuration reported it as N/A.
+In the trial's clone the lock check had no locked files to compare with,
+so every configuration reported it as N/A.
 
 Where the time goes
 -------------------
