@@ -196,3 +196,9 @@ hold, 3 cycles), the hand-off views named ``pqs_1600`` and read back, the
 hand-off SDCs (within 0.08 ps), model agreement, context agreement (every
 arc within 8.1 ps, the chain within 1.5 ps), the pin table and the spare
 reach (14.2 um).
+
+A CI run on a fresh clone of commit 7ea0d2f, with an empty build folder,
+rebuilt the grade's netlist, placed DEF and routed DEF byte for byte equal
+to run F5's (``6_place.def`` md5 2fccc733..., ``9_route.def`` md5
+9e188f11...), and release 1.0's base to run R11's checksum. The repair and
+fill stages were not part of that run.
