@@ -27,8 +27,43 @@ summary (``build/ci/summary.txt``) lists each step's start and wall time,
 and the machine's memory and load are sampled every 15 s into
 ``build/ci/memory.log``.
 
-Trial run
----------
+Second trial
+------------
+
+``.ci/run`` of commit 7ea0d2f was run end to end on a fresh clone with an
+empty ``HOME`` and an empty build folder, with no other job of the project
+running beside it. All 17 steps passed in 2,227 s (37.1 minutes), and the
+machine's peak memory in use was 19 GB:
+
+=======================  ==========  ========
+Step                     Start (s)   Wall (s)
+=======================  ==========  ========
+install                  0           4
+synth                    4           14
+base-pins                18          13
+grade-src                31          0
+grade-inputs             31          16
+eco-inputs               31          17
+base-check               31          697
+signoff-pqs              31          856
+grade-place              47          182
+signoff-pqs-1600         47          1,288
+quick                    48          143
+signoff-pqs-broadcast    48          1,128
+grade-floorplan-check    229         8
+grade-early              229         639
+grade-route              229         346
+grade-routed             575         1,652
+grade-equiv              575         49
+=======================  ==========  ========
+
+The grade's routed checks (routing 1,647 s, macros 1,306 s, slack 1,166 s)
+still set the wall time, 7 minutes over the aim. The clone's grade netlist
+and its placed and routed DEFs were byte for byte those of the working
+build's run F5, and ``base-check`` reproduced run R11's checksum.
+
+First trial
+-----------
 
 The run was made once, end to end, on a fresh clone of commit 29f5b76.
 The working tree's changes to ``.ci/run``, the Makefile's ``test`` target,
