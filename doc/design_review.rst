@@ -393,9 +393,9 @@ built beside the two earlier releases.
        files stay as they are.
      - Sign-off's sdc and slack of ``pqs-1600`` at 625.0 ps; flat chain at
        625.0 ps; base checksum equal to R11's
-     - passed, run R14 (sdc and slack at 625.0 ps;
-       flat chain +191.4 ps setup, +85.1 ps hold, 3 cycles); base checksum
-       equal to R11's in the working build, not yet in a release run
+     - passed, release run R15 (sdc and slack at
+       625.0 ps with the release bars; flat chain +191.4 ps setup, +85.1 ps
+       hold, 3 cycles; base checksum equal to R11's)
    * - G2
      - The outline leaves about 380 um2 of cell area (62.24% of a 50,008
        um2 L core against the check's 63.0%), and the plan sized cells
@@ -406,8 +406,8 @@ built beside the two earlier releases.
        spares; only endpoints under the hold margin are padded.
      - Utilization check on the grade's layout; cell area per step in the
        1.6 GHz grade record
-     - passed, run F5 (61.80%, ``make
-       target-check``)
+     - passed, run F5 and release run R15 (61.80%,
+       ``make target-check``)
    * - G3
      - Both grades' views were named ``pqs`` with port arcs only. A 1.6 GHz
        column built from 1.1's views passes the chain crossing while the
@@ -419,9 +419,9 @@ built beside the two earlier releases.
        the grades.
      - Hand-off views of the grade read back: names and the minimum period
        in each Liberty
-     - passed, run R14's views (``make view-names``:
-       15 views carry ``pqs_1600``, ``min_period`` 625.0 ps at SS, TT and
-       FF; 9 bad copies refused)
+     - passed, the views of runs R14 and R15 (``make
+       view-names``: 15 views carry ``pqs_1600``, ``min_period`` 625.0 ps
+       at SS, TT and FF; 9 bad copies refused)
    * - G4
      - The new locked limits make a checkout of 17665f2 or 87299a2 fail the
        lock check, so a release can no longer be rebuilt from its own
@@ -431,9 +431,9 @@ built beside the two earlier releases.
        release run rebuilds 1.0's base and 1.1's layout to their
        checksums, then signs off the grade.
      - Release run of 1.2: both checksums equal, grade ``SIGNOFF PASS``
-     - open: both checksums reproduced in the working
-       build (``make base-check``, ``make eco-check``); the release run of
-       1.2 has not been made
+     - passed, release run R15 at commit c9ff831 from a
+       clean checkout: 1.0's final DEF equal to R11's checksum, 1.1's to
+       R13's, and ``SIGNOFF PASS`` on ``pqs-1600`` with the release bars
    * - G5
      - Spares cannot be held within 15 um of a placed spare on 1.1's 20 um
        grid: a cell 14.8 um from a grid point whose group was legalized
@@ -442,6 +442,6 @@ built beside the two earlier releases.
      - Reach measured from the placed spares; a group added wherever a cell
        lies beyond 15 um; a 16 um grid.
      - The grade's spare reach from placed cells, at most 15 um
-     - passed, run F5 (14.2 um at most, ``make
-       spare-reach``)
+     - passed, run F5 and release run R15 (14.2 um at
+       most, ``make spare-reach``)
 

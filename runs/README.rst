@@ -47,6 +47,7 @@ F3     4      25,941     final, 625 ps      +13.7       0           +3.3       1
 F4     4      25,941     final, 625 ps      +14.7 (e)   0           +5.2 (e)   1         0      218.0 x 261.6, 62.0%
 F5     4      25,941     final, 625 ps      +25.8 (e)   0           +6.6 (e)   4         0      218.0 x 261.6, 61.8%
 R14    4      25,941     grade, sign-off    +25.8 (s)   0           +6.6 (s)   4         0      218.0 x 261.6, 61.8%
+R15    4      25,941     release 1.2        +25.8 (s)   0           +6.6 (s)   4         0      218.0 x 261.6, 61.8%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
 (s) Sign-off's figure. (e) The grade's repair report, in sign-off's timing
@@ -55,7 +56,9 @@ at SS and FF before fill. The flow's report read +21.8 and +5.8 ps on R10, and
 
 Run R12 is release 1.1's ECO on the base that release 1.0's flow rebuilt
 from the checkout, equal to R11's final DEF, and run R13 is its release run
-from a clean checkout, with the same layout. Their overflow is not
+from a clean checkout, with the same layout. Run R15 is release 1.2's release run
+from a clean checkout: it rebuilt R11's and R13's layouts and run F5's grade
+layout byte for byte, and signed off the grade with the release bars. Their overflow is not
 measured, since the ECO routes only the touched nets incrementally.
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
@@ -80,7 +83,7 @@ Records
   sign-off, and the views compared with the block in context.
 * Mutants (run R8): every survivor of the mutants check.
 * CI (commit d9142bc): the end-to-end CI run and where its time goes.
-* Release runs (R10, R11, R13): the clean-checkout release runs.
+* Release runs (R10, R11, R13, R15): the clean-checkout release runs.
 * Release 1.1 ECO (run R12): the netlist patch, the spare grid, the hold
   repair in sign-off's timing, the frozen figures and the ECO report
   against sign-off, and why its setup at TT and FF read worse.

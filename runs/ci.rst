@@ -62,6 +62,13 @@ still set the wall time, 7 minutes over the aim. The clone's grade netlist
 and its placed and routed DEFs were byte for byte those of the working
 build's run F5, and ``base-check`` reproduced run R11's checksum.
 
+Landing of c9ff831
+------------------
+
+CI's own run of ``.ci/run`` on the landing of commit c9ff831 (the same
+``.ci/run`` as 7ea0d2f) passed in 2,060 s (34.3 minutes), as the landing's
+report gives it. Its step times and memory samples are not on record.
+
 First trial
 -----------
 

@@ -202,3 +202,17 @@ rebuilt the grade's netlist, placed DEF and routed DEF byte for byte equal
 to run F5's (``6_place.def`` md5 2fccc733..., ``9_route.def`` md5
 9e188f11...), and release 1.0's base to run R11's checksum. The repair and
 fill stages were not part of that run.
+
+Release run R15
+---------------
+
+Release run R15 (``make release`` on a clean clone of commit c9ff831,
+``runs/release.rst``) rebuilt the grade's netlist and every stage to the
+final DEF byte for byte equal to run F5's (``12_final.def`` md5
+0d2225981484f6887f7d3d08b89f3f39), after rebuilding release 1.0's base and
+release 1.1's layout to their checksums. Sign-off with the release bars
+ended ``SIGNOFF PASS pqs-1600-final: 31 passed; not applicable: antenna,
+rebuilt, levels``, with the figures of run R14 above, but for branch
+coverage: 99.5% by the design's own bench alone, which is what counts at a
+release. Every own script and ``make grade-agreement`` passed again with
+the figures above.

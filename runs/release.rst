@@ -9,9 +9,12 @@ one of the project's own sign-off scripts with its bad input and the
 hand-off views. For release 1.1 (run R13) it rebuilds that base, checks its
 final DEF against R11's checksum, applies the ECO and runs
 ``signoff/pqs-broadcast.toml`` with the release bars and every own script
-on the 1.1 layout. It is ``make signoff`` held to the release bars. The
-record of figures is renewed by a run with ``--record``, since a release
-cannot write it.
+on the 1.1 layout. For release 1.2 (run R15) it rebuilds that base and
+release 1.1's layout, checks each against its checksum, lays out the
+1.6 GHz grade and runs ``signoff/pqs-1600.toml`` with the release bars,
+the grade's hand-off views and every own script on the grade. It is
+``make signoff`` held to the release bars. The record of figures is
+renewed by a run with ``--record``, since a release cannot write it.
 
 Run R10
 -------
@@ -319,3 +322,107 @@ case                        within 1.15 ps
 eco-agreement, its case     pass: setup SS and hold SS, TT, FF within 0.35 ps
 worst-endpoints, pin-table  written; 258 pin pairs line up
 ==========================  ====================================================
+
+Run R15, release 1.2
+--------------------
+
+Commit c9ff831, ``make release`` with ``SIGNOFF_JOBS=6`` on a clean clone
+with an empty build folder (``build/`` a link to an empty folder under
+``/var/cache``), started at 21:39 on 2026-12-25 and ended with status 0 at
+01:10 (12,664 s, 3 h 31 min). The machine had at most 26.0 GB of memory in
+use, sampled every 20 s, and no other job of the project ran beside it.
+
+=============================================  ==========  =====================
+Part                                           Ended       Output
+=============================================  ==========  =====================
+Release 1.0's synthesis                        21:39       ``build/synth/pqs.v``
+Release 1.0's layout to the final DEF          21:46       base check passed
+Release 1.1's sources, synthesis and ECO       22:01       ECO check passed
+The grade's sources and synthesis              22:03
+The grade's layout to the final DEF and GDS    22:25
+The grade's sign-off with the release bars     00:07       ``SIGNOFF PASS``
+Own scripts, hand-off views, grade-agreement   01:10       every one passed
+=============================================  ==========  =====================
+
+Both checksums held:
+
+.. code-block:: text
+
+   build/layout/11_final.def: OK
+   build/eco/base_case/11_final.def: FAILED
+   base-check-case: the changed DEF was refused, as it must be
+   build/eco/layout/14_final.def: OK
+   build/eco/eco_case/14_final.def: FAILED
+   eco-check-case: the changed DEF was refused, as it must be
+
+The first line compares release 1.0's rebuilt final DEF with R11's checksum
+(40cae87f4a3dcd07f12ded5f7ffdd867), the fourth release 1.1's with R13's
+(b2c02a0d042498c9eae696c464949eec); the other lines are each check's bad
+input. The grade's netlist and its placed, routed and final DEFs were byte
+for byte those of runs F5 and R14 in the working build (md5 of
+``6_place.def`` 2fccc733b8e63feee043bfb8cf7fcb8c, ``9_route.def``
+9e188f112bb91e9c5b1f6450566174e3, ``12_final.def``
+0d2225981484f6887f7d3d08b89f3f39).
+
+Sign-off of the grade with the release bars (``signoff`` 1.6d), its
+summary lines:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 513 s
+   PASS  slack        36 of 36 items passed, 866 s
+   PASS  coverage     3 of 3 items passed, 2116 s
+   PASS  routing      6 of 6 items passed, 3386 s
+   PASS  drc          3 of 3 items passed, 5180 s
+   PASS  mutants      2 of 2 items passed, 5316 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 678 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_block_cycles=2179 synth_cells=83574 die_area_um2=57035 ... power_mw=87.349
+     period_ns=0.625 setup_slack_ns=0.025818 hold_slack_ns=0.006578 ...
+   SIGNOFF PASS pqs-1600-final: 31 passed; not applicable: antenna, rebuilt, levels
+
+Sign-off's figures of R15, from its report: setup at SS +25.8 ps (func) and
++301.9 ps (shift); hold +18.3, +12.1 and +6.6 ps at SS, TT and FF, so the
+goal of at least 3 ps is met; frozen: pins, pin order and outline equal to
+those of release 1.0's rebuilt final DEF; block time 2,179 cycles; die
+57,034.8 um2; 83,574 synthesized and 98,602 placed cells; IR drop 1.07%;
+power 87.3 mW at TT, 1.45 mW of it leakage; coverage 100% of lines and
+99.5% of branches (410 of 412; two branches of ``pqs_survivor``), since at
+a release only the design's own bench counts, where run R14 without the
+release bars also counted the extra bench and read 100%; mutants 90% and
+85%; 7 of 7 faults caught; no DRC, LVS or router violation. The record
+check compared the figures with the ``pqs-1600-final`` rows that run R14
+wrote to ``runs/signoff.csv``.
+
+Every own script then passed on R15's grade layout, each with its bad
+input where it has one:
+
+==========================  ====================================================
+Script                      Result on R15
+==========================  ====================================================
+layout-check                pass (floorplan and scan targets)
+target-check                pass: SLVT 0 of 98,602 cells, LVT 20.5%,
+                            utilization 61.80%
+clock-insertion             pass: 302.1 ps at SS, 187.1 ps at FF, every sink
+scan-sim, scan-sim-case     pass: 16 chains at 5 ns; both broken netlists
+                            failed, as they must
+flat-timing, its case       pass: +191.4 ps setup at SS and +85.1 ps hold at
+                            FF on the chain data, 3 cycles in both
+                            instances; the bad inputs failed
+handoff, view-names         pass: 15 views named ``pqs_1600``, min_period
+                            625.0 ps at SS, TT and FF; both cases failed, as
+                            they must
+handoff-sdc-check, case     pass: within 0.08 ps at every mode and corner;
+                            the shifted delay was found
+model-agreement, its case   pass
+context-agreement, its      pass: worst 8.08 ps (``result_data[35]`` at TT,
+case                        tables' high end), chain within 1.48 ps
+spare-reach                 pass: 13.6 um to any spare, 14.2 um to an
+                            inverter, 0 cells over 15 um
+pin-table, worst-endpoints  written; 258 pin pairs line up
+grade-agreement             pass: the repair report within 0.10 ps of
+                            sign-off at every mode and corner
+==========================  ====================================================
+
+R15 is release 1.2's release run.
