@@ -6,7 +6,7 @@ SHELL := bash
 
 include tools/tools.mk
 -include flow/layout.mk
-include scripts/checks.mk scripts/flat.mk scripts/spares.mk flow/handoff.mk eco/eco.mk grade/grade.mk
+include scripts/checks.mk scripts/flat.mk scripts/spares.mk flow/handoff.mk eco/eco.mk grade/grade.mk compact/compact.mk
 
 LAYOUT_DIR ?= build/layout
 SIGNOFF_JOBS ?= 4
