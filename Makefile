@@ -4,9 +4,9 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := synth
 
-include tools/tools.mk
+include tools/tools.mk tools/compact.mk
 -include flow/layout.mk
-include scripts/checks.mk scripts/flat.mk scripts/spares.mk flow/handoff.mk eco/eco.mk grade/grade.mk compact/compact.mk
+include scripts/checks.mk scripts/flat.mk scripts/spares.mk flow/handoff.mk eco/eco.mk grade/grade.mk compact/compact.mk compact/scripts.mk compact/bench.mk
 
 LAYOUT_DIR ?= build/layout
 SIGNOFF_JOBS ?= 4
@@ -38,17 +38,24 @@ ECO_QUICK_CHECKS := eco-model-test eco-column-bench eco-column-bench-case eco-ag
 GRADE_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 GRADE_QUICK_CHECKS := grade-bench spare-reach-case
 
+# The compact derivative's sources
+COMPACT_TEST_CHECKS ?= lock,design,bench,mutants,coverage
+COMPACT_QUICK_CHECKS := compact-bench compact-column-bench compact-bound-checks compact-bound-checks-case \
+  compact-table-bench compact-fault-cases compact-reset-load-bench-case
+
 # The quick checks, then sign-off on each configuration in a folder of its
 # own. CI runs the parts side by side: TEST_CONFIGS= for the quick checks
 # alone, and TEST_QUICK= TEST_CONFIGS=NAME for one configuration.
-TEST_QUICK ?= $(QUICK_CHECKS) $(ECO_QUICK_CHECKS) $(GRADE_QUICK_CHECKS)
-TEST_CONFIGS ?= pqs pqs-broadcast pqs-1600
+TEST_QUICK ?= $(QUICK_CHECKS) $(ECO_QUICK_CHECKS) $(GRADE_QUICK_CHECKS) $(COMPACT_QUICK_CHECKS)
+TEST_CONFIGS ?= pqs pqs-broadcast pqs-1600 pqs-compact
 TEST_OUT ?= build/signoff/test
 TEST_CHECKS_pqs = $(TEST_CHECKS)
 TEST_CHECKS_pqs-broadcast = $(ECO_TEST_CHECKS)
 TEST_CHECKS_pqs-1600 = $(GRADE_TEST_CHECKS)
+TEST_CHECKS_pqs-compact = $(COMPACT_TEST_CHECKS)
 TEST_INPUTS_pqs-broadcast = eco-inputs
 TEST_INPUTS_pqs-1600 = grade-inputs
+TEST_INPUTS_pqs-compact = compact-inputs
 
 test: $(TEST_QUICK) $(foreach config,$(TEST_CONFIGS),$(TEST_INPUTS_$(config)))
 	status=0; \
@@ -79,11 +86,38 @@ SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_RUN := $(SIGNOFF) run signoff/pqs-broadcast.toml -j $(SIGNOFF_JOBS)
 GRADE_SIGNOFF_RUN := $(SIGNOFF) run signoff/pqs-1600.toml -j $(SIGNOFF_JOBS)
 
-# Whole sign-off of release 1.2: rebuild release 1.0's base and release
-# 1.1's layout and check each against its checksum, then lay out the 1.6 GHz
-# grade and run sign-off, the hand-off views and the project's own sign-off
-# scripts on it; every part runs, and any failure fails the target
+# Whole sign-off of release 1.3: rebuild release 1.0's base, release 1.1's
+# layout and the 1.6 GHz grade's layout and check each against its
+# checksum, while the compact derivative is laid out beside them; then run
+# sign-off, the hand-off views and the project's own sign-off scripts on the
+# derivative. Every part runs, and any failure fails the target.
+RELEASE_LOG_DIR := build/release
+
 signoff:
+	@mkdir -p $(RELEASE_LOG_DIR)
+	status=0; \
+	{ chain=0; \
+	  $(MAKE) base-check base-check-case || chain=1; \
+	  $(MAKE) eco-inputs eco-layout || chain=1; \
+	  $(MAKE) eco-check eco-check-case || chain=1; \
+	  $(MAKE) grade-inputs grade-layout || chain=1; \
+	  $(MAKE) grade-route-check grade-check grade-check-case || chain=1; \
+	  exit $$chain; } > $(RELEASE_LOG_DIR)/checksums.log 2>&1 & \
+	checksums=$$!; \
+	$(MAKE) compact-inputs compact-layout || status=1; \
+	wait $$checksums || status=1; \
+	grep -h '^\(build/.*: OK\|.*-case: \)' $(RELEASE_LOG_DIR)/checksums.log || true; \
+	[ $$status = 0 ] || { echo "signoff: a layout or checksum failed (see $(RELEASE_LOG_DIR)/checksums.log)"; exit 1; }; \
+	$(COMPACT_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=1; \
+	$(MAKE) compact-scripts compact-agreement || status=1; \
+	exit $$status
+
+# The same, held to the release bars
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# Whole sign-off of release 1.2, as it was signed off
+signoff-1.2:
 	status=0; \
 	$(MAKE) base-check base-check-case || status=1; \
 	$(MAKE) eco-inputs eco-layout || status=1; \
@@ -93,9 +127,8 @@ signoff:
 	$(MAKE) grade-scripts grade-agreement || status=1; \
 	exit $$status
 
-# The same, held to the release bars
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+release-1.2:
+	$(MAKE) signoff-1.2 SIGNOFF_FLAGS=--release
 
 # Whole sign-off of release 1.1, as it was signed off
 signoff-1.1:
@@ -120,12 +153,16 @@ release-base:
 	$(MAKE) signoff-base SIGNOFF_FLAGS=--release
 
 # Renew the record of sign-off's main figures from the checks that make
-# them, on the grade's layout as it stands, on the 1.1 layout, or on the
-# base. A release compares with the record and cannot write it.
+# them, on the derivative's layout as it stands, on the grade's, on the 1.1
+# layout, or on the base. A release compares with the record and cannot
+# write it.
 RECORD_CHECKS := bench,size,placement,routing,slack,sdc,exceptions,power
 
 record:
-	$(GRADE_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
+	$(COMPACT_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
+
+record-1.2:
+	$(GRADE_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record-1.2
 
 record-1.1:
 	$(ECO_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record-1.1
@@ -138,4 +175,4 @@ ci:
 	bash .ci/run
 
 .PHONY: synth bench test model-test early bumps signoff release signoff-1.1 release-1.1 signoff-base release-base \
-  record record-1.1 record-base ci
+  record record-1.2 record-1.1 record-base ci signoff-1.2 release-1.2

@@ -39,8 +39,8 @@ $(COMPACT_DIR)/rtl.md5: $(COMPACT_SRC)/design.json
 	md5sum $(COMPACT_RTL_FILES) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(COMPACT_DIR)/synth/pqs.v: $(COMPACT_DIR)/rtl.md5 $(COMPACT_SDC_FUNC) tools/synth.tcl
-	$(call synthesize,$(COMPACT_DIR)/synth,,$(COMPACT_RTL_FILES),$(COMPACT_SDC_FUNC),$(COMPACT_SYNTH_VT))
+$(COMPACT_DIR)/synth/pqs.v: $(COMPACT_DIR)/rtl.md5 $(COMPACT_SDC_FUNC) tools/synth.tcl tools/synth_compact.tcl
+	$(call compact_synthesize,$(COMPACT_DIR)/synth,,$(COMPACT_RTL_FILES),$(COMPACT_SDC_FUNC),$(COMPACT_SYNTH_VT))
 
 compact-synth: $(COMPACT_DIR)/synth/pqs.v
 

@@ -99,6 +99,25 @@ name = "codebook_not_held"
 patch = "build/compact/faults/fault_codebook_not_held.patch"
 fails = "bench:run/test=codebook_order"
 
+# Planted failures of the derivative's load path: table 0 loaded while the
+# previous batch's last unit still waits in the load bank, a row loaded into
+# the wrong row group, and a table loaded only after the unit before ends
+[[fault]]
+name = "table_zero_early"
+patch = "build/compact/faults/compact_fault_table_zero_early.patch"
+fails = "bench:run/test=backlog"
+
+[[fault]]
+name = "wrong_row_group"
+patch = "build/compact/faults/compact_fault_wrong_row_group.patch"
+fails = "bench:run/test=basic"
+
+# The workload's upper bound on the block time
+[[fault]]
+name = "late_table_load"
+patch = "build/compact/faults/compact_fault_late_table_load.patch"
+fails = "bench:run/test=workload"
+
 # Power on the workload
 [power]
 workload = "test=workload"
