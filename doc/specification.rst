@@ -652,6 +652,93 @@ the builder's output register, and the code path runs from the notch edge
 through the code port's beat register and each lane's row slot to the lane
 buffers.
 
+Compact derivative: one LUT store
+---------------------------------
+
+The compact derivative (``pqs-compact``) keeps the 16 tables of a batch in
+one ``fakeram7_256x256`` behind the wrapper ``pqs_sram_256x256``, in place of
+the four 64x256 stores. The store holds exactly one batch, so the build and
+release rules of the Data flow section are unchanged.
+
+==================  ======================  =====  ============  ===================================
+Instance            Macro                   Count  Size (um)     Contents
+==================  ======================  =====  ============  ===================================
+LUT store           ``fakeram7_256x256``    1      33.25 x 84.0  row ``16q + 4k + j``: subspaces
+                                                                 ``8k+2j`` and ``8k+2j+1`` of query
+                                                                 ``q``
+==================  ======================  =====  ============  ===================================
+
+Subspace ``8k+2j`` is in bits 127:0 of the row and ``8k+2j+1`` in bits
+255:128, with the entry of centroid ``c`` in bits ``8c+7:8c`` of the
+subspace's 128 bits, as in the base design.
+
+Writes
+~~~~~~
+
+The builder completes one row every 16 cycles (two entries a cycle) and
+writes it in the next cycle, query by query, so table ``q`` fills rows
+``16q`` to ``16q + 15``. The row is registered once in the builder on its
+way to the store. The store is idle in the other 15 cycles of every 16.
+
+Table loads
+~~~~~~~~~~~
+
+A query's table moves into the load bank one store row a cycle, row
+``16q + 4k + j`` into row group ``j`` of quarter ``k``, so a load reads 16
+rows. The store's read data is registered beside the macro, because its read
+takes about 240 ps at SS with the 10% derate, and the 256-bit bus then has a
+whole cycle to the farthest quarter. A row reaches its load-bank group at the
+third edge after the controller issues its read.
+
+A read and a write of the store never share a cycle. The builder tells the
+controller one cycle ahead of each row write, and the controller leaves that
+cycle out of a load. The builder writes at most one row in 16 cycles, so a
+load during a build takes at most 18 cycles.
+
+Every other table loads during the scan of the unit before it, starting
+once that unit's first row has copied its own table into the active bank. The next unit may issue its first row in the
+cycle after its load's last read, 19 cycles after the previous unit's first
+read at the earliest. The shortest unit takes 128 cycles, so a load never
+delays a scan, in 4-query batches too.
+
+Table 0 of a batch must be in the load bank when the batch's first scan may
+start, as in the base design, so it loads during the build, between the
+builder's row writes. Its load starts only when all of the following hold:
+
+- table 0 is complete, from the builder's metadata for query 0 on,
+- no unit waits in the load bank with its table, and
+- the unit being scanned, if any, has copied its table into the active bank.
+
+The last two conditions protect the previous batch's last unit. The next
+build may start while that unit still waits in the load bank. With tied sums
+(every code of a query at the same distance) unit 14 of a 16-query block
+inserts all 512 candidates and lasts about 512 cycles. In the testbench's
+backlog run the build started about 150 cycles into it and table 0 was
+complete about 425 cycles into it (run record One LUT store: RTL, cycle figures and first synthesis), so a load at
+that point would overwrite the table of unit 15, which would then be scanned
+with the next batch's table 0. When table 0 is not yet loaded at the
+end of the build, it loads after the batch's first unit is defined, like any
+other table.
+
+Two assertions in ``pqs_ctrl`` hold this schedule. During a build only table
+0 is read (``load_in_order``), and no load starts while a unit waits in the
+load bank or the current unit has not taken its table (``load_bank_free``).
+``pqs_lut_store`` asserts that a read and a write never share a cycle
+(``no_read_with_write``).
+
+Clock gates and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The store has one gate, enabled for a table write or read, and its read
+register has one, enabled in the cycle after a read. At 4 lanes the
+derivative has 38 gates.
+
+During a scan the store is clocked 16 cycles in 136, the same edges a query
+as the four stores at 4 cycles each, so its Liberty power is again about
+0.5 mW. The locked limits count the store at 4.8 mW for the IR-drop
+analysis, the sum of the four stores' figures in the requirements. These
+figures are estimates from a typical view.
+
 Verification
 ------------
 

@@ -483,6 +483,123 @@ Gate                                   Enabled when                     Clocks
                                        is in the build pipeline         reset
 =====================================  ===============================  ================================
 
+Compact derivative
+------------------
+
+The compact derivative (``pqs-compact``) differs from the units above only in
+its LUT store, its load of the load bank and the controller's load schedule.
+The specification's section Compact derivative: one LUT store gives the
+schedule.
+
+Builder and LUT store
+~~~~~~~~~~~~~~~~~~~~~
+
+In the compact derivative the builder's write port addresses the one store.
+
+.. code-block:: systemverilog
+
+   module pqs_lut_builder (
+     // ports up to codebook_read_data as in the base design
+     output logic          lut_write_next,       // lut_write_valid rises at the next edge
+     output logic          lut_write_valid,
+     output logic [7:0]    lut_write_row,        // 16q + 4k + j
+     output logic [255:0]  lut_write_data,       // subspace 8k+2j in 127:0, 8k+2j+1 in 255:128
+     // meta_* and build_allowed as in the base design
+   );
+
+   module pqs_lut_store (
+     input  logic         clk,
+     input  logic         reset,
+     input  logic         scan_en,
+     input  logic         write_valid,
+     input  logic [7:0]   write_row,
+     input  logic [255:0] write_data,
+     input  logic         read_valid,     // never with write_valid
+     input  logic [7:0]   read_row,
+     output logic [255:0] read_data       // register beside the store
+   );
+
+Unlike the other SRAM-backed units, ``pqs_lut_store`` registers its read
+data. ``read_data`` is valid from the second edge after ``read_valid`` and
+holds until the next read's data replaces it.
+
+Table load
+~~~~~~~~~~
+
+A table load reads one store row a cycle. The table counts edges from the
+edge ``L`` at which the controller registers a read.
+
+====  ==========================================================================
+Edge  Register loaded
+====  ==========================================================================
+L     ``table_load_valid`` and ``table_load_row`` in ``pqs_ctrl``
+L+1   the store takes the address, and the bank's copy of the load controls
+L+2   the read register beside the store, and the quarter's ``load_valid_q``
+L+3   load bank of group ``j`` in quarter ``k`` (row ``16q + 4k + j``)
+====  ==========================================================================
+
+The controller starts the load of the next unit's table only after the
+current unit's first row has committed, so the active bank has copied the
+load bank before any load-bank flop changes. The next unit may issue its
+first row in the cycle after its load's last read. ``table_load_valid`` is
+low in a cycle in which ``table_write_next`` was high one cycle before, and
+the load resumes with the same row in the next cycle.
+
+.. code-block:: systemverilog
+
+   module pqs_lut_bank #(
+     parameter int LANES = 8
+   ) (
+     input  logic                        clk,
+     input  logic                        reset,
+     input  logic                        scan_en,
+     input  logic                        load_valid,    // a LUT store read this cycle
+     input  logic [3:0]                  load_row,      // 4k + j of row 16q + 4k + j
+     input  logic [255:0]                load_data,     // the store's read register
+     // lookup_valid, lookup_first, code and partial_sum as in the base design
+   );
+
+``pqs_lut_quarter`` is unchanged. The bank delays ``load_valid`` and
+``load_row`` by one register, then drives quarter ``k``'s ``load_valid`` only
+for rows ``4k`` to ``4k + 3`` and its ``load_group`` from ``j``. Every quarter
+receives the same 256 bits. Slice ``i`` of quarter ``k`` holds subspace
+``8k + i``, loaded by group ``i / 2`` from bits ``128 (i mod 2) + 127`` to
+``128 (i mod 2)`` of the row.
+
+Controller
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module pqs_ctrl #(
+     parameter int LANES = 8
+   ) (
+     // ports up to build_allowed as in the base design
+     input  logic                  table_write_next, // the builder's lut_write_next
+     output logic                  table_load_valid, // LUT store read
+     output logic [7:0]            table_load_row,   // 16q + 4k + j
+     // the other ports as in the base design
+   );
+
+Table 0 of the batch being built loads during the build once the builder's
+metadata for query 0 has arrived, no unit waits in the load bank and the
+current unit, if any, has taken its table. A unit defined later for that
+batch's first block then finds its table loaded.
+
+Clock gates
+~~~~~~~~~~~
+
+=====================================  ===============================  ================================
+Gate                                   Enabled when                     Clocks
+=====================================  ===============================  ================================
+``pqs_lut_store.u_gate``               a write or read of the store     the LUT store SRAM
+``pqs_lut_store.u_data_gate``          ``read_q``, the cycle after a    the 256-bit read register
+                                       read
+=====================================  ===============================  ================================
+
+These two replace the four ``pqs_lut_store.u_gate`` of the base design, so the
+derivative has 38 gates at 4 lanes.
+
 Checks
 ------
 
