@@ -59,3 +59,6 @@ $(COMPACT_DIR)/faults/%.patch: tests/cases/%.patch
 compact-inputs: $(COMPACT_SRC)/design.json $(COMPACT_DIR)/synth/pqs.v $(COMPACT_FAULTS)
 
 .PHONY: compact-inputs
+
+# Layout
+include compact/layout.mk
