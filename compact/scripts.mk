@@ -12,7 +12,8 @@ COMPACT_SCRIPT_VARS = $(COMPACT_LAYOUT_VARS) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) 
   FINAL_GDS=$(abspath $(CL)/12_final.gds) FINAL_LEF=$(abspath $(CL)/$(TOP).lef) \
   MODEL_SDC=constraints/pqs_compact_model.sdc FLAT_SDC=constraints/pqs_compact_column_flat.sdc \
   FLAT_BLOCK_SDC=$(COMPACT_SDC_FUNC) CONTEXT_LIMITS=signoff/pqs-compact.limits.toml \
-  SPARE_DEF=$(CL)/12_final.def SPARE_LIMIT=$(GRADE_SPARE_REACH) HANDOFF_NAME=$(COMPACT_NAME)
+  SPARE_DEF=$(CL)/12_final.def SPARE_LIMIT=$(GRADE_SPARE_REACH) HANDOFF_NAME=$(COMPACT_NAME) \
+  SCAN_MODELS="tb/pqs_tb_cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(COMPACT_MODELS)"
 COMPACT_SCRIPTS = $(filter-out layout-check,$(SIGNOFF_SCRIPTS)) spare-reach
 
 compact-scripts:

@@ -372,6 +372,153 @@ blockages, every pin's edge and the chain pins' shared x within the west
 ``scan_en`` tree, and signal layers up to M7. ``make layout-check-case``
 shows it refusing a hand-written bad layout.
 
+Compact derivative
+------------------
+
+The compact derivative (``pqs-compact``) keeps the L, its shares and
+1.0's bands, and replaces the four LUT stores of the north row by one
+256x256 store (33.25 x 84.0 um, pins on M4 along one 84 um edge). You
+build its layout with ``make compact-layout`` and check the placed layout
+with ``make compact-layout-check``. The stages write to
+``build/compact/layout``, and ``make compact-stage-6_place`` (or any other
+stage name) builds one stage's database. The derivative's own settings
+are in ``compact/settings.mk``; every other setting is the flow's.
+
+Outline
+~~~~~~~
+
+The outline is sized with the formula of the Outline section, from the
+derivative's first synthesis. Layout adds cells to the synthesized ones,
+and the derivative takes that growth from the 1.6 GHz grade, whose
+function and flow it shares: the grade's 13,463 um2 of synthesized cells
+became 16,958 um2 of placed cells and taps on its final layout (run F5),
+a growth of 25.97%. ``make compact-outline`` prints the derivation.
+
+==================================  =======================
+Quantity                            Value
+==================================  =======================
+synthesized cells                   13,487 um2
+cells after layout (+25.97%)        16,989 um2
+SRAMs                               10,518 um2
+core target at 62%                  44,366 um2
+die                                 205.470 x 246.780 um
+bounding box                        50,706 um2
+notch                               71.928 x 74.250 um
+L-shaped core                       44,393 um2
+utilization, sized                  61.96%
+utilization, final layout (C8)      62.64%
+==================================  =======================
+
+The width comes from the formula and is rounded up to the site. The height,
+1.2 W rounded up to the row, is 246.78 um, which is also the height floor
+of 246.7 um rounded up to the row, so the floor does not bind at this
+netlist. The box is 11.1% under 1.0's 57,035 um2 and within the die goal
+of 51,300 um2, and the column pitch is 246.78 um against 1.0's 261.63.
+
+The floor keeps the store and a lane buffer one over the other above the
+notch. Each stands in a 1.08 um halo, so with the core margin they need
+84.0 + 84.0 + 4 x 1.08 = 172.32 um, and the notch, 0.30 H rounded up to
+the row, leaves 246.78 - 74.25 = 172.53 um. Note that the notch's rounding
+takes most of the floor's spare height: 0.21 um, under one row.
+
+Bands
+~~~~~
+
+===============  ===========  ==============================================
+Band             Height (um)  Contents
+===============  ===========  ==============================================
+array band       86.3         the LUT store against the north edge, over the
+                              gap between the lane pairs, the load and
+                              active banks and the lookup slices beside it,
+                              chain stage 1 in the corridor
+lane row         84.0         the lane buffers in two mirrored pairs, 40 um
+                              channels, chain stage 2 in the corridor
+south-west part  75.3         chain stage 3 and the receive buffer, the
+                              builder, the codebooks, the top-k unit and store
+===============  ===========  ==============================================
+
+The lane row is placed as in 1.0: the channels are capped at 40 um and the
+rest of the row, 36.23 um, opens between the two pairs (x 94.53 to 130.79
+um). The store is centred over that gap, at x 96.01 um and y 161.66 um, so
+its halo (94.93 to 130.34 um) stays inside it, and its foot is 2.30 um over
+the lane row's top. The array band then has 74.95 um west of the store and
+75.13 um east, and the store's pins face the wider side: MY, pins east.
+The store's register of read data lies on the pin side, and the 256-bit
+bus reaches the far side over the store on M5 to M7, since the store's
+obstructions end at M4.
+
+The flow does not guide the LUT bank's quarters. The placer lays each
+quarter as a strip across the array band's width, over all four lanes,
+quarter 0 lowest (run C1). Guiding quarters 0 and 1 west of the store and
+2 and 3 east failed twice (runs C2 and C3): the lanes' selects then wired
+across the store's foot, and global routing overflowed or setup fell.
+
+==================  ========================  ===========================
+SRAMs               Orient, x (um)            Placement
+==================  ========================  ===========================
+LUT store           MY, 96.01                 north edge, over the gap
+                                              between the lane pairs
+lane buffers 0, 1   MY, R0; 21.06, 77.81      west pair, y 75.36
+lane buffers 2, 3   MY, R0; 130.79, 187.54    east pair over the notch
+codebooks 0, 1      MY, R0; 21.06, 48.60      south-west corner
+top-k store         R0, 115.72                against the notch's
+                                              east-facing edge
+==================  ========================  ===========================
+
+Budgets
+~~~~~~~
+
+The store's read takes about 240 ps at SS with the 10% derate, so its data
+register sits beside the store, and the 256-bit bus then has a full cycle
+to the farthest quarter. At the first placement (run C1, SS, ideal clocks)
+the read from the store's clock to that register had +367.7 ps of slack,
+the bus from the register to the farthest load-bank entry +156.9 ps, and
+the write bus into the store +158.2 ps. At global route (run C5) the bus
+had +61.4 ps and the read +299.6 ps, so no second register stage before the
+quarters was needed.
+
+Margins
+~~~~~~~
+
+The derivative repairs timing with margins of its own (``compact/settings.mk``):
+
+=============================  ==========  ==========  =========================
+Stage                          Setup (ps)  Hold (ps)   Reason
+=============================  ==========  ==========  =========================
+placement, tree, global route  20          0 (tree),   the route stage's fresh
+                                           5 (route)   global route; hold once,
+                                                       at global route
+ECO on the routed layout       0           left to     padding of near ends
+                                           the repair
+repair in sign-off's timing    0           5           every corner, misses only
+=============================  ==========  ==========  =========================
+
+Each quarter spans the lane row's width, so its load and active clock trees
+lie further apart than in 1.0's quarters, which each sat under their own
+store. The tree stage's estimate of those trees read hold about 30 ps
+better than global route did, so hold repaired at the tree was repaired
+again at global route. The route stage routes every net again from
+scratch, and on run C5 that read setup 46 ps under the incremental route
+after the repair, on a wire inside a quarter. The runs are in the compact
+derivative's run record.
+
+Check
+~~~~~
+
+``make compact-layout-check`` holds the placed layout to this plan
+(``scripts/check_compact_floorplan.py``): the outline of the settings, the
+height floor, the die goal and the notch; the sizing; the notch's rows,
+cells, grid and blockages; every pin's edge, and the chain pins' shared x
+within the west 39%; the SRAMs' count, orientation R0 or MY, the chain
+corridor free of SRAMs, halos apart and free of cells; the lane row just
+over the notch in mirrored pairs with channels up to 40 um; the store
+against the north edge, centred over the gap between the lane pairs, its
+halo in the gap and over the lane row, its pins toward the wider side; the
+codebooks and the top-k store; the 16 chains; and signal layers up to M7.
+``make compact-layout-check-case`` shows it finding each fault planted in
+a hand-written bad layout, and ``make compact-outline-case`` shows the
+outline's derivation refusing a box over the die goal.
+
 Open points
 -----------
 
