@@ -445,3 +445,102 @@ built beside the two earlier releases.
      - passed, run F5 and release run R15 (14.2 um at
        most, ``make spare-reach``)
 
+
+Release 1.3
+-----------
+
+The plan of release 1.3, a compact derivative with one 256x256 LUT store
+at 1.475 GHz in a smaller outline, was reviewed in the same way. The macro
+sums, the SRAM figures, the outline solve, the die window against the
+utilization check, the chain pin window, the row map, the 16-cycle load in
+the shortest unit, the block-time figure, the store's 4.8 mW and the read
+bus over the store were found sound. Rows H1 to H3 are the review's
+findings. Rows R1 to R3 are the findings on release 1.2 that the release
+takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - Loading the next batch's table 0 during its build, as soon as it is
+       complete, can overwrite the load bank while the previous batch's
+       last unit still waits in it. With tied sums unit 14 of a 16-query
+       block inserts all 512 candidates and lasts about 512 cycles, the
+       next build starts about 150 cycles into it and table 0 is complete
+       at about 420, so query 15 is scanned with the wrong table.
+     - high
+     - Table 0 loads between the build's row writes only when no unit
+       waits in the load bank and the current unit has taken its table;
+       the store's and the controller's assertions change together.
+     - Planted fault ``table_zero_early`` in sign-off's faults
+       (``test=backlog``); ``make compact-fault-cases`` and ``make
+       compact-backlog-bench`` with the load-bank table check;
+       ``FIGURE block_cycles`` at most 2,200
+     - passed on the derivative's sources: sign-off's faults check caught
+       ``table_zero_early`` on seed 1, its only seed for that run; the
+       results show it on 6 of seeds 1 to 20, and the controller's
+       ``load_bank_free`` assertion and the table check on all 20; block
+       time 2,179 cycles (Load path of the compact derivative record)
+   * - H2
+     - The store against the north edge needs H of at least 246.17 um, and
+       the 62% formula gives about 246.4 um, a margin under one row. The
+       lane-row fallback cannot be built.
+     - medium
+     - A height floor of 246.7 um; the store always north over the gap
+       between the lane pairs; no fallback.
+     - The outline record, the floorplan check, utilization within 62%
+       plus or minus one point, ``die_area_um2`` at most 51,300
+     - passed, runs C1 and C8: 205.470 x 246.780 um (50,706 um2), the floor
+       met, 62.64% (``make target-check``), ``make compact-layout-check``
+       passes; the notch's rounding leaves 0.21 um over the stack, under
+       one row
+   * - H3
+     - CI with only the routing and early checks on the derivative would
+       pass an illegal macro, an unconnected supply or negative slack; with
+       the whole routed group, the grade's final checksum and a fourth
+       source-check run it runs well over 37 minutes.
+     - medium
+     - The derivative gets the whole routed group, early checks, floorplan
+       check and equivalence; the grade is held in CI to its routed
+       checksum only; the time is stated against the aim.
+     - CI record with every step's wall time and the peak memory; the
+       release run's three checksums
+     - open: ``.ci/run`` is arranged so; its wall time on a fresh clone and
+       the release run are not yet on record (CI record)
+   * - R1
+     - The grade's hold repair reads the constraints with reference pins,
+       so its own timer reads output budgets up to about 23 ps optimistic
+       in hold, and a repair that sees less hold than exists can stop early
+       on a port path.
+     - medium
+     - The derivative's repair reads the constraints with the port delays
+       as numbers, the form its report and sign-off read. The grade keeps
+       its repair, so that its layout keeps its checksum.
+     - The repair's worst hold at FF before and after, against sign-off's,
+       within 1 ps (``make compact-agreement``)
+     - see the derivative's sign-off record (compact derivative run
+       record); the grade's item stays listed
+   * - R2
+     - CI took 34 to 37 minutes against its 30-minute aim, set by the
+       grade's routed checks, and the release adds a fourth configuration.
+     - medium
+     - As H3, with the derivative's routed checks side by side, each in a
+       run of its own.
+     - CI record
+     - open, as H3
+   * - R3
+     - Mutants 23 and 29 survive sign-off's mutants check; they change only
+       scan time under a backlog.
+     - low
+     - Listed, as for the grade; the bench checks that catch them run on
+       the derivative's sources by hand.
+     - ``make compact-bound-checks-case``
+     - passed on the derivative's sources (both mutants fail their bound
+       check); both still survive sign-off's check, listed

@@ -126,31 +126,41 @@ FF +87.3 against +87.0 ps).
 The kit has one set of RC rules, so the SPEF files of the three corners are
 one extraction under three names.
 
-Speed grades
-~~~~~~~~~~~~
+Variants
+~~~~~~~~
 
-The block comes in two speed grades of the same function, release 1.1's
-broadcast codebook load included. Each grade has a layout and a set of
-views of its own, and the views are named after the grade, so that both
-sets can stand in one library of your chip.
+The block comes in three variants of the same function, release 1.1's
+broadcast codebook load included. Each has a layout and a set of views of
+its own, and the views are named after the variant, so that every set can
+stand in one library of your chip.
 
-============  =========  =========  ==============================  ==========================
-Grade         Clock      Period of  Layout                          Views
-                         ``clk``
-============  =========  =========  ==============================  ==========================
-``pqs``       1.475 GHz  677.9 ps   release 1.1 (release 1.0's      ``make eco-handoff``, in
-                                    layout with the broadcast ECO)  ``build/eco/handoff``
-``pqs_1600``  1.6 GHz    625.0 ps   laid out afresh in              ``make grade-handoff``, in
-                                    release 1.2                     ``build/grade/handoff``
-============  =========  =========  ==============================  ==========================
+================  =========  ==========================  ============  =========================================  ==============================
+Variant           Clock      Outline (um)                Column pitch  Pins                                       Views
+================  =========  ==========================  ============  =========================================  ==============================
+``pqs``           1.475 GHz  217.998 x 261.63, notch     261.63 um     release 1.0's                              ``make eco-handoff``, in
+                             76.3 x 78.6                                                                          ``build/eco/handoff``
+``pqs_1600``      1.6 GHz    as ``pqs``                  261.63 um     release 1.0's, unchanged                   ``make grade-handoff``, in
+                                                                                                                  ``build/grade/handoff``
+``pqs_compact``   1.475 GHz  205.47 x 246.78, notch      246.78 um     by release 1.0's rules on its own          ``make compact-handoff``, in
+                             71.928 x 74.25                            outline; the chain pins at 1.0's x         ``build/compact/handoff``
+================  =========  ==========================  ============  =========================================  ==============================
 
-A column holds 16 instances of one grade. The chain is timed between two
+``pqs`` is release 1.1, release 1.0's layout with the broadcast ECO.
+``pqs_1600`` is the 1.6 GHz grade of release 1.2, laid out afresh in 1.0's
+outline with 1.0's pins. ``pqs_compact`` is the compact derivative of
+release 1.3, with one 256x256 LUT store in place of the four 64x256 stores
+and an outline 11% smaller. Its chain pins stand at the same x as 1.0's,
+but its west, code and result pins follow its own outline, and the code
+and result pins lie on its own notch.
+
+A column holds 16 instances of one variant. The chain is timed between two
 abutted copies of the same view (``make context-agreement``) at that
-grade's period, and each grade's outline, pin offsets and clock insertion
-are those of its own layout. An instance of one grade next to an instance
-of the other is therefore covered by no check. Clock every instance of a
-column at the column's period, which must not be shorter than the grade's.
-A chip can hold columns of both grades, each on a clock of its own.
+variant's period, and each variant's outline, pitch, pin offsets and clock
+insertion are those of its own layout. An instance of one variant next to
+an instance of another is therefore covered by no check, and the pitches
+differ. Clock every instance of a column at the column's period, which
+must not be shorter than the variant's. A chip can hold columns of
+different variants, each on a clock of its own.
 
 Names in the views
 ^^^^^^^^^^^^^^^^^^
@@ -176,7 +186,9 @@ SDC      ``pqs_1600_func_SS.sdc`` to                  ``current_design pqs_1600`
 
 The views of grade ``pqs`` carry ``pqs`` in the same places, with the
 libraries ``pqs_SS``, ``pqs_TT`` and ``pqs_FF`` and a ``min_period`` of
-677.9 on ``clk``. ``make grade-handoff`` sets the variables below for the
+677.9 on ``clk``. The views of the compact derivative carry
+``pqs_compact`` in the same places, with a ``min_period`` of 677.9 on
+``clk`` (``make compact-handoff``). ``make grade-handoff`` sets the variables below for the
 grade. Liberty times are in ps (``time_unit : "1ps"``).
 
 Each Liberty view states the grade's period as the ``min_period`` of
@@ -290,7 +302,8 @@ Abutment in the column
 ----------------------
 
 Place the 16 instances at R0 with the same x, each directly below the one
-before it at a pitch of 261.63 um, without a gap. Instance 0 at the north
+before it at a pitch of 261.63 um (246.78 um for ``pqs_compact``), without
+a gap. Instance 0 at the north
 end is the head of the chain. The south edge of each instance then meets
 the north edge of the next, and bit i of ``chain_out_data`` of one instance
 meets bit i of ``chain_in_data`` of the instance below, pin to pin on M5,

@@ -126,3 +126,34 @@ Not covered
   show it.
 - These runs used the four-state simulator only. Sign-off's Verilator runs
   of the faults were not run here.
+
+Mutants
+-------
+
+Sign-off's mutants check on the derivative's sources (run of the source
+checks before layout, ``signoff run signoff/pqs-compact.toml --only
+lock,design,bench,mutants,coverage,faults,size,goals``) passed with 93.3%
+of all mutants and 80.0% of the control mutants by the design's own bench.
+Six survived:
+
+==========  ==========================================================  ==============================================
+Survivor    Mutant                                                      As in the grade
+==========  ==========================================================  ==============================================
+23          ``u_topk.held_valid_q[0]`` stuck at 0                       mutant 23, caught by ``make
+                                                                        compact-bound-checks-case`` by hand
+29          ``u_ctrl.free_q[2]`` stuck at 0                             mutant 29, likewise
+92          ``load_first`` stuck at 0 in ``pqs_ctrl``                   new (below)
+93          a reset constant of ``u_builder.offset_valid``              the grade's 92
+104         ``u_builder.reading`` stuck at 1 in the codebook's access   the grade's 102
+106         ``unit_end_valid`` inverted in ``batch_end``                the grade's 104
+==========  ==========================================================  ==============================================
+
+Survivor 92 never loads table 0 during a build, so table 0 loads after the
+build like any other table. The locked bench cannot see that, since the
+results stay right and the block time stays within its bound. It is the
+bad input ``tests/cases/compact_table_after_build.patch``, which the load
+bank table check refuses in ``make compact-fault-cases`` (no load of table
+0 during a build, 45 cycles waited for a table), so the table check is the
+better test that catches it. Like the bound checks of mutants 23 and 29,
+the table check reaches inside the design, so sign-off's mutants check
+cannot count it.
