@@ -1,10 +1,11 @@
 Continuous integration run
 ==========================
 
-``.ci/run`` covers the three configurations: release 1.0
-(``signoff/pqs.toml``), release 1.1 (``signoff/pqs-broadcast.toml``) and
-the 1.6 GHz grade (``signoff/pqs-1600.toml``). It runs three chains side
-by side, and each step writes its output to ``build/ci/STEP.log``:
+``.ci/run`` covers the four configurations: release 1.0
+(``signoff/pqs.toml``), release 1.1 (``signoff/pqs-broadcast.toml``), the
+1.6 GHz grade (``signoff/pqs-1600.toml``) and the compact derivative
+(``signoff/pqs-compact.toml``). It runs four chains side by side, and each
+step writes its output to ``build/ci/STEP.log``:
 
 * Release 1.0 runs sign-off's source checks, synthesis and ``make
   base-check``, which lays out the base and compares its final DEF with
@@ -12,20 +13,40 @@ by side, and each step writes its output to ``build/ci/STEP.log``:
 * Release 1.1 builds its patched sources, then runs the quick checks of
   ``make test`` beside sign-off's source checks.
 * The grade builds its sources and netlist, then runs sign-off's source
-  checks beside its layout. Once placement is done, the early checks and
-  the floorplan check run on ``6_place.def`` while routing goes on. The
-  routed layout then gets sign-off's placement, macros, grid, routing and
-  slack checks (as ``pqs-1600-routed``), and the equivalence check of its
-  netlist with the grade's RTL.
+  checks beside its layout through detailed routing, and compares the
+  routed DEF with release 1.2's (``make grade-route-check``, the
+  ``9_route.def`` that release 1.2's CI and release run reproduced). The
+  grade's routed sign-off checks ran on that same DEF in release 1.2, so
+  CI no longer runs them; the grade's final checksum is the release run's.
+* The derivative builds its sources and netlist, then runs sign-off's
+  source checks beside its layout. Once placement is done, the early
+  checks and the floorplan check run on ``6_place.def`` while routing goes
+  on. The routed layout gets sign-off's placement, macros, grid and
+  routing checks, each in a run of its own side by side (as
+  ``pqs-compact-routed``), while the hold repair in sign-off's timing runs.
+  The repaired layout then gets the slack check (as
+  ``pqs-compact-repaired``), since hold is repaired only there, and the
+  equivalence check of its netlist with the derivative's RTL.
 
 The source checks are lock, design, bench, mutants and coverage for every
-configuration (``TEST_CHECKS``, ``ECO_TEST_CHECKS`` and
-``GRADE_TEST_CHECKS`` in the Makefile). Sign-off runs at ``-j 4``. The
-layout flows run at the 8 threads that ``flow/settings.mk`` sets. A step
-whose inputs failed is counted as failed and marked as not run. The
-summary (``build/ci/summary.txt``) lists each step's start and wall time,
-and the machine's memory and load are sampled every 15 s into
+configuration (``TEST_CHECKS``, ``ECO_TEST_CHECKS``, ``GRADE_TEST_CHECKS``
+and ``COMPACT_TEST_CHECKS`` in the Makefile). Sign-off runs at ``-j 4``,
+and the derivative's routed checks at ``-j 2`` each. The layout flows run
+at the 8 threads that ``flow/settings.mk`` sets, and the repair's six
+constraint files are written three at a time. A step whose inputs failed
+is counted as failed and marked as not run. The summary
+(``build/ci/summary.txt``) lists each step's start and wall time, and the
+machine's memory and load are sampled every 15 s into
 ``build/ci/memory.log``.
+
+This arrangement has not yet run end to end on a fresh clone, so its wall
+time is not on record. Release 1.2's runs below set the expectation: the
+grade's routed ``routing`` check took 1,647 s, and the derivative's takes
+its place on the critical path after its own layout, so CI is expected to
+stay some minutes over its 30-minute aim.
+
+Release 1.2's CI
+================
 
 Second trial
 ------------
