@@ -41,7 +41,7 @@ GRADE_QUICK_CHECKS := grade-bench spare-reach-case
 # The compact derivative's sources
 COMPACT_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 COMPACT_QUICK_CHECKS := compact-bench compact-column-bench compact-bound-checks compact-bound-checks-case \
-  compact-table-bench compact-fault-cases compact-reset-load-bench-case compact-layout-check-case compact-outline-case
+  compact-table-bench compact-fault-cases compact-reset-load-bench-case compact-layout-check-case
 
 # The quick checks, then sign-off on each configuration in a folder of its
 # own. CI runs the parts side by side: TEST_CONFIGS= for the quick checks

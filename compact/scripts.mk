@@ -5,7 +5,9 @@ COMPACT_SIGNOFF_RUN = $(SIGNOFF) run signoff/pqs-compact.toml -j $(SIGNOFF_JOBS)
 
 # The project's own sign-off scripts on the derivative's layout and its
 # sign-off run, each in folders of its own, with the derivative's
-# constraints and cells. Its floorplan has its own check in place of 1.0's.
+# constraints and cells. Its floorplan has its own check in place of 1.0's,
+# and its outline is derived again from the grade's final layout, which
+# only a release run rebuilds.
 COMPACT_SCRIPT_VARS = $(COMPACT_LAYOUT_VARS) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) HANDOFF_DIR=$(COMPACT_DIR)/handoff \
   CHECKS_DIR=$(COMPACT_DIR)/checks SCAN_DIR=$(COMPACT_DIR)/scan FLAT_DIR=$(COMPACT_DIR)/flat \
   CHECKS_DEF=$(CL)/12_final.def SCAN_NETLIST=$(CL)/12_final.v FINAL_DEF=$(abspath $(CL)/12_final.def) \
@@ -18,7 +20,7 @@ COMPACT_SCRIPTS = $(filter-out layout-check,$(SIGNOFF_SCRIPTS)) spare-reach
 
 compact-scripts:
 	@status=0; \
-	$(MAKE) compact-layout-check || status=1; \
+	$(MAKE) compact-layout-check compact-outline compact-outline-case || status=1; \
 	for check in $(COMPACT_SCRIPTS); do $(MAKE) $(COMPACT_SCRIPT_VARS) $$check || status=1; done; \
 	exit $$status
 
