@@ -48,10 +48,21 @@ F4     4      25,941     final, 625 ps      +14.7 (e)   0           +5.2 (e)   1
 F5     4      25,941     final, 625 ps      +25.8 (e)   0           +6.6 (e)   4         0      218.0 x 261.6, 61.8%
 R14    4      25,941     grade, sign-off    +25.8 (s)   0           +6.6 (s)   4         0      218.0 x 261.6, 61.8%
 R15    4      25,941     release 1.2        +25.8 (s)   0           +6.6 (s)   4         0      218.0 x 261.6, 61.8%
+C1     4      26,208     global route       +2.8        0           +10.5      78        n/m    205.5 x 246.8, 64.1%
+C2     4      26,208     global route (1)   +31.3 (p)   0           n/m        n/m       n/m    205.5 x 246.8
+C3     4      26,208     global route       -53.2       -126.6      +10.1      370       n/m    205.5 x 246.8
+C4     4      26,208     global route       -29.9       -29.9       +5.1       92        n/m    205.5 x 246.8, 63.1%
+C5     4      26,208     route (stopped)    -2.4        -2.4        +5.1       90        n/m    205.5 x 246.8, 62.6%
+C6     4      26,208     final              +41.1 (e)   0           +6.4 (e)   76        0      205.5 x 246.8, 63.0%
+C7     4      26,208     final              +41.0 (e)   0           +5.5 (e)   76        0      205.5 x 246.8, 62.6%
+C8     4      26,208     final (C7 again)   +41.0 (e)   0           +5.5 (e)   76        0      205.5 x 246.8, 62.6%
+R16    4      26,208     compact, sign-off  +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
-(s) Sign-off's figure. (e) The grade's repair report, in sign-off's timing
-at SS and FF before fill. The flow's report read +21.8 and +5.8 ps on R10, and
+(s) Sign-off's figure. (e) The repair report of the grade or the compact
+derivative, in sign-off's timing at SS and FF before fill. (p) At
+placement. (1) Global routing stopped on edges short of tracks (GRT-0116).
+Runs C1 to C5 give utilization at global route. The flow's report read +21.8 and +5.8 ps on R10, and
 +21.4 and +3.1 ps on R11 (Flow and sign-off timing record).
 
 Run R12 is release 1.1's ECO on the base that release 1.0's flow rebuilt
@@ -92,6 +103,15 @@ Records
   padding and the pins, and the whole sign-off of run F5's layout (R14).
 * Bench order and the unloaded codebook: the two bench findings of release
   1.1 traced to the cycle.
+* One LUT store (the compact derivative's RTL): the store, the 16-cycle
+  load, table 0 between the build's row writes, the hazard it avoids, and
+  the first synthesis.
+* Load path of the compact derivative: its bench runs, the load-bank table
+  check, the planted faults of the load path and the mutant survivors.
+* Compact derivative (runs C1 to C8 and R16): the outline, the first
+  placement, the LUT quarters, the hold and setup margins, the repair in
+  sign-off's timing, the clean rebuild and the whole sign-off of run C8's
+  layout (R16).
 
 From run R4 the outline is sized for the cells after layout (27% over the
 synthesized ones, measured in run R3), from run R5 the grid has the denser

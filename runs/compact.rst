@@ -201,3 +201,85 @@ Not run or not met
   was over the 380 ps limit; only the routed figures are under it.
 * The store's two sides differ by 0.18 um, so a small change of the lane
   row could turn it from MY to R0. Both are legal.
+
+Sign-off of run C8 (run R16)
+----------------------------
+
+Run R16 was ``signoff run signoff/pqs-compact.toml -j 6`` (signoff 1.6d) on
+run C8's layout in the working build, without the release bars and
+without ``--record``. It ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pqs-compact-final (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+   error run: runs/signoff.csv has no row for pqs-compact-final: run once with --record, and commit it
+
+Every check that judges the design passed. The record check had no rows
+of the derivative to compare with. ``make record`` then ran sign-off's
+record checks on the same layout with ``--record`` and wrote the
+derivative's rows to ``runs/signoff.csv`` (run R16r), so that a release
+run can compare with them. No whole run has yet been made with those rows.
+
+=====================================  =====================  ==========================================
+Figure (run R16)                       Target                 Measured
+=====================================  =====================  ==========================================
+setup at SS, func / shift              met at 677.9 ps        +41.1 / +308.6 ps
+hold at SS, TT, FF                     at least 3 ps          +24.7, +13.3, +5.4 ps
+die bounding box                       at most 51,300 um2     50,705.9 um2 (205.47 x 246.78 um)
+cells                                  about 85,000           85,486 synthesized, 103,389 placed
+block time                             at most 2,200 cycles   2,179 (``FIGURE block_cycles``)
+static IR drop                         2% a rail              1.07% (VSS), 1.04% (VDD); at the store
+                                                              0.29% (VSS), 0.26% (VDD)
+power on the workload, TT              recorded               84.35 mW: leakage 1.07 mW (1.3%),
+                                                              SRAMs 29.79 mW (35.3%)
+DRC, LVS, router violations            none                   none
+coverage (design's own bench)          sign-off's bars        100% lines, 99.5% branches
+mutants (design's own bench)           85% / 70%              93.3% / 80.0%
+planted faults                         each caught            10 of 10
+=====================================  =====================  ==========================================
+
+Release 1.1's layout read 80.98 mW on the same workload in its own
+sign-off in the working build (signoff 1.6d), of which 1.45 mW (1.8%) was
+leakage and 29.99 mW (37.0%) the SRAMs. The derivative's SRAM power is
+Liberty's and the configuration's macro figures, so it is an estimate.
+
+The project's own scripts on the same layout and R16's extraction:
+
+=====================================  =====================  ==========================================
+Script                                 Target                 Result
+=====================================  =====================  ==========================================
+``make target-check``                  62% +/- 1; SLVT 25%    62.64%; SLVT 0%, LVT 20.1%
+``make clock-insertion``               380 ps                 347.8 ps SS, 216.7 ps FF, every sink
+``make flat-timing``                   3 cycles, met          3 cycles; +178.5 ps setup, +77.3 ps hold
+``make context-agreement``             10 ps                  6.9 ps worst (SS, TT, FF); chain 1.2 ps
+``make handoff-sdc-check``             0.5 ps                 within 0.05 ps, 6 mode and corner files
+``make model-agreement``               10 ps                  within 0.7 ps
+``make view-names``                    ``pqs_compact``        15 views; min_period 677.9 ps
+``make scan-sim``                      every chain            16 chains of 1,638 flops pass
+``make spare-reach``                   15 um                  14.4 um to any spare, 15.0 um to an INV
+``make compact-layout-check``          the plan               pass (placed DEF)
+``make compact-equiv``                 equivalent             EQUIVALENT, final netlist against the RTL
+``make compact-agreement``             within 1 ps            miss: hold within 0.18 ps at every
+                                                              corner, setup within 0.03 ps but for
+                                                              shift at FF, +2.37 ps
+=====================================  =====================  ==========================================
+
+Each script's bad input failed as it must (``scan-sim-case``,
+``flat-timing-case``, ``view-names-case``, ``rename-views-case``,
+``handoff-sdc-case``, ``model-agreement-case``,
+``context-agreement-case``, ``compact-layout-check-case``).
+
+The repair's own hold at FF read -0.15 ps before the repair and +5.45 ps
+after it; sign-off read +5.43 ps. The repair therefore timed hold as
+sign-off does, within 0.18 ps at every corner, where the grade's repair
+read the reference-pin constraints. The one miss of ``make
+compact-agreement`` is setup in the shift mode at FF: the repair's report
+read +642.03 ps and sign-off +639.66 ps. Sign-off's worst path there is
+the strap's bounded path from ``inst_id[1]`` to ``u_chain_rx``, which the
+two timers read 2.37 ps apart; why was not traced. The check stays a
+listed miss.
+
+``scripts/context_agreement.tcl`` derates the SRAMs it names, and its list
+holds the four-store macro, not the 256x256 store. No port path of the
+block passes through the store, so the comparison of port arcs is
+unaffected, but the script was not changed, since release 1.2 reads it.
