@@ -512,8 +512,9 @@ takes up.
        checksum only; the time is stated against the aim.
      - CI record with every step's wall time and the peak memory; the
        release run's three checksums
-     - open: ``.ci/run`` is arranged so; its wall time on a fresh clone and
-       the release run are not yet on record (CI record)
+     - partly: ``.ci/run`` of 781cd17 passed all 27 steps on a fresh clone
+       in 3,049 s (29 GB at peak), the grade's routed checksum equal; the
+       release run's three checksums are not yet on record (CI record)
    * - R1
      - The grade's hold repair reads the constraints with reference pins,
        so its own timer reads output budgets up to about 23 ps optimistic
@@ -525,8 +526,10 @@ takes up.
        its repair, so that its layout keeps its checksum.
      - The repair's worst hold at FF before and after, against sign-off's,
        within 1 ps (``make compact-agreement``)
-     - see the derivative's sign-off record (compact derivative run
-       record); the grade's item stays listed
+     - passed for the derivative, run R16: the repair's hold within 0.18
+       ps of sign-off's at every corner (FF +5.45 against +5.43 ps); ``make
+       compact-agreement`` misses on shift setup at FF by 2.37 ps (listed);
+       the grade's item stays listed
    * - R2
      - CI took 34 to 37 minutes against its 30-minute aim, set by the
        grade's routed checks, and the release adds a fourth configuration.
@@ -534,7 +537,8 @@ takes up.
      - As H3, with the derivative's routed checks side by side, each in a
        run of its own.
      - CI record
-     - open, as H3
+     - open: 50.8 minutes in the first trial, with a record run beside it,
+       against the 30-minute aim
    * - R3
      - Mutants 23 and 29 survive sign-off's mutants check; they change only
        scan time under a backlog.

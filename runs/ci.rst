@@ -39,11 +39,58 @@ is counted as failed and marked as not run. The summary
 machine's memory and load are sampled every 15 s into
 ``build/ci/memory.log``.
 
-This arrangement has not yet run end to end on a fresh clone, so its wall
-time is not on record. Release 1.2's runs below set the expectation: the
-grade's routed ``routing`` check took 1,647 s, and the derivative's takes
-its place on the critical path after its own layout, so CI is expected to
-stay some minutes over its 30-minute aim.
+First trial of release 1.3
+--------------------------
+
+``.ci/run`` of commit 781cd17 was run end to end on a fresh clone with an
+empty ``HOME`` and an empty build folder. A sign-off record run of the
+derivative in the working build (``make record``, ``-j 3``) ran beside it
+the whole time, so the wall times below are longer than CI alone would
+take. All 27 steps passed in 3,049 s (50.8 minutes), against the aim of 30,
+and the machine's peak memory in use was 29 GB:
+
+=========================  ==========  ========
+Step                       Start (s)   Wall (s)
+=========================  ==========  ========
+install                    0           4
+synth                      4           14
+base-pins                  18          13
+grade-src                  31          1
+compact-src                32          0
+base-check                 32          915
+signoff-pqs                32          1,148
+eco-inputs                 32          19
+grade-inputs               32          18
+compact-inputs             32          22
+quick                      51          301
+signoff-pqs-broadcast      51          1,443
+grade-route                50          739
+signoff-pqs-1600           50          1,675
+signoff-pqs-compact        54          1,640
+compact-place              54          264
+grade-route-check          789         1
+compact-early              318         864
+compact-floorplan-check    318         13
+compact-route              318         506
+compact-routed-placement   824         54
+compact-routed-macros      824         289
+compact-routed-grid        824         241
+compact-routed-routing     824         1,725
+compact-repair             824         844
+compact-repaired-slack     1,668       1,381
+compact-equiv              1,668       34
+=========================  ==========  ========
+
+The clone's grade routed DEF matched release 1.2's checksum, and its
+derivative netlist and placed DEF were byte for byte those of the working
+build's run C8. The derivative's chain set the time: its layout to the
+routed DEF (824 s), then the repair with its six constraint files (844 s)
+and the slack check of the repaired DEF (1,381 s), 3,049 s in all, with
+the routed ``routing`` check (1,725 s) beside the last two. CI is 21
+minutes over its aim in this trial. Moving the slack check onto the routed
+DEF would take the repair off the critical path, but hold is repaired only
+after routing, so that DEF reads hold at FF 0.15 ps under zero in the repair's
+timing (run C7) and would need a pending row. That was not done.
 
 Release 1.2's CI
 ================
