@@ -95,6 +95,7 @@ RELEASE_LOG_DIR := build/release
 
 signoff:
 	@mkdir -p $(RELEASE_LOG_DIR)
+	$(MAKE) release-timer-libs
 	status=0; \
 	{ chain=0; \
 	  $(MAKE) base-check base-check-case || chain=1; \

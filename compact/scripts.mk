@@ -79,3 +79,13 @@ grade-check-case:
 	@echo "grade-check-case: both changed DEFs were refused, as they must be"
 
 .PHONY: grade-route-check grade-check grade-check-case
+
+# The timer's copies of the flop libraries, which the grade's and the
+# derivative's repairs both read. A release run makes them once, before it
+# lays out the two side by side, so that no two makes write one file.
+RELEASE_TIMER_LIBS := $(foreach corner,SS TT FF,$(foreach vt,L R SL,\
+  $(TIMER_LIB_DIR)/$(notdir $(call seq_lib,$(vt)VT_$(corner)))))
+
+release-timer-libs: $(RELEASE_TIMER_LIBS)
+
+.PHONY: release-timer-libs
