@@ -215,10 +215,12 @@ without ``--record``. It ended:
    error run: runs/signoff.csv has no row for pqs-compact-final: run once with --record, and commit it
 
 Every check that judges the design passed. The record check had no rows
-of the derivative to compare with. ``make record`` then ran sign-off's
-record checks on the same layout with ``--record`` and wrote the
-derivative's rows to ``runs/signoff.csv`` (run R16r), so that a release
-run can compare with them. No whole run has yet been made with those rows.
+of the derivative to compare with. ``make record`` was then started on the
+same layout with ``-j 3`` (run R16r), to write the derivative's rows to
+``runs/signoff.csv`` so that a release run can compare with them. Its
+bench, size, placement, slack, routing and power checks passed, and its
+sdc check was still running when this record was written, so no row of
+the derivative is committed yet.
 
 =====================================  =====================  ==========================================
 Figure (run R16)                       Target                 Measured
