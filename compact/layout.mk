@@ -129,11 +129,21 @@ $(CL)/11_repair.odb $(CL)/11_repair.def $(CL)/11_repair.v &: $(CL)/10_eco.odb $(
 	set -o pipefail; $(COMPACT_TIMING_ENV) HOLD_REPAIR_TCL=$(HOLD_REPAIR_TCL) $(PNR) -exit grade/repair.tcl 2>&1 \
 	  | tee $(CL)/logs/repair.log
 
-# The repair's own timing report of the repaired layout
-$(CL)/reports/11_repair.timing.tsv: $(CL)/11_repair.odb $(CL)/11_repair.spef eco/report.tcl $(COMPACT_TIMING_INPUTS) \
-  | $(COMPACT_SEQ_LIBS)
-	set -o pipefail; ECO_REPORT_STAGE=11_repair $(COMPACT_TIMING_ENV) $(PNR) -exit eco/report.tcl 2>&1 \
-	  | tee $(CL)/logs/report.log
+# The repair's timing report of the repaired layout, one corner a session
+# (compact/report.tcl says why), and the three corners in one table
+COMPACT_REPORT_PARTS := $(foreach corner,$(COMPACT_CORNERS),$(CL)/reports/11_repair.$(corner).timing.tsv)
+
+$(COMPACT_REPORT_PARTS): $(CL)/reports/11_repair.%.timing.tsv: $(CL)/11_repair.odb $(CL)/11_repair.spef \
+  compact/report.tcl $(COMPACT_TIMING_INPUTS) | $(COMPACT_SEQ_LIBS)
+	@mkdir -p $(CL)/logs
+	set -o pipefail; ECO_REPORT_STAGE=11_repair $(COMPACT_TIMING_ENV) ECO_CORNERS=$* $(PNR) -exit compact/report.tcl 2>&1 \
+	  | tee $(CL)/logs/report_$*.log
+
+$(CL)/reports/11_repair.timing.tsv: $(COMPACT_REPORT_PARTS)
+	{ printf 'scene\tsetup_ps\thold_ps\n'; for part in $^; do tail -n +2 $$part; done; } > $@.tmp
+	rows=$$(wc -l < $@.tmp); [ $$rows = $$((1 + 2 * $(words $^))) ] \
+	  || { echo "compact report: $$rows lines, not one for each mode and corner"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # Fill, netlist and abstract
 $(CL)/12_final.odb $(CL)/12_final.def $(CL)/12_final.v $(CL)/$(TOP).lef &: $(CL)/11_repair.odb grade/final.tcl \
