@@ -528,8 +528,9 @@ takes up.
        within 1 ps (``make compact-agreement``)
      - passed for the derivative, run R16: the repair's hold within 0.18
        ps of sign-off's at every corner (FF +5.45 against +5.43 ps); ``make
-       compact-agreement`` misses on shift setup at FF by 2.37 ps (listed);
-       the grade's item stays listed
+       compact-agreement`` passed, every reading within 0.18 ps, once the
+       report timed one corner a session (commit 7170293); the grade's
+       item stays listed
    * - R2
      - CI took 34 to 37 minutes against its 30-minute aim, set by the
        grade's routed checks, and the release adds a fourth configuration.

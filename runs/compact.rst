@@ -261,9 +261,9 @@ Script                                 Target                 Result
 ``make spare-reach``                   15 um                  14.4 um to any spare, 15.0 um to an INV
 ``make compact-layout-check``          the plan               pass (placed DEF)
 ``make compact-equiv``                 equivalent             EQUIVALENT, final netlist against the RTL
-``make compact-agreement``             within 1 ps            miss: hold within 0.18 ps at every
-                                                              corner, setup within 0.03 ps but for
-                                                              shift at FF, +2.37 ps
+``make compact-agreement``             within 1 ps            within 0.18 ps at every corner and mode
+                                                              (report of commit 7170293; before it,
+                                                              shift setup at FF +2.37 ps, a miss)
 =====================================  =====================  ==========================================
 
 Each script's bad input failed as it must (``scan-sim-case``,
@@ -274,12 +274,31 @@ Each script's bad input failed as it must (``scan-sim-case``,
 The repair's own hold at FF read -0.15 ps before the repair and +5.45 ps
 after it; sign-off read +5.43 ps. The repair therefore timed hold as
 sign-off does, within 0.18 ps at every corner, where the grade's repair
-read the reference-pin constraints. The one miss of ``make
-compact-agreement`` is setup in the shift mode at FF: the repair's report
-read +642.03 ps and sign-off +639.66 ps. Sign-off's worst path there is
-the strap's bounded path from ``inst_id[1]`` to ``u_chain_rx``, which the
-two timers read 2.37 ps apart; why was not traced. The check stays a
-listed miss.
+read the reference-pin constraints.
+
+``make compact-agreement`` first missed in one reading, setup in the shift
+mode at FF: the repair's report read +642.03 ps and sign-off +639.66 ps.
+Sign-off's worst path there is the strap's bounded path from
+``inst_id[1]`` to ``u_chain_rx.entry_match[4]``. Reported in the
+repair's own session on the same database, the path starts with a falling
+edge, and the rising one reads 643.25 ps; sign-off's starts rising and
+reads 37.8 ps in the XOR2x2 (RVT) where the repair's session read 34.24.
+That session loads the three corners, links every cell to the slow
+corner's library and warns that the fast corner's XOR2 and XNOR2 RVT
+cells have an A-to-Y and a B-to-Y group that the linked cell lacks, so it
+passes them by (the excerpt is in ``tools/README.rst``, Several corners in
+one session): the FF library carries a non-unate arc without a condition beside the
+two conditional ones, and the SS library has only those two. Sign-off
+times each corner in a run of its own and takes that arc. The report of
+the repaired layout now runs one session a corner (``compact/report.tcl``,
+commit 7170293) and reads +639.64 ps there; ``make compact-agreement``
+then passed against R16's report, every reading within 0.18 ps. The
+merge of the three tables fails on a table without both modes (a part cut
+to one row was refused: "compact report: 6 lines, not one for each mode
+and corner"). The repair itself still times the three corners in one
+session, so it reads such cells at FF without that arc; its hold before
+and after (-0.15 and +5.45 ps at FF) were read there, and the one-corner
+report reads the same +5.45 ps.
 
 ``scripts/context_agreement.tcl`` derates the SRAMs it names, and its list
 holds the four-store macro, not the 256x256 store. No port path of the
