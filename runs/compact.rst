@@ -216,11 +216,18 @@ without ``--record``. It ended:
 
 Every check that judges the design passed. The record check had no rows
 of the derivative to compare with. ``make record`` was then started on the
-same layout with ``-j 3`` (run R16r), to write the derivative's rows to
-``runs/signoff.csv`` so that a release run can compare with them. Its
-bench, size, placement, slack, routing and power checks passed, and its
-sdc check was still running when this record was written, so no row of
-the derivative is committed yet.
+same layout with ``-j 3`` beside a CI trial, and stopped after 2 h 10
+min with its sdc check still running. It ran again alone with ``-j 6``
+(run R16r, 73 minutes, the sdc check 4,370 s): bench, size, placement,
+slack, routing, power, exceptions and sdc passed, and it wrote the
+derivative's 13 rows to ``runs/signoff.csv`` so that a release run can
+compare with them:
+
+.. code-block:: text
+
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_block_cycles=2179 synth_cells=85486 die_area_um2=50706 core_area_um2=49734 cell_area_um2=17096 wire_length_um=8.7393e+05 power_mw=84.351 period_ns=0.6779 setup_slack_ns=0.041089 hold_slack_ns=0.005434 exceptions=6 excepted_endpoints=32 max_delays_ns=2.0337
+   SIGNOFF PARTIAL pqs-compact-final (not signed off): 8 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, electrical, constrained, rebuilt, levels, goals, faults
 
 =====================================  =====================  ==========================================
 Figure (run R16)                       Target                 Measured

@@ -27,6 +27,19 @@ pqs-broadcast,setup_slack_ns,0.022297
 pqs-broadcast,synth_cells,85652
 pqs-broadcast,timed_endpoints,108146
 pqs-broadcast,wire_length_um,861878
+pqs-compact-final,bench_block_cycles,2179
+pqs-compact-final,cell_area_um2,17096.4
+pqs-compact-final,core_area_um2,49733.7
+pqs-compact-final,die_area_um2,50705.9
+pqs-compact-final,excepted_endpoints,32
+pqs-compact-final,exceptions,6
+pqs-compact-final,hold_slack_ns,0.005434
+pqs-compact-final,max_delays_ns,2.0337
+pqs-compact-final,period_ns,0.6779
+pqs-compact-final,power_mw,84.3507
+pqs-compact-final,setup_slack_ns,0.041089
+pqs-compact-final,synth_cells,85486
+pqs-compact-final,wire_length_um,873928
 pqs-final,bench_block_cycles,2179
 pqs-final,cell_area_um2,16710.3
 pqs-final,core_area_um2,56003.5
