@@ -130,6 +130,14 @@ still set the wall time, 7 minutes over the aim. The clone's grade netlist
 and its placed and routed DEFs were byte for byte those of the working
 build's run F5, and ``base-check`` reproduced run R11's checksum.
 
+Landing of 3da86e2
+------------------
+
+CI's own run of ``.ci/run`` on the landing of commit 3da86e2 (the same
+``.ci/run`` as the trial of 781cd17 above, with the derivative) passed in
+3,384 s (56.4 minutes), as the landing's report gives it, 26 minutes over
+the aim. Its step times and memory samples are not on record.
+
 Landing of c9ff831
 ------------------
 
