@@ -157,7 +157,7 @@ release-base:
 # them, on the derivative's layout as it stands, on the grade's, on the 1.1
 # layout, or on the base. A release compares with the record and cannot
 # write it.
-RECORD_CHECKS := bench,size,placement,routing,slack,sdc,exceptions,power
+RECORD_CHECKS := bench,size,placement,routing,slack,sdc,exceptions,constrained,power
 
 record:
 	$(COMPACT_SIGNOFF_RUN) --record --only $(RECORD_CHECKS) --out build/signoff/record
