@@ -39,6 +39,7 @@ pqs-compact-final,period_ns,0.6779
 pqs-compact-final,power_mw,84.3507
 pqs-compact-final,setup_slack_ns,0.041089
 pqs-compact-final,synth_cells,85486
+pqs-compact-final,timed_endpoints,107638
 pqs-compact-final,wire_length_um,873928
 pqs-final,bench_block_cycles,2179
 pqs-final,cell_area_um2,16710.3
