@@ -513,8 +513,10 @@ takes up.
      - CI record with every step's wall time and the peak memory; the
        release run's three checksums
      - partly: ``.ci/run`` of 781cd17 passed all 27 steps on a fresh clone
-       in 3,049 s (29 GB at peak), the grade's routed checksum equal; the
-       release run's three checksums are not yet on record (CI record)
+       in 3,049 s (29 GB at peak), the grade's routed checksum equal (CI
+       record); release run R17 held all three checksums (1.0's and 1.1's
+       final DEFs, the grade's routed and final DEFs); CI's time stays
+       over the aim (R2)
    * - R1
      - The grade's hold repair reads the constraints with reference pins,
        so its own timer reads output budgets up to about 23 ps optimistic

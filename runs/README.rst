@@ -57,6 +57,7 @@ C6     4      26,208     final              +41.1 (e)   0           +6.4 (e)   7
 C7     4      26,208     final              +41.0 (e)   0           +5.5 (e)   76        0      205.5 x 246.8, 62.6%
 C8     4      26,208     final (C7 again)   +41.0 (e)   0           +5.5 (e)   76        0      205.5 x 246.8, 62.6%
 R16    4      26,208     compact, sign-off  +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
+R17    4      26,208     1.3 (record fail)  +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
 (s) Sign-off's figure. (e) The repair report of the grade or the compact
@@ -69,7 +70,11 @@ Run R12 is release 1.1's ECO on the base that release 1.0's flow rebuilt
 from the checkout, equal to R11's final DEF, and run R13 is its release run
 from a clean checkout, with the same layout. Run R15 is release 1.2's release run
 from a clean checkout: it rebuilt R11's and R13's layouts and run F5's grade
-layout byte for byte, and signed off the grade with the release bars. Their overflow is not
+layout byte for byte, and signed off the grade with the release bars. Run R17 is release 1.3's release run
+from a clean checkout: it rebuilt R11's, R13's and R15's layouts to their
+checksums and run C8's derivative byte for byte; its sign-off failed only
+the record check, on a figure that ``make record`` had not written
+(``runs/release.rst``). Their overflow is not
 measured, since the ECO routes only the touched nets incrementally.
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3
@@ -94,7 +99,7 @@ Records
   sign-off, and the views compared with the block in context.
 * Mutants (run R8): every survivor of the mutants check.
 * CI (commit d9142bc): the end-to-end CI run and where its time goes.
-* Release runs (R10, R11, R13, R15): the clean-checkout release runs.
+* Release runs (R10, R11, R13, R15, R17): the clean-checkout release runs.
 * Release 1.1 ECO (run R12): the netlist patch, the spare grid, the hold
   repair in sign-off's timing, the frozen figures and the ECO report
   against sign-off, and why its setup at TT and FF read worse.

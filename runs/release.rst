@@ -12,8 +12,13 @@ final DEF against R11's checksum, applies the ECO and runs
 on the 1.1 layout. For release 1.2 (run R15) it rebuilds that base and
 release 1.1's layout, checks each against its checksum, lays out the
 1.6 GHz grade and runs ``signoff/pqs-1600.toml`` with the release bars,
-the grade's hand-off views and every own script on the grade. It is
-``make signoff`` held to the release bars. The record of figures is
+the grade's hand-off views and every own script on the grade. For
+release 1.3 (run R17) it rebuilds those three layouts and checks 1.0's and
+1.1's final DEFs and the grade's routed and final DEFs against their
+checksums, while it lays out the compact derivative beside them, then runs
+``signoff/pqs-compact.toml`` with the release bars, the derivative's
+hand-off views, every own script on it and ``make compact-agreement``. It
+is ``make signoff`` held to the release bars. The record of figures is
 renewed by a run with ``--record``, since a release cannot write it.
 
 Run R10
@@ -426,3 +431,131 @@ grade-agreement             pass: the repair report within 0.10 ps of
 ==========================  ====================================================
 
 R15 is release 1.2's release run.
+
+Run R17, release 1.3
+--------------------
+
+Commit 8a10bda, ``make release`` with ``SIGNOFF_JOBS=6`` on a clean clone
+with an empty build folder (``build/`` a link to an empty folder under
+``/var/cache``), started at 10:22:47 on 2026-12-26 and ended at 13:52:57
+(12,610 s, 3 h 30 min) with status 2, since sign-off failed (below). The
+machine had at most 24.8 GB of memory in use, sampled every 20 s; a
+``make record`` run (R16r2, below) ran beside its last hour in the working
+build.
+
+=================================================  ==========  ===========================
+Part                                               Ended       Output
+=================================================  ==========  ===========================
+Release 1.0's and the derivative's synthesis       10:23       netlists
+Release 1.0's layout to the final DEF              10:33       base check passed
+The derivative's layout to the routed DEF          10:30
+Release 1.1's sources, synthesis and ECO           10:56       ECO check passed
+The derivative's ECO, SDCs, repair, fill and GDS   10:57
+The derivative's repair report, one corner each    10:58       11_repair.timing.tsv
+The grade's layout to the routed DEF               11:04       routed checksum equal
+The grade's layout to the final DEF                11:26       final checksum equal
+The derivative's sign-off with the release bars    12:52       ``SIGNOFF FAIL``, record
+Own scripts, hand-off views, compact-agreement     13:53       every one passed
+=================================================  ==========  ===========================
+
+Every checksum held:
+
+.. code-block:: text
+
+   build/layout/11_final.def: OK
+   build/eco/base_case/11_final.def: FAILED
+   base-check-case: the changed DEF was refused, as it must be
+   build/eco/layout/14_final.def: OK
+   build/eco/eco_case/14_final.def: FAILED
+   eco-check-case: the changed DEF was refused, as it must be
+   build/grade/layout/9_route.def: OK
+   build/grade/layout/12_final.def: OK
+   build/grade/check_case/9_route.def: FAILED
+   build/grade/check_case/12_final.def: FAILED
+   grade-check-case: both changed DEFs were refused, as they must be
+
+Release 1.0's final DEF equals R11's checksum (40cae87f...), release
+1.1's R13's (b2c02a0d...), the grade's routed and final DEFs R15's
+(9e188f11..., 0d222598...); the FAILED lines are each check's bad input.
+The derivative's netlist and its placed, routed, repaired and final DEFs
+were byte for byte those of run C8 and R16 in the working build (md5 of
+``pqs.v`` c206a0f4..., ``6_place.def`` 5cb1f865...,
+``9_route.def`` 7d51bdba..., ``11_repair.def`` b4f33d03...,
+``12_final.def`` b5ab671b1d7b5170c2b3ef0448903d19).
+
+Sign-off of the derivative with the release bars (``signoff`` 1.6d), its
+summary lines:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1001 s
+   PASS  bench        15 of 15 items passed, 1325 s
+   PASS  coverage     3 of 3 items passed, 1784 s
+   PASS  routing      6 of 6 items passed, 3249 s
+   PASS  sdc          20 of 20 items passed, 3926 s
+   PASS  drc          3 of 3 items passed, 4036 s
+   PASS  mutants      2 of 2 items passed, 4229 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 595 s
+   FAIL  record       14 of 15 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+   SIGNOFF FAIL pqs-compact-final (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every check that judges the design passed, with R16's figures: setup at SS
++41.1 ps (func) and +308.6 ps (shift); hold +24.7, +13.3 and +5.4 ps at
+SS, TT and FF; die 50,705.9 um2; 85,486 synthesized and 103,389 placed
+cells; block time 2,179 cycles; IR drop 1.07%; power 84.35 mW at TT, 1.07
+mW of it leakage and 29.79 mW the SRAMs; coverage 100% of lines and 99.5%
+of branches (the design's own bench alone, as at every release); mutants
+93.3% and 80.0%; 10 of 10 faults caught; no DRC, LVS or router violation.
+
+The record check failed on one figure: ``timed_endpoints`` comes from
+sign-off's ``constrained`` check, which ``make record`` did not run, so
+run R16r wrote 13 of the 14 figures that the record compares. The
+earlier releases' rows came from whole sign-off runs with ``--record``.
+``make record`` now runs ``constrained`` too (commit b291066); run R16r2
+(``make record``, ``-j 6``, in the working build on the same layout, 70
+minutes) wrote the 14 rows (commit a2ed478, ``timed_endpoints`` 107638,
+the value R17 measured).
+
+Every own script then passed on R17's layout, each with its bad input
+where it has one:
+
+==========================  ====================================================
+Script                      Result on R17
+==========================  ====================================================
+compact-layout-check        pass (the floorplan check on the placed DEF)
+compact-outline, its case   pass: 205.470 x 246.780 um from the first
+                            synthesis and the grade's final layout (growth
+                            25.97%), 50,706 um2; the loose outline refused
+target-check                pass: SLVT 0%, LVT 20.1%, utilization 62.64%
+clock-insertion             pass: 347.8 ps at SS, 216.7 ps at FF, every sink
+scan-sim, scan-sim-case     pass: 16 chains; the broken netlists failed, as
+                            they must
+flat-timing, its case       pass: 3 cycles in both instances; the bad inputs
+                            failed
+handoff, view-names         pass: 15 views named ``pqs_compact``, min_period
+                            677.9 ps at SS, TT and FF; both cases failed, as
+                            they must
+handoff-sdc-check, case     pass: every slack within 0.5 ps; the shifted
+                            delay was found
+model-agreement, its case   pass: every arc within 10 ps
+context-agreement, its      pass: every arc and chain path within 10 ps
+case                        (chain data +178.5 flat, +178.0 views)
+spare-reach                 pass: 14.4 um to any spare, 15.0 um to an
+                            inverter, 0 cells over 15 um
+pin-table, worst-endpoints  written; 258 pin pairs line up
+compact-agreement           pass: the repair report within 0.18 ps of
+                            sign-off at every mode and corner
+==========================  ====================================================
+
+``make compact-equiv`` is not part of ``make release``; sign-off's own
+equivalence check passed in R17, and ``make compact-equiv`` was last run
+on R16's layout (EQUIVALENT, the same final DEF).
+
+R17 is therefore not a release: its record check failed. The sign-off
+alone was started again with the release bars on R17's clean build once
+the clone stood at commit a2ed478 (run R17b); the changes from 8a10bda
+are the record's rows, the record target's list and a CI record, none an
+input of the layout. Its result is not on record yet.
+
