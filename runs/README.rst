@@ -58,6 +58,7 @@ C7     4      26,208     final              +41.0 (e)   0           +5.5 (e)   7
 C8     4      26,208     final (C7 again)   +41.0 (e)   0           +5.5 (e)   76        0      205.5 x 246.8, 62.6%
 R16    4      26,208     compact, sign-off  +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
 R17    4      26,208     1.3 (record fail)  +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
+R17b   4      26,208     release 1.3        +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
 (s) Sign-off's figure. (e) The repair report of the grade or the compact
@@ -73,8 +74,9 @@ from a clean checkout: it rebuilt R11's and R13's layouts and run F5's grade
 layout byte for byte, and signed off the grade with the release bars. Run R17 is release 1.3's release run
 from a clean checkout: it rebuilt R11's, R13's and R15's layouts to their
 checksums and run C8's derivative byte for byte; its sign-off failed only
-the record check, on a figure that ``make record`` had not written
-(``runs/release.rst``). Their overflow is not
+the record check, on a figure that ``make record`` had not written, and
+run R17b, sign-off alone on R17's build once the record was complete,
+ended ``SIGNOFF PASS`` with the release bars (``runs/release.rst``). Their overflow is not
 measured, since the ECO routes only the touched nets incrementally.
 
 (1) With no layer adjustment; the later global routes use 0.25 on M2 and M3

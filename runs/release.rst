@@ -553,9 +553,40 @@ compact-agreement           pass: the repair report within 0.18 ps of
 equivalence check passed in R17, and ``make compact-equiv`` was last run
 on R16's layout (EQUIVALENT, the same final DEF).
 
-R17 is therefore not a release: its record check failed. The sign-off
-alone was started again with the release bars on R17's clean build once
-the clone stood at commit a2ed478 (run R17b); the changes from 8a10bda
-are the record's rows, the record target's list and a CI record, none an
-input of the layout. Its result is not on record yet.
+R17 alone is therefore not a release: its record check failed.
+
+Run R17b, release 1.3's sign-off
+--------------------------------
+
+R17's clean clone was moved to commit a2ed478, whose changes from 8a10bda
+are the record's 14 rows (``runs/signoff.csv``), the record target's list
+in the Makefile and a CI record, none an input of any layout or of
+sign-off's other checks. On R17's build, unchanged, sign-off ran again
+with the release bars (``signoff run signoff/pqs-compact.toml -j 6
+--release``, the command ``make release`` runs), then ``make
+compact-agreement`` on its report: started at 14:03, ended at 15:24 with
+status 0 (4,870 s, at most 22.7 GB in use). Its summary lines:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1130 s
+   PASS  bench        15 of 15 items passed, 1360 s
+   PASS  coverage     3 of 3 items passed, 1717 s
+   PASS  routing      6 of 6 items passed, 2880 s
+   PASS  drc          3 of 3 items passed, 3993 s
+   PASS  mutants      2 of 2 items passed, 4229 s
+   PASS  sdc          20 of 20 items passed, 4330 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 516 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_block_cycles=2179 synth_cells=85486 die_area_um2=50706 ... power_mw=84.351
+     period_ns=0.6779 setup_slack_ns=0.041089 hold_slack_ns=0.005434 timed_endpoints=1.0764e+05 ...
+   SIGNOFF PASS pqs-compact-final: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal R17's and R16's (above), and ``make compact-agreement``
+passed again, every reading within 0.18 ps. Release 1.3 is signed off by
+R17 (checksums, layouts, own scripts, commit 8a10bda) with R17b (sign-off
+with the release bars, commit a2ed478, on R17's build). The release was
+not run again as one ``make release`` at a2ed478.
 
