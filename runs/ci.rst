@@ -130,6 +130,16 @@ still set the wall time, 7 minutes over the aim. The clone's grade netlist
 and its placed and routed DEFs were byte for byte those of the working
 build's run F5, and ``base-check`` reproduced run R11's checksum.
 
+Trial of 4f41c28
+----------------
+
+``.ci/run`` on a fresh clone of commit 4f41c28 with an empty HOME and
+build folder, nothing else of the project running: 27 of 27 steps passed
+in 2,924 s (48.7 minutes), with at most 23 GB of memory in use, as the run
+itself reports. The derivative's repaired slack check (1,396 s from 1,528
+s) set the end, as in the trial of 781cd17. The time stays 19 minutes over
+the aim.
+
 Landing of 3da86e2
 ------------------
 
