@@ -1,0 +1,48 @@
+# Release 1.4 checks with the simulator
+
+HOLD_SIM_THREADS ?= 4
+HOLD_COLUMN_RUNS := reset_skew:+test=reset_skew+seed=1 reset_skew_12:+test=reset_skew+reset_skew=12+seed=1
+
+# Run the column bench on the copy $(1), as the run $(2) with the plusargs
+# $(3), logged in $(4); pass only on exit status 0 with BENCH PASS
+define hold_column_run
+	log=$(4)/$(2).log; start=$$SECONDS; status=0; \
+	$(SIM) sim -f $(1)/tb/pqs_column_tb.f --top pqs_column_tb --seed 1 \
+	  --threads $(HOLD_SIM_THREADS) --build-threads $(HOLD_SIM_THREADS) $(3) > $$log 2>&1 || status=1; \
+	if [ $$status = 0 ] && grep -q '^BENCH PASS' $$log; then echo "hold-column-bench: $(2) passed in $$((SECONDS - start)) s"; \
+	else echo "hold-column-bench: $(2) FAILED ($$log)"; exit 1; fi
+endef
+
+# Resets that reach the column at different cycles, on each variant's copy
+hold-column-bench: $(foreach variant,$(HOLD_VARIANTS),$(HOLD_DIR)/$(variant)/src/design.json)
+	@status=0; \
+	for variant in $(HOLD_VARIANTS); do \
+	  mkdir -p $(HOLD_DIR)/$$variant/column; \
+	  for run in $(HOLD_COLUMN_RUNS); do \
+	    name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	    ( $(call hold_column_run,$(HOLD_DIR)/$$variant/src,$$variant-$$name,$$args,$(HOLD_DIR)/$$variant/column) ) \
+	      || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The same run must fail on release 1.1's copy with the new test and
+# without the credit hold, where the head gets no credit back
+HOLD_CASE_DIR := $(HOLD_DIR)/case
+
+hold-column-bench-case: $(ECO_SRC)/design.json eco/credit_hold/reset_skew_column_tb.patch
+	rm -rf $(HOLD_CASE_DIR)
+	mkdir -p $(HOLD_CASE_DIR)/src
+	cp -r $(ECO_SRC)/. $(HOLD_CASE_DIR)/src/
+	patch -s -p1 -d $(HOLD_CASE_DIR)/src < eco/credit_hold/reset_skew_column_tb.patch
+	sed -i 's#$(ECO_SRC)/#$(HOLD_CASE_DIR)/src/#g' $(HOLD_CASE_DIR)/src/tb/pqs_column_tb.f
+	! grep -q 'hold_count' $(HOLD_CASE_DIR)/src/rtl/pqs_chain.sv
+	log=$(HOLD_CASE_DIR)/reset_skew.log; \
+	if $(SIM) sim -f $(HOLD_CASE_DIR)/src/tb/pqs_column_tb.f --top pqs_column_tb --seed 1 \
+	  --threads $(HOLD_SIM_THREADS) --build-threads $(HOLD_SIM_THREADS) +test=reset_skew +seed=1 > $$log 2>&1; then \
+	  echo "hold-column-bench-case: reset_skew PASSED without the credit hold ($$log)"; exit 1; \
+	elif grep -q '^BENCH FAIL' $$log; then \
+	  grep -m1 '^ERROR' $$log; echo "hold-column-bench-case: reset_skew failed without the credit hold, as it must"; \
+	else echo "hold-column-bench-case: reset_skew ended without a verdict ($$log)"; exit 1; fi
+
+.PHONY: hold-column-bench hold-column-bench-case
