@@ -6,7 +6,7 @@ SHELL := bash
 
 include tools/tools.mk tools/compact.mk
 -include flow/layout.mk
-include scripts/checks.mk scripts/flat.mk scripts/spares.mk flow/handoff.mk eco/eco.mk grade/grade.mk compact/compact.mk compact/scripts.mk compact/bench.mk
+include scripts/checks.mk scripts/flat.mk scripts/spares.mk flow/handoff.mk eco/eco.mk grade/grade.mk compact/compact.mk compact/scripts.mk compact/bench.mk eco/credit_hold/hold.mk tools/hold.mk
 
 LAYOUT_DIR ?= build/layout
 SIGNOFF_JOBS ?= 4
@@ -43,11 +43,16 @@ COMPACT_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 COMPACT_QUICK_CHECKS := compact-bench compact-column-bench compact-bound-checks compact-bound-checks-case \
   compact-table-bench compact-fault-cases compact-reset-load-bench-case compact-layout-check-case
 
+# Release 1.4's three variants with the credit hold: sign-off's source
+# checks, and the column runs with resets that arrive at different cycles
+HOLD_TEST_CHECKS ?= lock,design,bench
+HOLD_QUICK_CHECKS := hold-column-bench hold-column-bench-case
+
 # The quick checks, then sign-off on each configuration in a folder of its
 # own. CI runs the parts side by side: TEST_CONFIGS= for the quick checks
 # alone, and TEST_QUICK= TEST_CONFIGS=NAME for one configuration.
-TEST_QUICK ?= $(QUICK_CHECKS) $(ECO_QUICK_CHECKS) $(GRADE_QUICK_CHECKS) $(COMPACT_QUICK_CHECKS)
-TEST_CONFIGS ?= pqs pqs-broadcast pqs-1600 pqs-compact
+TEST_QUICK ?= $(QUICK_CHECKS) $(ECO_QUICK_CHECKS) $(GRADE_QUICK_CHECKS) $(COMPACT_QUICK_CHECKS) $(HOLD_QUICK_CHECKS)
+TEST_CONFIGS ?= pqs pqs-broadcast pqs-1600 pqs-compact pqs-broadcast-hold pqs-1600-hold pqs-compact-hold
 TEST_OUT ?= build/signoff/test
 TEST_CHECKS_pqs = $(TEST_CHECKS)
 TEST_CHECKS_pqs-broadcast = $(ECO_TEST_CHECKS)
@@ -56,6 +61,12 @@ TEST_CHECKS_pqs-compact = $(COMPACT_TEST_CHECKS)
 TEST_INPUTS_pqs-broadcast = eco-inputs
 TEST_INPUTS_pqs-1600 = grade-inputs
 TEST_INPUTS_pqs-compact = compact-inputs
+TEST_CHECKS_pqs-broadcast-hold = $(HOLD_TEST_CHECKS)
+TEST_CHECKS_pqs-1600-hold = $(HOLD_TEST_CHECKS)
+TEST_CHECKS_pqs-compact-hold = $(HOLD_TEST_CHECKS)
+TEST_INPUTS_pqs-broadcast-hold = hold-broadcast-src
+TEST_INPUTS_pqs-1600-hold = hold-1600-src
+TEST_INPUTS_pqs-compact-hold = hold-compact-src
 
 test: $(TEST_QUICK) $(foreach config,$(TEST_CONFIGS),$(TEST_INPUTS_$(config)))
 	status=0; \

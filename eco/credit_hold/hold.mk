@@ -1,0 +1,227 @@
+# Release 1.4: the chain's credit hold, as an ECO on each delivered layout
+
+# The variants and what each starts from: its sources, its synthesis and
+# its repaired layout before fill
+HOLD_DIR := build/hold
+HOLD_VARIANTS := broadcast 1600 compact
+HOLD_PATCHES := $(sort $(wildcard eco/credit_hold/*.patch))
+
+hold_from_broadcast := $(ECO_DIR)
+hold_from_1600 := $(GRADE_DIR)
+hold_from_compact := $(COMPACT_DIR)
+hold_base_broadcast := $(EL)/13_repair
+hold_base_1600 := $(GL)/11_repair
+hold_base_compact := $(CL)/11_repair
+
+# Release 1.1 and the grade have release 1.0's outline and macros, the
+# derivative its own
+HOLD_CELL_LEFS_broadcast := $(CELL_LEFS)
+HOLD_CELL_LEFS_1600 := $(foreach vt,$(GRADE_CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HOLD_CELL_LEFS_compact := $(COMPACT_CELL_LEFS)
+HOLD_MACRO_LEFS_broadcast := $(MACRO_LEFS)
+HOLD_MACRO_LEFS_1600 := $(MACRO_LEFS)
+HOLD_MACRO_LEFS_compact := $(COMPACT_MACRO_LEFS)
+HOLD_GDS_broadcast := $(CELL_GDS)
+HOLD_GDS_1600 := $(foreach vt,$(GRADE_CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+HOLD_GDS_compact := $(foreach vt,$(GRADE_CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+HOLD_SDC_FUNC_broadcast := constraints/pqs_func.sdc
+HOLD_SDC_SHIFT_broadcast := constraints/pqs_shift.sdc
+HOLD_SDC_FUNC_1600 := $(GRADE_SDC_FUNC)
+HOLD_SDC_SHIFT_1600 := $(GRADE_SDC_SHIFT)
+HOLD_SDC_FUNC_compact := $(COMPACT_SDC_FUNC)
+HOLD_SDC_SHIFT_compact := $(COMPACT_SDC_SHIFT)
+HOLD_VTS_broadcast := $(CELL_VTS)
+HOLD_VTS_1600 := $(GRADE_CELL_VTS)
+HOLD_VTS_compact := $(GRADE_CELL_VTS)
+
+# The flow's settings of each variant, taken by every file in its layout
+# folder
+HOLD_1600_SETTINGS := SDC_FUNC SDC_SHIFT CELL_VTS DONT_USE_CELLS FILL_CELLS POST_REPAIR_SETUP_TCL
+hold_1600_SDC_FUNC := $(GRADE_SDC_FUNC)
+hold_1600_SDC_SHIFT := $(GRADE_SDC_SHIFT)
+hold_1600_CELL_VTS := $(GRADE_CELL_VTS)
+hold_1600_DONT_USE_CELLS := $(GRADE_DONT_USE)
+hold_1600_FILL_CELLS := $(GRADE_FILL_CELLS)
+hold_1600_POST_REPAIR_SETUP_TCL := grade/vt.tcl
+HOLD_COMPACT_SETTINGS := $(filter-out LAYOUT_DIR NETLIST,$(COMPACT_STAGE_SETTINGS))
+
+# Each variant's sources with the credit hold: its own patched copy, the
+# hold's patches on top, and the copy's paths moved to the new folder
+define hold_variant_rules
+HOLD_SRC_$(1) := $(HOLD_DIR)/$(1)/src
+HL_$(1) := $(HOLD_DIR)/$(1)/layout
+
+$$(HOLD_DIR)/$(1)/src/design.json: $$(hold_from_$(1))/src/design.json $$(HOLD_PATCHES)
+	rm -rf $$(HOLD_DIR)/$(1)/patched
+	mkdir -p $$(HOLD_DIR)/$(1)/patched $$(HOLD_DIR)/$(1)/src
+	cp -r $$(hold_from_$(1))/src/. $$(HOLD_DIR)/$(1)/patched/
+	for patch in $$(HOLD_PATCHES); do echo "hold $(1): $$$$patch"; patch -s -p1 -d $$(HOLD_DIR)/$(1)/patched < $$$$patch; done
+	sed -i 's#$$(hold_from_$(1))/src/#$$(HOLD_DIR)/$(1)/src/#g' $$(HOLD_DIR)/$(1)/patched/design.json $$(HOLD_DIR)/$(1)/patched/tb/*.f
+	! grep -rq '$$(hold_from_$(1))/src/' $$(HOLD_DIR)/$(1)/patched/design.json $$(HOLD_DIR)/$(1)/patched/tb/*.f
+	rsync -rc --delete $$(HOLD_DIR)/$(1)/patched/ $$(HOLD_DIR)/$(1)/src/
+
+hold-$(1)-src: $$(HOLD_DIR)/$(1)/src/design.json
+
+$$(HOLD_DIR)/$(1)/rtl.md5: $$(HOLD_DIR)/$(1)/src/design.json
+	md5sum $$(HOLD_DIR)/$(1)/src/rtl/*.sv > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# Parasitics of a stage, by the extractor that sign-off runs
+$$(HL_$(1))/%.spef: $$(HL_$(1))/%.def flow/extract.tcl flow/settings.mk
+	@mkdir -p $$(HL_$(1))/logs
+	set -o pipefail; EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ $$(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
+	  | tee $$(HL_$(1))/logs/extract_$$*.log
+
+# The hold counter and the gated credit on the repaired layout, with the
+# counter's flops on a scan chain, routed
+$$(HL_$(1))/10_eco.odb $$(HL_$(1))/10_eco.def $$(HL_$(1))/10_eco.v &: $$(hold_base_$(1)).odb \
+  eco/credit_hold/hold.tcl eco/credit_hold/credit_send.py eco/edit.tcl $$(LAYOUT_COMMON)
+	@mkdir -p $$(HL_$(1))/logs $$(HL_$(1))/reports
+	set -o pipefail; HOLD_BASE_DB=$$(hold_base_$(1)).odb $$(PNR) -exit eco/credit_hold/hold.tcl 2>&1 \
+	  | tee $$(HL_$(1))/logs/hold.log
+
+# Constraints of each mode at each corner, written by sign-off's timer
+HOLD_SDCS_$(1) := $$(foreach mode,func shift,$$(foreach corner,SS TT FF,$$(HL_$(1))/sdc/pqs_$$(mode)_$$(corner).sdc))
+HOLD_SEQ_LIBS_$(1) := $$(foreach corner,SS TT FF,$$(foreach vt,$$(HOLD_VTS_$(1)),\
+  $$(TIMER_LIB_DIR)/$$(notdir $$(call seq_lib,$$(vt)VT_$$(corner)))))
+
+$$(foreach mode,func shift,$$(foreach corner,SS TT FF,$$(eval $$(call hold_sdc_rule,$(1),$$(mode),$$(corner)))))
+
+HOLD_TIMING_ENV_$(1) = ECO_CORNERS="SS TT FF" ECO_SDC_DIR=$$(HL_$(1))/sdc/fixed ECO_REPORT_SDC_DIR=$$(HL_$(1))/sdc/fixed \
+  ECO_TIMER_SETUP=$$(MODEL_TIMER_SETUP) $$(foreach corner,SS TT FF,ECO_LIBS_$$(corner)="$$(call timer_libs,$$(corner))")
+
+# Hold repair to the grade's margin at every corner in that timing, routed
+$$(HL_$(1))/11_repair.odb $$(HL_$(1))/11_repair.def $$(HL_$(1))/11_repair.v &: $$(HL_$(1))/10_eco.odb \
+  $$(HL_$(1))/10_eco.spef $$(HOLD_SDCS_$(1)) eco/timing.tcl grade/repair.tcl eco/edit.tcl $$(HOLD_REPAIR_TCL) \
+  grade/vt.tcl $$(LAYOUT_COMMON) | $$(HOLD_SEQ_LIBS_$(1))
+	set -o pipefail; $$(HOLD_TIMING_ENV_$(1)) HOLD_REPAIR_TCL=$$(HOLD_REPAIR_TCL) $$(PNR) -exit grade/repair.tcl 2>&1 \
+	  | tee $$(HL_$(1))/logs/repair.log
+
+# The repair's timing report, one corner a session, in one table
+HOLD_REPORT_PARTS_$(1) := $$(foreach corner,SS TT FF,$$(HL_$(1))/reports/11_repair.$$(corner).timing.tsv)
+
+$$(HOLD_REPORT_PARTS_$(1)): $$(HL_$(1))/reports/11_repair.%.timing.tsv: $$(HL_$(1))/11_repair.odb \
+  $$(HL_$(1))/11_repair.spef compact/report.tcl $$(HOLD_SDCS_$(1)) eco/timing.tcl | $$(HOLD_SEQ_LIBS_$(1))
+	set -o pipefail; ECO_REPORT_STAGE=11_repair $$(HOLD_TIMING_ENV_$(1)) ECO_CORNERS=$$* $$(PNR) -exit compact/report.tcl 2>&1 \
+	  | tee $$(HL_$(1))/logs/report_$$*.log
+
+$$(HL_$(1))/reports/11_repair.timing.tsv: $$(HOLD_REPORT_PARTS_$(1))
+	{ printf 'scene\tsetup_ps\thold_ps\n'; for part in $$^; do tail -n +2 $$$$part; done; } > $$@.tmp
+	rows=$$$$(wc -l < $$@.tmp); [ $$$$rows = 7 ] \
+	  || { echo "hold report: $$$$rows lines, not one for each mode and corner"; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+# Fill, netlist, abstract and GDS
+$$(HL_$(1))/12_final.odb $$(HL_$(1))/12_final.def $$(HL_$(1))/12_final.v $$(HL_$(1))/$$(TOP).lef &: \
+  $$(HL_$(1))/11_repair.odb grade/final.tcl $$(LAYOUT_COMMON)
+	set -o pipefail; $$(PNR) -exit grade/final.tcl 2>&1 | tee $$(HL_$(1))/logs/final.log
+
+$$(HL_$(1))/12_final.gds: $$(HL_$(1))/12_final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $$< --lef $$(TECH_LEF) $$(HOLD_CELL_LEFS_$(1)) $$(HOLD_MACRO_LEFS_$(1)) \
+	  --gds $$(HOLD_GDS_$(1)) --tech $$(LAYER_MAP) --top $$(TOP) --output $$@
+
+hold-$(1)-layout: $$(HL_$(1))/12_final.gds $$(HL_$(1))/reports/11_repair.timing.tsv
+
+.PHONY: hold-$(1)-src hold-$(1)-layout
+endef
+
+# Constraints of one mode at one corner of a variant, from its ECO'd layout
+define hold_sdc_rule
+$$(HL_$(1))/sdc/pqs_$(2)_$(3).sdc $$(HL_$(1))/sdc/fixed/pqs_$(2)_$(3).sdc &: $$(HL_$(1))/10_eco.v \
+  $$(HL_$(1))/10_eco.spef $$(HOLD_SDC_$(call upper,$(2))_$(1)) scripts/handoff_sdc.tcl scripts/reference_register.tcl \
+  | $$(HOLD_SEQ_LIBS_$(1))
+	@mkdir -p $$(HL_$(1))/sdc $$(HL_$(1))/logs
+	HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SOURCE_SDC=$$(HOLD_SDC_$(call upper,$(2))_$(1)) HANDOFF_SDC=$$@ \
+	HANDOFF_LIB_FILES="$$(call timer_libs,$(3))" HANDOFF_NETLIST=$$(HL_$(1))/10_eco.v \
+	HANDOFF_SPEF=$$(HL_$(1))/10_eco.spef $$(SIGNOFF_TIMER) scripts/handoff_sdc.tcl 2>&1 \
+	  | tee $$(HL_$(1))/logs/sdc_$(2)_$(3).log
+endef
+
+upper = $(if $(filter func,$(1)),FUNC,SHIFT)
+
+# The stage rules stand in the top-level make alone, like the derivative's
+ifeq ($(filter build/hold/%,$(LAYOUT_DIR)),)
+$(foreach variant,$(HOLD_VARIANTS),$(eval $(call hold_variant_rules,$(variant))))
+
+$(foreach variant,$(HOLD_VARIANTS),$(eval $(HL_$(variant))/%: export LAYOUT_DIR := $(HL_$(variant))))
+$(foreach name,$(HOLD_1600_SETTINGS),$(eval $(HL_1600)/%: export $(name) := $(hold_1600_$(name))))
+$(foreach name,$(HOLD_COMPACT_SETTINGS),$(eval $(HL_compact)/%: export $(name) := $(compact_$(name))))
+endif
+
+# Synthesis of each variant's patched RTL, which sign-off's equivalence
+# check compares with the ECO'd netlist
+HOLD_RTL_FILES_broadcast := $(patsubst rtl/%,$(HOLD_DIR)/broadcast/src/rtl/%,$(RTL_FILES))
+HOLD_RTL_FILES_1600 := $(patsubst rtl/%,$(HOLD_DIR)/1600/src/rtl/%,$(RTL_FILES))
+HOLD_RTL_FILES_compact := $(patsubst rtl/%,$(HOLD_DIR)/compact/src/rtl/%,$(subst pqs_sram_64x256,pqs_sram_256x256,$(RTL_FILES)))
+
+$(HOLD_DIR)/broadcast/synth/pqs.v: $(HOLD_DIR)/broadcast/rtl.md5 constraints/pqs_func.sdc tools/synth.tcl
+	$(call synthesize,$(HOLD_DIR)/broadcast/synth,,$(HOLD_RTL_FILES_broadcast))
+
+$(HOLD_DIR)/1600/synth/pqs.v: $(HOLD_DIR)/1600/rtl.md5 $(GRADE_SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(HOLD_DIR)/1600/synth,,$(HOLD_RTL_FILES_1600),$(GRADE_SDC_FUNC),$(GRADE_SYNTH_VT))
+
+$(HOLD_DIR)/compact/synth/pqs.v: $(HOLD_DIR)/compact/rtl.md5 $(COMPACT_SDC_FUNC) tools/synth.tcl tools/synth_compact.tcl
+	$(call compact_synthesize,$(HOLD_DIR)/compact/synth,,$(HOLD_RTL_FILES_compact),$(COMPACT_SDC_FUNC),$(COMPACT_SYNTH_VT))
+
+hold-%-synth: $(HOLD_DIR)/%/synth/pqs.v
+	@echo "hold: $< is up to date"
+
+hold-layout: $(foreach variant,$(HOLD_VARIANTS),hold-$(variant)-layout)
+
+.PHONY: hold-layout
+
+# The planted faults, moved onto each variant's copy of the RTL
+hold_faults_broadcast := $(wildcard tests/cases/fault_*.patch)
+hold_faults_1600 := $(wildcard tests/cases/fault_*.patch)
+hold_faults_compact := $(wildcard tests/cases/fault_*.patch tests/cases/compact_fault_*.patch)
+
+define hold_fault_rules
+$$(HOLD_DIR)/$(1)/faults/%.patch: tests/cases/%.patch
+	@mkdir -p $$(@D)
+	sed -e 's#^\(---\|+++\) \([ab]\)/\(build/eco/src/\)\?rtl/#\1 \2/$$(HOLD_DIR)/$(1)/src/rtl/#' $$< > $$@
+	grep -q '^+++ b/$$(HOLD_DIR)/$(1)/src/rtl/' $$@
+
+# What the variant's sign-off reads besides the layout
+hold-$(1)-inputs: $$(HOLD_DIR)/$(1)/src/design.json $$(HOLD_DIR)/$(1)/synth/pqs.v \
+  $$(patsubst tests/cases/%,$$(HOLD_DIR)/$(1)/faults/%,$$(hold_faults_$(1)))
+
+.PHONY: hold-$(1)-inputs
+endef
+$(foreach variant,$(HOLD_VARIANTS),$(eval $(call hold_fault_rules,$(variant))))
+
+# Sign-off of each variant, its own scripts and the repair report's
+# agreement, each in folders of its own
+hold_script_vars_broadcast = $(ECO_SCRIPT_VARS)
+hold_script_vars_1600 = $(GRADE_SCRIPT_VARS)
+hold_script_vars_compact = $(COMPACT_SCRIPT_VARS)
+hold_scripts_broadcast = $(ECO_SCRIPTS)
+hold_scripts_1600 = $(filter-out layout-check,$(GRADE_SCRIPTS))
+hold_scripts_compact = $(COMPACT_SCRIPTS)
+
+define hold_signoff_rules
+HOLD_SIGNOFF_OUT_$(1) := build/signoff/pqs-$(1)-hold
+HOLD_SCRIPT_VARS_$(1) = $$(hold_script_vars_$(1)) LAYOUT_DIR=$$(HL_$(1)) SIGNOFF_OUT=$$(HOLD_SIGNOFF_OUT_$(1)) \
+  HANDOFF_DIR=$$(HOLD_DIR)/$(1)/handoff CHECKS_DIR=$$(HOLD_DIR)/$(1)/checks SCAN_DIR=$$(HOLD_DIR)/$(1)/scan \
+  FLAT_DIR=$$(HOLD_DIR)/$(1)/flat CHECKS_DEF=$$(HL_$(1))/12_final.def SCAN_NETLIST=$$(HL_$(1))/12_final.v \
+  FINAL_DEF=$$(abspath $$(HL_$(1))/12_final.def) FINAL_GDS=$$(abspath $$(HL_$(1))/12_final.gds) \
+  FINAL_LEF=$$(abspath $$(HL_$(1))/$$(TOP).lef) SPARE_DEF=$$(HL_$(1))/12_final.def
+
+hold-$(1)-signoff:
+	$$(SIGNOFF) run signoff/pqs-$(1)-hold.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $$(HOLD_SIGNOFF_OUT_$(1))
+
+hold-$(1)-scripts:
+	@status=0; \
+	for check in $$(hold_scripts_$(1)); do $$(MAKE) $$(HOLD_SCRIPT_VARS_$(1)) $$$$check || status=1; done; \
+	exit $$$$status
+
+hold-$(1)-agreement:
+	@mkdir -p $$(HOLD_DIR)/$(1)/checks
+	python3 scripts/eco_agreement.py --eco $$(HL_$(1))/reports/11_repair.timing.tsv \
+	  --signoff $$(HOLD_SIGNOFF_OUT_$(1))/report.json --summary $$(HOLD_DIR)/$(1)/checks/agreement.tsv
+
+hold-$(1)-record:
+	$$(SIGNOFF) run signoff/pqs-$(1)-hold.toml -j $$(SIGNOFF_JOBS) --record --out $$(HOLD_SIGNOFF_OUT_$(1))
+
+.PHONY: hold-$(1)-signoff hold-$(1)-scripts hold-$(1)-agreement hold-$(1)-record
+endef
+$(foreach variant,$(HOLD_VARIANTS),$(eval $(call hold_signoff_rules,$(variant))))
