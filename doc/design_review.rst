@@ -218,27 +218,46 @@ lanes where the figures differ.
      - After reset the plan let the head hold 8 credits again, while each
        instance's freed-slot counter also starts at 8. Once the column
        returned its own credits the head held 16 for 8 slots, and it could
-       send a beat into an instance still in reset.
+       send a beat into an instance still in reset. When resets reach the
+       column at different cycles, an instance that leaves reset 3 or more
+       cycles after the instance south of it drops the credits that the
+       southern one sends as soon as it leaves reset.
      - high
      - The chain source holds no credits after reset. Each instance's
        freed-slot counter starts at 8 and its count from below at 0, so
        credits reach the head only once the whole column is out of reset.
+       Each instance holds its credits for 15 cycles after it leaves
+       reset, so a neighbour to the north whose ``rst_n`` rises up to 16
+       cycles later takes every credit (run B1), against the 12 that the
+       reset window allows.
      - ``pqs_column_tb`` (reset with beats and credits in flight, no
        overflow, the first credit at the head no earlier than 35 cycles
        after ``rst_n`` rises, 3 for the reset pipeline and 2 through each
        of the 16 instances); ``test=reset``; fault ``credits_after_reset``
        (``fault_credits_after_reset.patch``, each instance's count of
-       credits from below starting at 8, must fail ``test=reset``)
-     - passed: ``pqs_column_tb +test=reset_mid`` resets the column for 16
-       cycles with chain beats, code beats and results in flight and junk
-       beats and credits driven during reset. Every port stayed quiet for
-       the reset, each link returned exactly 8 credits plus one a beat,
-       the head saw its first credit 35 cycles after reset and never more
-       than 8, and every instance's results matched the model. With the
-       fault's patch on a copy, ``test=reset`` failed in the simulator
-       (``1 credits returned upstream but only 0 came from below``, 25
-       cycles after power-up), and both runs of ``pqs_column_tb`` failed,
-       the first with its first credit 4 cycles after ``rst_n`` rose
+       credits from below starting at 8, must fail ``test=reset``, and
+       ``test=stall`` in release 1.4); ``pqs_column_tb +test=reset_skew`` (resets that arrive at different
+       cycles within the window, the last instance's first, then all 8
+       credits at the head and traffic)
+     - passed in release 1.4, with two listed misses. Resets released
+       together passed before the hold: ``pqs_column_tb +test=reset_mid``
+       resets the column for 16 cycles with chain beats, code beats and
+       results in flight and junk beats and credits driven during reset.
+       Every port stayed quiet for the reset, each link returned exactly 8
+       credits plus one a beat, the head never held more than 8, and every
+       instance's results matched the model. With the fault's patch on a
+       copy, ``test=reset`` failed in the simulator (``1 credits returned
+       upstream but only 0 came from below``, 25 cycles after power-up).
+       Resets released at different cycles failed before the hold: with
+       the last instance released 10 cycles before the others the head got
+       no credit back (run B1, and ``make hold-column-bench-case``, run
+       B2). With the hold, ``+test=reset_skew`` at skews of 10 and 12
+       passed on the copies of all three variants (``make
+       hold-column-bench``, run B2). The locked bench's ``test=reset`` and
+       ``test=reset_random`` expect the first credits from below to pass
+       north 2 cycles after reset and fail with the hold; they stay in as
+       misses (``signoff/pending``), and the fault now must fail
+       ``test=stall``
    * - S2
      - The network stop's code source and result sink were outside the
        column's reset. A code source that went on in mid-batch after a
@@ -259,7 +278,8 @@ lanes where the figures differ.
      - medium
      - The codebooks swap when the builder starts a batch's first query.
        A codebook packet for this instance that arrives while that query
-       waits is held in the receive buffer until the swap.
+       waits is held in the receive buffer until the builder starts that
+       query.
      - ``test=codebook_order``; fault ``codebook_not_held``
        (``fault_codebook_not_held.patch``, no hold of the packet, must fail
        ``test=codebook_order``)
@@ -289,12 +309,11 @@ release 1.0 layout, was reviewed in the same way by one reviewer who had no
 part in it and was given the plan, the requirements, the Motherwort-PQS
 interface document and the sign-off command's notes. The broadcast function
 itself was found sound. The match bit is read only for codebook headers, the
-hold ends and the codebooks swap in the cycle in which the builder takes the
-query, every instance loads packets in the order of the chain, and a reset
-clears a partial load. The change adds no deadlock beyond the column's
-existing wait for the slowest instance, and it leaves the 3-cycle chain
-latency and the block budget as they are. Every fault found lies in the plan
-of the ECO.
+hold ends in the cycle in which the builder takes the query, every instance
+loads packets in the order of the chain, and a reset clears a partial load.
+The change adds no deadlock beyond the column's existing wait for the slowest
+instance, and it leaves the 3-cycle chain latency and the block budget as they
+are. Every fault found lies in the plan of the ECO.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,7 @@ stop.
 What the ports do, the packet formats and the ordering rules are given in
 the Motherwort-PQS interface document. The measured figures here are from
 release run R11, ``make release`` from a clean checkout of commit 17665f2
-(Release runs record), unless a table names layout run R8, and each table
+(Release runs record), unless a table names another run, and each table
 of figures names the check that made it. A later run renews only the
 figures in those tables.
 
@@ -461,21 +461,20 @@ reads it, and it has no load.
 Reset and start-up
 ------------------
 
-``rst_n`` is synchronous and active low, and you must hold it low for at
-least 16 cycles with ``clk`` running. Inside, it passes a 3-stage pipeline
-of the same depth for every register, so an instance enters and leaves
-reset 3 cycles after its ``rst_n`` changes. Reset the whole column, the
-chain source at the head and every network stop's code source and result
-sink together, so that all of them are in reset in at least one common
-cycle. One instance alone would need 4 cycles, and the remaining 12 of the
-16 cover differences in the arrival of reset across the column. The rules
-that the testbench checks are in the Motherwort-PQS interface document,
-section Reset.
+``rst_n`` is synchronous and active low, and ``clk`` must run while it is
+low. Inside, it passes a 3-stage pipeline of the same depth for every
+register, so an instance enters and leaves reset 3 cycles after its
+``rst_n`` falls or rises. Reset the whole column, the chain source at the
+head and every network stop's code source and result sink together, within
+the window given in the Reset section of the Motherwort-PQS interface
+document, which bounds how far apart reset may fall and rise across the
+column and how long it must stay low. That section also has the rules that
+the testbench checks.
 
 A start from reset goes as follows:
 
-1. Drive ``rst_n`` low for at least 16 cycles. Change ``inst_id`` only
-   within this time (Instance strap).
+1. Drive ``rst_n`` low within that window. Change ``inst_id`` only while
+   it is low (Instance strap).
 2. While an instance is in reset, ``code_ready``, ``result_valid``,
    ``chain_in_credit`` and ``chain_out_valid`` are low, and no port accepts
    or forwards a beat.
@@ -502,22 +501,30 @@ credits received from below, each instance      0
 
 An instance returns a credit north only when it and every instance south
 of it have freed a slot, so the 8 credits reach the head only once every
-instance is out of reset. A source that kept credits through reset would
-hold 16 for 8 slots and could send a beat into an instance still in reset.
-A batch cut by reset is lost, with every beat, block and result in flight.
+instance is out of reset. Each instance also holds back its credits for a
+few cycles after it leaves reset (Motherwort-PQS interface document,
+section Chain), so that none reaches a neighbour to the north that leaves
+reset later within the window. A source that kept credits through reset
+would hold 16 for 8 slots and could send a beat into an instance still in
+reset. A batch cut by reset is lost, with every beat, block and result in
+flight.
 
-===============================================  ===========
-Figure                                           Cycles
-===============================================  ===========
-first credit at the head, after ``rst_n`` rises  35
-the other 7 credits, after the first             one a cycle
-round trip of one credit                         81
-first code beat taken, after ``rst_n`` rises     4
-codebooks of all 16 instances                    10,628
-===============================================  ===========
+=========================================================  ===========
+Figure                                                     Cycles
+=========================================================  ===========
+first credit at the head, after ``rst_n`` rises            49
+the other 7 credits, after the first                       one a cycle
+round trip of one credit                                   81
+first code beat taken, after ``rst_n`` rises               4
+codebooks of all 16 instances, from the first beat sent    10,628
+to the last, inclusive
+the same codebooks queued during reset, from ``rst_n``     10,677
+rising to the last beat sent
+=========================================================  ===========
 
-The 16-instance column testbench (``pqs_column_tb``), as the whole sign-off
-of run R8 ran it.
+A 16-instance column of ``pqs`` in the simulator, its parts all released at
+the same edge, run B1. A figure after ``rst_n`` rises counts from the first
+edge that samples it high.
 
 
 Four-state simulation
@@ -701,17 +708,18 @@ Column wait
 
 A codebook packet for an instance that arrives after a batch's first query
 packet, while that query waits for the builder, is held in the instance's
-receive buffer until its builder starts the query and the codebooks swap.
-Under release 1.0 only the target held such a packet. A broadcast is held
-in every instance in which the batch's first query still waits, and each
-instance lets it go at its own swap. An instance returns a credit north only
-when every instance south of it has freed a slot, so your chain source gets
-credits back at the pace of the slowest instance until the last of them has
-swapped. The column already waits for the slowest instance in the same way
-when the next batch's queries fill the receive buffers. No beat is lost,
-and every instance still forwards every beat 3 cycles later. A broadcast
-that reaches the column while no instance has a batch's first query waiting
-for its builder loads without this wait.
+receive buffer until its builder starts the query, whether or not the
+codebooks swap then. Under release 1.0 only the target held such a packet.
+A broadcast is held in every instance in which the batch's first query
+still waits, and each instance lets it go when its own builder starts that
+query. An instance returns a credit north only when every instance south of
+it has freed a slot, so your chain source gets credits back at the pace of
+the slowest instance until the last of them has let the packet go. The
+column already waits for the slowest instance in the same way when the next
+batch's queries fill the receive buffers. No beat is lost, and every
+instance still forwards every beat 3 cycles later. A broadcast that reaches
+the column while no instance has a batch's first query waiting for its
+builder loads without this wait.
 
 Views, constraints and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

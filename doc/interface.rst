@@ -74,30 +74,37 @@ missing ranks are empty slots.
 Chain
 -----
 
-The chain carries 256-bit beats. Each beat that enters on ``chain_in_*``
-leaves on ``chain_out_*`` exactly 3 cycles later, unchanged, whether or not
-this instance uses it: a beat sampled with ``chain_in_valid`` high at edge
-``t`` is driven on ``chain_out_*`` after edge ``t+2``, so the next instance
-samples it at edge ``t+3``. The chain never stalls. Every instance receives
-every beat and parses every packet, so that it keeps the packet framing.
+The chain carries 256-bit beats. Unless a reset intervenes (Reset), each
+beat that enters on ``chain_in_*`` leaves on ``chain_out_*`` exactly 3
+cycles later, unchanged, whether or not this instance uses it: a beat
+sampled with ``chain_in_valid`` high at edge ``t`` is driven on
+``chain_out_*`` after edge ``t+2``, so the next instance samples it at edge
+``t+3``. The chain never stalls. Every instance receives every beat and
+parses every packet, so that it keeps the packet framing.
 
 Flow control is by credits. The source at the head of the column may send
 one beat for each credit it holds. After reset the source holds no
 credits. Each instance has an 8-beat receive buffer and two saturating
 counters: freed slots not yet returned (reset to 8) and credits received
-from below (reset to 0). In each cycle in which both are non-zero, the
-instance decrements both and pulses ``chain_in_credit``. A credit pulse on
+from below (reset to 0, saturating at 15). In each cycle in which both are
+non-zero, the instance decrements both and pulses ``chain_in_credit``,
+except in its first 15 cycles out of reset (Reset). A credit pulse on
 ``chain_out_credit`` reaches ``chain_in_credit`` 2 cycles later when a freed
-slot is waiting. At the south end of the column ``chain_out_credit`` is tied
-high. After reset the column therefore returns 8 credits to the head, and
-only once every instance is out of reset.
+slot is waiting and those 15 cycles are over; one that comes earlier waits
+in the count from below. At the south end of the column ``chain_out_credit`` is tied
+high. After a reset that keeps to the rules of the Reset section, the
+column therefore returns all 8 credits to the head, and only once every
+instance is out of reset.
 
 A beat takes a receive-buffer slot of every instance. The slot is freed
 when the beat has been decoded and its content has moved on: at once for a
 header, a dropped beat or a beat of a packet for another instance; when a
 query dimension beat has moved into the query register; when a codebook beat
-has been written. With 16 instances the credit round trip is about 80
-cycles, so the column accepts about one beat in 10 cycles.
+has been written. With a credit from below waiting, a header sampled at edge
+``t`` gives a credit pulse that the instance above samples at edge ``t+6``
+(run B1). In a 16-instance column the credit of a beat that every instance
+frees at once therefore reaches the head 81 cycles after the beat leaves
+it (45 + 6 + 15 x 2), so the column accepts about one beat in 10 cycles.
 
 Packets
 ~~~~~~~
@@ -144,11 +151,17 @@ Batches and queries
 A batch is 1 to 16 queries, sent in order with indices 0 to N-1. The last
 has its ``last`` bit set, and no other does. Throughput is specified for 4
 to 16 queries. A batch's tables are built at 256 cycles a query, 4,096
-cycles for 16 queries. The next batch's build starts once the current
-batch's last table has been read into the lookup array, which is during
-the scan of the current batch's last query of its last block. Until then
-the next batch's query packets wait in the query register and the receive
-buffer, and credits stop when the buffer is full.
+cycles for 16 queries. When every query packet of an ``N``-query batch
+arrives before the builder is ready for it and the first block's codes are
+already written, the first block's scan starts (its first row read)
+256 x ``N`` + 32 cycles after the edge that samples the last beat of query
+0's packet in ``pqs`` and ``pqs_1600``. In the compact derivative
+(``pqs_compact``) it starts 256 x ``N`` + 28 cycles after that edge, and
+300 cycles after it for a one-query batch (run B1). The next batch's build
+starts once the current batch's last table has been read into the lookup
+array, which is during the scan of the current batch's last query of its
+last block. Until then the next batch's query packets wait in the query
+register and the receive buffer, and credits stop when the buffer is full.
 
 Codebooks
 ~~~~~~~~~
@@ -160,17 +173,18 @@ query packet: the codebooks swap when the builder starts the batch's first
 query, if a complete codebook was loaded since the last swap. A codebook
 packet for this instance that arrives after a batch's first query packet,
 while that query waits for the builder, is held in the receive buffer
-until the swap. A codebook packet that arrives during a batch is used from
-the next batch on.
+until the builder starts that query, whether or not the codebooks swap
+then. A codebook packet that arrives during a batch is used from the next
+batch on.
 
 A broadcast is a packet for this instance in every instance, and each of
 these rules holds for it in every instance. An instance in which the
 broadcast arrives while a batch's first query waits for the builder holds
-it until its own swap, and the other instances load it at once. An instance
-returns credits only when every instance south of it has freed a slot, so
-while any instance holds the packet the column's chain waits for the
-slowest instance's swap. The chain waits for the slowest instance in the
-same way when the next batch's queries fill the receive buffers. No beat is
+it until its own builder starts that query, and the other instances load it
+at once. An instance returns credits only when every instance south of it
+has freed a slot, so the column's chain waits until the last instance that
+holds the packet lets it go. The chain waits for the slowest instance in
+the same way when the next batch's queries fill the receive buffers. No beat is
 lost, and every instance still forwards every beat 3 cycles later.
 
 After reset both codebooks are undefined. A batch that starts before a
@@ -257,23 +271,30 @@ first block does not start its scan until the readout has ended.
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and must be held low for at
-least 16 cycles. Inside, it is registered and distributed through a
-3-stage pipeline, the same depth for every register, so the whole instance
-enters and leaves reset in the same cycle, 3 cycles after ``rst_n``. The
-16-cycle minimum covers that pipeline, the 3 chain stages and the 2 credit
-registers with margin.
+``rst_n`` is synchronous and active low. Inside, it is registered and
+distributed through a 3-stage pipeline, the same depth for every register,
+so the whole instance enters and leaves reset in the same cycle. With
+``rst_n`` sampled low at edges ``a`` to ``b-1``, the block is in reset at
+edges ``a+3`` to ``b+2``. ``code_ready``, ``result_valid``,
+``chain_in_credit`` and ``chain_out_valid`` are low from edge ``a+3`` until
+edge ``b+3``, and the first code beat can be taken at edge ``b+4``.
+Transfers at edges ``a`` to ``a+2`` belong to the traffic that the reset
+loses, and a chain beat sampled then may be forwarded, unchanged, or
+dropped. Because of the credit hold after reset (Chain),
+``chain_in_credit`` stays low until edge ``b+18`` at least, and the instance
+above samples the first credit at edge ``b+19`` at the earliest.
 
-While the block is in reset, ``code_ready``, ``result_valid``,
-``chain_in_credit`` and ``chain_out_valid`` are low, and no beat is accepted
-on any port or forwarded. Control state, valid bits and counters are
-reset. Datapath registers and the SRAMs keep no defined content, so after
-reset both codebooks must be loaded again.
+While the block is in reset, no beat is accepted on any port or forwarded.
+Control state, valid bits and counters are reset. Datapath registers and
+the SRAMs keep no defined content, so after reset both codebooks must be
+loaded again.
 
 The whole column, the chain source at its head and the network stop's code
-source and result sink are reset together. After reset the chain source
-holds no credits, and the code source restarts with the first beat of a
-batch. A batch cut by reset is lost. ``inst_id`` may change only while
+source and result sink are reset together. Every part's ``rst_n`` must fall
+within 12 cycles of every other part's, stay low for at least 16 cycles,
+and rise within 12 cycles of every other part's. After reset the chain
+source holds no credits, and the code source restarts with the first beat
+of a batch. A batch cut by reset is lost. ``inst_id`` may change only while
 ``rst_n`` is low, and ``rst_n`` must then stay low for at least 16 cycles.
 
 Conflicts and order
@@ -285,12 +306,13 @@ Case                                            Outcome
 Codebook packet for this instance during a      Writes the standby codebook; the running batch
 batch's build or scan                           is unaffected; used from the next batch
 Codebook packet after the next batch's first    Held in the receive buffer until the builder
-query packet, before the builder starts it      starts that query and the codebooks swap
+query packet, before the builder starts it      starts that query, whether or not the
+                                                codebooks swap then
 Broadcast codebook packet (``all`` set)         Loaded by every instance as a packet for this
                                                 instance, whatever ``target`` holds
 Broadcast while a batch's first query waits     Held in each instance whose first query
-for the builder in some instances only          waits, until its own swap; the chain waits for
-                                                the slowest instance
+for the builder in some instances only          waits, until its builder starts that query;
+                                                the chain waits for the slowest instance
 Two complete codebook packets for this          The later one is used
 instance between batches, either of them a
 broadcast
@@ -302,21 +324,30 @@ Code beats while the block ahead is scanned     Accepted while a half is free, e
                                                 ``code_ready`` is low
 Result back-pressure                            Holds the readout; the next batch builds but
                                                 its first scan waits
-A beat on the chain                             Always forwarded 3 cycles later
-Reset in mid-traffic                            Every packet, block and result in flight is lost
+A beat on the chain                             Forwarded 3 cycles later, unless a reset
+                                                intervenes (Reset)
+Reset in mid-traffic                            Every packet, block and result in flight is
+                                                lost, with the transfers of the 3 edges
+                                                before the block enters reset
 Short last block                                Missing codes never become candidates
 ==============================================  ==============================================
 
 Releases
 --------
 
-This document describes release 1.1. Release 1.0 differs in one point. It
-ignores bit 8 of a codebook header, so a codebook packet is loaded only by
-the instance whose ``inst_id`` equals its target, and the block has no
-broadcast. To load one shared codebook into a 16-instance column under
-release 1.0, the head must send it once for each target, 16 x 65 = 1,040
-beats, which take about 10,400 chain cycles at one beat in 10. Under
-release 1.1 one broadcast of 65 beats does the same in about 650 cycles.
+This document describes release 1.4, which holds the credits for 15 cycles
+after reset (Chain, Reset) in every variant. Releases 1.1 to 1.3 send them
+as soon as they leave reset, so that under them an instance that leaves
+reset 3 or more cycles after the instance south of it loses credits, and
+the column runs at a fraction of its chain rate until the next reset.
+Release 1.1 is release 1.4 without the hold. Release 1.0 differs from it in
+one more point. It ignores bit 8 of a codebook header, so a codebook packet
+is loaded only by the instance whose ``inst_id`` equals its target, and the
+block has no broadcast. To load one shared codebook into a 16-instance
+column under release 1.0, the head must send it once for each target, 16 x
+65 = 1,040 beats, which take about 10,400 chain cycles at one beat in 10.
+Under release 1.1 one broadcast of 65 beats does the same in about 650
+cycles.
 
 A source that keeps bit 8 of every codebook header at zero sees the same
 block under both releases. A source that set the bit under release 1.0,

@@ -235,7 +235,7 @@ The codebooks swap when the builder starts a batch's first query, and only
 if a complete codebook was loaded since the last swap. A codebook packet for
 this instance that arrives after a batch's first query packet, while that
 query waits in the query register, is held in the receive buffer until the
-builder has started the query and the banks have swapped. The batch
+builder starts the query, whether or not the banks swap then. The batch
 therefore uses the last codebook received complete before its first query
 packet, whenever the builder starts it. Without the hold, a codebook that
 completes while the first query waits would be swapped in for a batch whose
@@ -249,11 +249,12 @@ its standby codebook, swaps at the next batch's first query after the load
 is complete, and uses the last codebook that it received complete before
 that query packet. An instance in which a batch's first query packet has
 arrived and still waits for the builder holds the broadcast in its receive
-buffer until its own swap, and the other instances load it at once.
-Because an instance returns a credit north only when every instance south of
-it has freed a slot (see Credits), the column's chain then waits for the
-slowest instance's swap. It already waits for the slowest instance in the
-same way when the next batch's queries fill the receive buffers.
+buffer until its own builder starts that query, and the other instances
+load it at once. Because an instance returns a credit north only when every
+instance south of it has freed a slot (see Credits), the column's chain then
+waits until the last instance that holds the broadcast lets it go. It
+already waits for the slowest instance in the same way when the next
+batch's queries fill the receive buffers.
 
 Broadcast and release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,14 +390,20 @@ and reach the head only once every instance is out of reset. A source that
 kept 8 credits through reset would hold 16 for 8 slots once the column
 returned its own, and could send a beat into an instance still in reset.
 
+Each instance also sends no credit in its first 15 cycles out of reset,
+counted by a 4-bit counter in ``pqs_chain`` that reset clears. An
+instance's first credit therefore reaches the instance north of it 19
+cycles after its own ``rst_n`` rises at the earliest (run B1), and the Reset
+section shows why the hold is needed.
+
 Round trip and rate
 ~~~~~~~~~~~~~~~~~~~
 
 For a 16-instance column, a beat reaches the last instance's receive buffer
 48 cycles after it leaves the head, its slot is freed about 2 cycles later,
-and the credit returns through 16 instances in 32 cycles. The round trip is
-about 80 cycles, and with 8 credits the column accepts about one beat in 10
-cycles.
+and the credit returns through 16 instances in 32 cycles. The round trip
+of a header is 81 cycles (Motherwort-PQS interface document, section
+Chain), and with 8 credits the column accepts about one beat in 10 cycles.
 
 ============================================  ======  ==================
 Traffic                                       Beats   Cycles at the rate
@@ -410,7 +417,10 @@ Different codebooks for all 16 instances      1,040   about 10,400
 The queries of a batch arrive well inside the 4,096-cycle build of the
 batch. The builder takes one query every 256 cycles, and the next query
 waits in the receive buffer, so a batch's build is never held by the chain
-after its first query. A reload of the column takes about 7.1 us with a
+after its first query, unless a codebook packet is sent between its
+queries. An instance whose first query still waits for the builder holds
+such a packet, and the column's chain waits for it (see Packets and
+codebooks). A reload of the column takes about 7.1 us with a
 different codebook for each instance, and about 0.44 us with one broadcast.
 Either loads the standby banks and can overlap scans, and it takes effect
 from the first batch whose first query packet follows it.
@@ -435,13 +445,23 @@ Motherwort-PQS interface document, is long enough for the following reasons:
 * ``inst_id`` may change only while ``rst_n`` is low and has 3 periods to
   reach the decoder, so it is stable well before the block leaves reset;
 * the credits need no time in reset at all, because they start at the
-  south end only after reset and reach the head only once every instance
-  is out of it.
+  south end only after reset, and the credit hold (see Credits) keeps them
+  from an instance that is still in reset. An instance whose ``rst_n``
+  rises up to 16 cycles after that of the instance south of it is out of
+  reset when the first credit from the south arrives (run B1), and the
+  interface document lets the parts' ``rst_n`` rise at most 12 cycles
+  apart. Every credit therefore reaches the head once every instance is out
+  of reset. Without the hold the last instance would send its first credit
+  north 5 cycles after its ``rst_n`` rises, and an instance north of it
+  that left reset 3 or more cycles later would drop it.
 
-Inside one instance, 4 cycles would be enough. The remaining 12 cycles
-cover differences in the column's reset distribution, because every
-instance, the chain source and the network stops must be in reset together
-for at least one cycle.
+Inside one instance, 4 cycles would be enough. The interface document also
+lets the parts' ``rst_n`` fall up to 12 cycles apart, and the 16-cycle
+minimum then keeps every instance, the chain source and the network stops
+in reset together for at least 4 cycles. No part therefore leaves reset
+before every other part has entered it. A code source that did could have
+its first beats taken by an instance that had not yet entered reset, and
+then lost.
 
 The network stop's code source and result sink are reset with the column.
 The code source restarts with the first beat of a batch, because

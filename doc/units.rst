@@ -62,9 +62,9 @@ payload beats. For any other beat the bit is computed but never read, which
 covers bit 8 of a query header, the lowest bit of the shift. A matching
 codebook header is not taken while the query register holds a query of
 index 0. It stays at the head of the buffer until the builder takes that
-query, in the cycle in which the codebooks swap, and is taken in the next
-cycle. In release 1.0 the match bit is the compare of bits 7:4 with
-``inst_id`` alone.
+query, which is also the cycle in which the codebooks swap if a complete
+codebook is waiting, and is taken in the next cycle. In release 1.0 the
+match bit is the compare of bits 7:4 with ``inst_id`` alone.
 
 Codebooks, builder and LUT stores
 ---------------------------------
