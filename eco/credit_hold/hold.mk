@@ -225,3 +225,51 @@ hold-$(1)-record:
 .PHONY: hold-$(1)-signoff hold-$(1)-scripts hold-$(1)-agreement hold-$(1)-record
 endef
 $(foreach variant,$(HOLD_VARIANTS),$(eval $(call hold_signoff_rules,$(variant))))
+
+# The derivative's final DEF as laid out by runs C8 and R17, which its ECO
+# starts from, and the check's bad input
+COMPACT_DEF_MD5 := b5ab671b1d7b5170c2b3ef0448903d19
+
+compact-check:
+	echo "$(COMPACT_DEF_MD5)  $(CL)/12_final.def" | md5sum -c -
+
+compact-check-case:
+	@mkdir -p $(HOLD_DIR)/check_case
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pqs_other ;/' $(CL)/12_final.def > $(HOLD_DIR)/check_case/12_final.def
+	! echo "$(COMPACT_DEF_MD5)  $(HOLD_DIR)/check_case/12_final.def" | md5sum -c -
+	@echo "compact-check-case: the changed DEF was refused, as it must be"
+
+.PHONY: compact-check compact-check-case
+
+# Whole sign-off of release 1.4: the three delivered layouts rebuilt and
+# held to their checksums, each variant's ECO, then each variant's
+# sign-off, own scripts and the repair report's agreement, one sign-off at
+# a time. release-1.4 holds them to the release bars.
+signoff-1.4:
+	status=0; \
+	$(MAKE) base-check base-check-case || status=1; \
+	$(MAKE) eco-inputs eco-layout || status=1; \
+	$(MAKE) eco-check eco-check-case || status=1; \
+	$(MAKE) grade-inputs grade-layout || status=1; \
+	$(MAKE) grade-route-check grade-check grade-check-case || status=1; \
+	$(MAKE) compact-inputs compact-layout || status=1; \
+	$(MAKE) compact-check compact-check-case || status=1; \
+	[ $$status = 0 ] || { echo "signoff-1.4: a delivered layout or its checksum failed"; exit 1; }; \
+	for variant in $(HOLD_VARIANTS); do \
+	  $(MAKE) hold-$$variant-inputs hold-$$variant-layout || { status=1; continue; }; \
+	  $(MAKE) hold-$$variant-signoff || status=1; \
+	  $(MAKE) hold-$$variant-agreement || status=1; \
+	  $(MAKE) -k hold-$$variant-scripts || status=1; \
+	done; \
+	exit $$status
+
+release-1.4:
+	$(MAKE) signoff-1.4 SIGNOFF_FLAGS=--release
+
+.PHONY: signoff-1.4 release-1.4
+
+# Picture of a variant's layout with the hold's cells marked, such as
+# hold-compact-picture
+hold-%-picture: $(HOLD_DIR)/%/layout/12_final.def
+	python3 scripts/layout_picture.py --def $< --lef $(TECH_LEF) $(HOLD_CELL_LEFS_$*) $(HOLD_MACRO_LEFS_$*) \
+	  --mark eco_hold_ u_chain.hold_count --output $(HOLD_DIR)/$*/layout.png
