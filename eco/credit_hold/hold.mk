@@ -75,7 +75,8 @@ $$(HL_$(1))/%.spef: $$(HL_$(1))/%.def flow/extract.tcl flow/settings.mk
 # The hold counter and the gated credit on the repaired layout, with the
 # counter's flops on a scan chain, routed
 $$(HL_$(1))/10_eco.odb $$(HL_$(1))/10_eco.def $$(HL_$(1))/10_eco.v &: $$(hold_base_$(1)).odb \
-  eco/credit_hold/hold.tcl eco/credit_hold/credit_send.py eco/edit.tcl $$(LAYOUT_COMMON)
+  eco/credit_hold/hold.tcl eco/credit_hold/credit_send.py eco/credit_hold/scan_slots.py scripts/scan_chains.py \
+  eco/edit.tcl $$(LAYOUT_COMMON)
 	@mkdir -p $$(HL_$(1))/logs $$(HL_$(1))/reports
 	set -o pipefail; HOLD_BASE_DB=$$(hold_base_$(1)).odb $$(PNR) -exit eco/credit_hold/hold.tcl 2>&1 \
 	  | tee $$(HL_$(1))/logs/hold.log

@@ -55,14 +55,16 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
-# The hold counter sits by the first root's driver, and its flops join the
-# scan chain of the nearest scan flop, ahead of it
+# The hold counter sits by the first root's driver, on the clock and scan
+# enable nets of the nearest scan flop
 set anchor [[net_driver [lindex $roots 0]] getInst]
 lassign [$anchor getLocation] anchor_x anchor_y
 set nearest ""
 set nearest_distance ""
+set scan_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict set scan_flops [plain_name $inst] $inst
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
   if {$nearest eq "" || $distance < $nearest_distance} {
@@ -70,14 +72,41 @@ foreach inst [$block getInsts] {
     set nearest_distance $distance
   }
 }
-set scan_next $nearest
-set scan_previous [[$scan_next findITerm SI] getNet]
-set clock_net [[$scan_next findITerm CLK] getNet]
-set enable_net [[$scan_next findITerm SE] getNet]
-puts "hold: counter by [plain_name $anchor], its flops ahead of [plain_name $scan_next] on the chain"
+set clock_net [[$nearest findITerm CLK] getNet]
+set enable_net [[$nearest findITerm SE] getNet]
+puts "hold: counter by [plain_name $anchor], clocked as [plain_name $nearest]"
+
+# Its four flops join four of the shortest chains, one each, ahead of each
+# chain's flop nearest the counter, so that the chains stay within one flop
+# of each other
+set chains_file $::layout_dir/reports/10_eco.chains.json
+set slots_file $::layout_dir/reports/10_eco.scan_slots.tsv
+exec python3 [file dirname [info script]]/../../scripts/scan_chains.py $::layout_dir/reports/10_eco.base.v \
+  --json $chains_file >@ stdout 2>@ stderr
+exec python3 [file dirname [info script]]/scan_slots.py --chains $chains_file --output $slots_file >@ stdout 2>@ stderr
+set chain_best {}
+set handle [open $slots_file]
+foreach line [split [string trim [read $handle]] \n] {
+  lassign [split $line \t] name chain
+  if {![dict exists $scan_flops $name]} {
+    error "hold: chain flop $name is not in the database"
+  }
+  set inst [dict get $scan_flops $name]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+  if {![dict exists $chain_best $chain] || $distance < [lindex [dict get $chain_best $chain] 1]} {
+    dict set chain_best $chain [list $inst $distance]
+  }
+}
+close $handle
+set ranked [lsort -integer -index 1 [dict values $chain_best]]
+if {[llength $ranked] < 4} {
+  error "hold: only [llength $ranked] chains can take a flop, 4 needed"
+}
+set scan_nexts [lmap entry [lrange $ranked 0 3] { lindex $entry 0 }]
 
 # The counter's flops, named as synthesis names the RTL's registers
-set flop_master [$db findMaster [[$scan_next getMaster] getName]]
+set flop_master [$db findMaster [[$nearest getMaster] getName]]
 set reset_local [find_register u_chain.reset_local]
 set not_reset [[$reset_local findITerm QN] getNet]
 set flops {}
@@ -96,14 +125,15 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 lassign $counts count_n0 count_n1 count_n2 count_n3
 
-# Stitch them into the chain: the old SI net, then each QN to the next SI
-set previous $scan_previous
-foreach flop $flops count_net $counts {
-  [$flop findITerm SI] connect $previous
-  set previous $count_net
+# Stitch each ahead of its chain's flop: the old SI net to the new flop,
+# its QN to the old flop's SI
+foreach flop $flops count_net $counts scan_next $scan_nexts {
+  set scan_previous [[$scan_next findITerm SI] getNet]
+  [$flop findITerm SI] connect $scan_previous
+  [$scan_next findITerm SI] disconnect
+  [$scan_next findITerm SI] connect $count_net
+  puts "hold: [plain_name $flop] on a chain ahead of [plain_name $scan_next]"
 }
-[$scan_next findITerm SI] disconnect
-[$scan_next findITerm SI] connect $previous
 
 # Next state: count up from 0 after reset and stop at 15. The flops give
 # their inverted outputs, so each count bit is first inverted back.
