@@ -213,7 +213,10 @@ twin stop the flow. After a first global placement the flops are cut into
 16 horizontal bands of equal count, one a chain; each chain runs east along
 the lower half of its band and back west along the upper half, so that both
 ends lie by the west edge, and its last QN drives ``scan_out`` through a
-buffer. The chains are 1,621 or 1,622 flops long. SDFH has QN only, so each
+buffer. The chains are 1,621 or 1,622 flops long. Release 1.4's ECO puts
+the credit hold's four flops on four of the shortest chains, one each, so
+the chains stay within one flop of each other (1,638 or 1,639 in
+``pqs_compact``). SDFH has QN only, so each
 chain inverts at every stage. No chain ends on a synchronizer's first
 stage; the design has none. ``scan_en`` gets its tree from the
 design repair (1,399 buffers and inverters at 4 lanes).

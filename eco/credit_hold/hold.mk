@@ -34,6 +34,13 @@ HOLD_VTS_broadcast := $(CELL_VTS)
 HOLD_VTS_1600 := $(GRADE_CELL_VTS)
 HOLD_VTS_compact := $(GRADE_CELL_VTS)
 
+# Setup margin of the repair on release 1.1's layout. The counter's end
+# reaches credit_north at the north edge through the new gate, and on run
+# H4 that path took setup at SS from +22.3 to +10.1 ps, which the repair
+# with no margin left as it was; 20 ps keeps the margin that release 1.1
+# had.
+hold_setup_margin_broadcast := 20
+
 # The flow's settings of each variant, taken by every file in its layout
 # folder
 HOLD_1600_SETTINGS := SDC_FUNC SDC_SHIFT CELL_VTS DONT_USE_CELLS FILL_CELLS POST_REPAIR_SETUP_TCL
@@ -95,7 +102,8 @@ HOLD_TIMING_ENV_$(1) = ECO_CORNERS="SS TT FF" ECO_SDC_DIR=$$(HL_$(1))/sdc/fixed 
 $$(HL_$(1))/11_repair.odb $$(HL_$(1))/11_repair.def $$(HL_$(1))/11_repair.v &: $$(HL_$(1))/10_eco.odb \
   $$(HL_$(1))/10_eco.spef $$(HOLD_SDCS_$(1)) eco/timing.tcl grade/repair.tcl eco/edit.tcl $$(HOLD_REPAIR_TCL) \
   grade/vt.tcl $$(LAYOUT_COMMON) | $$(HOLD_SEQ_LIBS_$(1))
-	set -o pipefail; $$(HOLD_TIMING_ENV_$(1)) HOLD_REPAIR_TCL=$$(HOLD_REPAIR_TCL) $$(PNR) -exit grade/repair.tcl 2>&1 \
+	set -o pipefail; $$(HOLD_TIMING_ENV_$(1)) HOLD_REPAIR_TCL=$$(HOLD_REPAIR_TCL) \
+	  $$(if $$(hold_setup_margin_$(1)),SETUP_MARGIN=$$(hold_setup_margin_$(1))) $$(PNR) -exit grade/repair.tcl 2>&1 \
 	  | tee $$(HL_$(1))/logs/repair.log
 
 # The repair's timing report, one corner a session, in one table

@@ -56,7 +56,8 @@ foreach line [split [string trim [read $handle]] \n] {
 close $handle
 
 # The hold counter sits by the first root's driver, on the clock and scan
-# enable nets of the nearest scan flop
+# enable nets of the nearest scan flop of pqs_chain, whose clock no gate
+# stops
 set anchor [[net_driver [lindex $roots 0]] getInst]
 lassign [$anchor getLocation] anchor_x anchor_y
 set nearest ""
@@ -65,6 +66,7 @@ set scan_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   dict set scan_flops [plain_name $inst] $inst
+  if {![string match u_chain.* [plain_name $inst]]} continue
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
   if {$nearest eq "" || $distance < $nearest_distance} {
