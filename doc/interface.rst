@@ -339,7 +339,8 @@ This document describes release 1.4, which holds the credits for 15 cycles
 after reset (Chain, Reset) in every variant. Releases 1.1 to 1.3 send them
 as soon as they leave reset, so that under them an instance that leaves
 reset 3 or more cycles after the instance south of it loses credits, and
-the column runs at a fraction of its chain rate until the next reset.
+the column runs at a fraction of its chain rate until the next reset. A
+column keeps every credit only if all its instances are of release 1.4.
 Release 1.1 is release 1.4 without the hold. Release 1.0 differs from it in
 one more point. It ignores bit 8 of a codebook header, so a codebook packet
 is loaded only by the instance whose ``inst_id`` equals its target, and the

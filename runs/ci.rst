@@ -28,8 +28,14 @@ step writes its output to ``build/ci/STEP.log``:
   ``pqs-compact-repaired``), since hold is repaired only there, and the
   equivalence check of its netlist with the derivative's RTL.
 
+After the four chains, release 1.4's three variants with the credit hold
+get their sources and sign-off's lock, design and bench checks, side by
+side (``HOLD_TEST_CHECKS``); the quick checks of release 1.1's chain run
+their column tests (``make hold-column-bench``) and its bad case. Their
+bench checks end open on the two locked reset runs (``signoff/pending``).
+
 The source checks are lock, design, bench, mutants and coverage for every
-configuration (``TEST_CHECKS``, ``ECO_TEST_CHECKS``, ``GRADE_TEST_CHECKS``
+earlier configuration (``TEST_CHECKS``, ``ECO_TEST_CHECKS``, ``GRADE_TEST_CHECKS``
 and ``COMPACT_TEST_CHECKS`` in the Makefile). Sign-off runs at ``-j 4``,
 and the derivative's routed checks at ``-j 2`` each. The layout flows run
 at the 8 threads that ``flow/settings.mk`` sets, and the repair's six
@@ -129,6 +135,20 @@ The grade's routed checks (routing 1,647 s, macros 1,306 s, slack 1,166 s)
 still set the wall time, 7 minutes over the aim. The clone's grade netlist
 and its placed and routed DEFs were byte for byte those of the working
 build's run F5, and ``base-check`` reproduced run R11's checksum.
+
+Release 1.4's steps
+-------------------
+
+The four new steps were tried alone on a fresh clone of commit 41662a8
+with an empty HOME, nothing else of the project in its build folder:
+``make eco-src grade-src compact-src``, then ``make
+hold-column-bench-case hold-column-bench`` (every column run passed in 2
+or 3 s and the bad case failed as it must) and ``make test TEST_QUICK=
+TEST_CONFIGS="pqs-broadcast-hold pqs-1600-hold pqs-compact-hold"
+SIGNOFF_JOBS=2``, which ended with status 0, each configuration
+``SIGNOFF PARTIAL`` with its bench open on the two reset runs. The whole
+``.ci/run`` with these steps was not run before landing; the landing's CI
+is its first run.
 
 Trial of 4f41c28
 ----------------
