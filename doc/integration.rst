@@ -326,7 +326,8 @@ south end, tie ``chain_out_credit`` of instance 15 high. Its
 
 The chain's port budgets alone do not cover an abutment, because the output
 path of one instance and the input path of the next must together fit in
-one period less the setup uncertainty (657.9 ps). ``make flat-timing``
+one period less the setup uncertainty (657.9 ps, and 605.0 ps in
+``pqs_1600``). ``make flat-timing``
 therefore times two abutted instances flat. It joins two copies of the
 final netlist at their chain pins, with each copy's parasitics from
 sign-off and the two halves of every crossing net joined at the shared pin,
@@ -334,17 +335,33 @@ and it drives both ``clk`` pins from one port. Setup is timed at SS and
 hold at FF, with the block's uncertainty of 20 ps and 8 ps and 5% OCV on
 both clock trees. Setup at FF and hold at SS were not timed flat.
 
-======  =======================================================  =====  =========  =========
-Group   Crossing                                                 Paths  Setup, SS  Hold, FF
-======  =======================================================  =====  =========  =========
-data    north ``chain_out_data`` to south ``chain_in_data``      256    +187.1 ps  +87.0 ps
-valid   north ``chain_out_valid`` to south ``chain_in_valid``    1      +266.9 ps  +96.7 ps
-credit  south ``chain_in_credit`` to north ``chain_out_credit``  1      +247.6 ps  +99.0 ps
-======  =======================================================  =====  =========  =========
+======  =======================================================  =====
+Group   Crossing                                                 Paths
+======  =======================================================  =====
+data    north ``chain_out_data`` to south ``chain_in_data``      256
+valid   north ``chain_out_valid`` to south ``chain_in_valid``    1
+credit  south ``chain_in_credit`` to north ``chain_out_credit``  1
+======  =======================================================  =====
 
-Worst slack across the abutment, run R11 (``make flat-timing``).
+===============  ======  =========  =========
+Variant          Group   Setup, SS  Hold, FF
+===============  ======  =========  =========
+``pqs``          data    +187.0 ps  +87.0 ps
+\                valid   +266.9 ps  +96.7 ps
+\                credit  +247.6 ps  +99.0 ps
+``pqs_1600``     data    +191.4 ps  +85.1 ps
+\                valid   +211.5 ps  +108.5 ps
+\                credit  +232.5 ps  +82.0 ps
+``pqs_compact``  data    +178.5 ps  +77.3 ps
+\                valid   +281.3 ps  +89.9 ps
+\                credit  +310.1 ps  +79.9 ps
+===============  ======  =========  =========
 
-The same run counts 3 register stages from ``chain_in_*`` to
+Worst slack across the abutment of each variant of release 1.4, runs R23
+(``pqs``), R22 (``pqs_1600``) and R21 (``pqs_compact``) (``make
+flat-timing`` on each run's final layout and extraction).
+
+Each run counts 3 register stages from ``chain_in_*`` to
 ``chain_out_*`` in every bit of both copies, and finds the strap on no
 stage and no stage clock gated, so the chain latency is 3 cycles in every
 instance.
@@ -358,32 +375,40 @@ SRAM clock pin and every clock gate. The Liberty views mark ``clk`` as a
 clock pin, while the LEF gives it as ``USE SIGNAL``, so declare it a clock
 sink where your tool takes that from the LEF.
 
-===============  ======  ==============  ==============
-Sinks            Pins    SS (ps)         FF (ps)
-===============  ======  ==============  ==============
-registers        25,939  298.5 to 322.5  182.6 to 203.9
-SRAM clock pins  11      293.6 to 310.7  179.8 to 191.0
-clock gates      40      115.8 to 253.3  75.1 to 157.9
-===============  ======  ==============  ==============
+===============  ===============  ======  ==============  ==============
+Variant          Sinks            Pins    SS (ps)         FF (ps)
+===============  ===============  ======  ==============  ==============
+``pqs``          registers        25,943  298.5 to 322.5  182.6 to 203.9
+\                SRAM clock pins  11      293.6 to 310.9  179.8 to 191.0
+\                clock gates      40      115.8 to 253.5  75.1 to 158.0
+``pqs_1600``     registers        25,945  273.0 to 302.1  158.8 to 187.1
+\                SRAM clock pins  11      291.6 to 300.7  170.0 to 185.9
+\                clock gates      40      88.0 to 242.4   54.1 to 153.3
+``pqs_compact``  registers        26,212  321.0 to 347.8  193.3 to 216.7
+\                SRAM clock pins  8       324.1 to 337.4  193.4 to 202.4
+\                clock gates      38      138.3 to 281.3  86.6 to 171.4
+===============  ===============  ======  ==============  ==============
 
-Clock insertion from the ``clk`` pin, run R11 (``make clock-insertion``).
+Clock insertion from the ``clk`` pin, runs R23, R22 and R21 (``make
+clock-insertion`` on each run's final layout and extraction).
 
 The insertion is the late arrival at each sink with the constraints'
 derates, the same in both modes, and the specification's limit is 380 ps
 at every sink at SS. Sign-off measured the mean arrival at the registers,
 midway between early and late, and the skew within the block:
 
-========================================  ========
-Figure                                    Value
-========================================  ========
-mean arrival at the registers, SS         287.3 ps
-mean arrival at the registers, TT         217.5 ps
-mean arrival at the registers, FF         178.1 ps
-clock skew within the block               23.4 ps
-clock slew at the worst register pin, TT  26.7 ps
-========================================  ========
+========================================  ========  ============  ===============
+Figure                                    ``pqs``   ``pqs_1600``  ``pqs_compact``
+========================================  ========  ============  ===============
+mean arrival at the registers, SS         287.3 ps  266.5 ps      307.0 ps
+mean arrival at the registers, TT         217.5 ps  199.0 ps      231.1 ps
+mean arrival at the registers, FF         178.1 ps  161.1 ps      188.5 ps
+clock skew within the block               23.4 ps   27.6 ps       24.2 ps
+clock slew at the worst register pin, TT  26.7 ps   29.4 ps       32.1 ps
+========================================  ========  ============  ===============
 
-Clock figures of sign-off, run R11.
+Clock figures of sign-off, runs R23 (``pqs``), R22 (``pqs_1600``) and R21
+(``pqs_compact``).
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the ``clk`` pin. Your timer accounts for this by itself
@@ -404,14 +429,20 @@ to north, and for it the effect is the other way round. Each direction of
 skew therefore takes from one hold margin and one setup margin, and the
 smaller of the two bounds it.
 
-=================  =======================  ========================  ============
-Clock later at     Hold margin taken, FF    Setup margin taken, SS    Allowed skew
-=================  =======================  ========================  ============
-southern instance  data and valid, 87.0 ps  credit, 247.6 ps          87.0 ps
-northern instance  credit, 99.0 ps          data and valid, 187.1 ps  99.0 ps
-=================  =======================  ========================  ============
+===============  =================  =======================  ========================  ============
+Variant          Clock later at     Hold margin taken, FF    Setup margin taken, SS    Allowed skew
+===============  =================  =======================  ========================  ============
+``pqs``          southern instance  data and valid, 87.0 ps  credit, 247.6 ps          87.0 ps
+\                northern instance  credit, 99.0 ps          data and valid, 187.0 ps  99.0 ps
+``pqs_1600``     southern instance  data and valid, 85.1 ps  credit, 232.5 ps          85.1 ps
+\                northern instance  credit, 82.0 ps          data and valid, 191.4 ps  82.0 ps
+``pqs_compact``  southern instance  data and valid, 77.3 ps  credit, 310.1 ps          77.3 ps
+\                northern instance  credit, 79.9 ps          data and valid, 178.5 ps  79.9 ps
+===============  =================  =======================  ========================  ============
 
-Skew limits between neighbours, from the flat timing of run R11.
+Skew limits between neighbours of each variant, from the flat timing of
+runs R23, R22 and R21. A column is of one variant, so take the limits of
+the variant you build it of.
 
 The hold margins at FF bind in both directions. A clock that reaches the
 southern instance later is limited by the hold of data and valid, and one

@@ -59,10 +59,23 @@ C8     4      26,208     final (C7 again)   +41.0 (e)   0           +5.5 (e)   7
 R16    4      26,208     compact, sign-off  +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
 R17    4      26,208     1.3 (record fail)  +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
 R17b   4      26,208     release 1.3        +41.1 (s)   0           +5.4 (s)   76        0      205.5 x 246.8, 62.6%
+H1     4      25,943     1.4 ECO on 1.1     +22.3 (e)   0           +11.5 (e)  n/m       0      218.0 x 261.6
+H2     4      26,212     1.4 ECO, compact   +41.0 (e)   0           +5.5 (e)   n/m       0      205.5 x 246.8
+H3     4      25,945     1.4 ECO, grade     +25.8 (e)   0           +6.4 (e)   n/m       0      218.0 x 261.6
+R18    4      25,943     H1, sign-off       +22.3 (s)   0           +11.5 (s)  n/m       0      218.0 x 261.6, 62.2%
+R19    4      26,212     H2 (stopped)       n/m         n/m         n/m        n/m       n/m    205.5 x 246.8
+H4     4      25,943     1.4 ECO on 1.1     +33.7 (e)   0           +11.6 (e)  n/m       0      218.0 x 261.6
+H5     4      26,212     1.4 ECO, compact   +41.0 (e)   0           +5.5 (e)   n/m       0      205.5 x 246.8
+H6     4      25,945     1.4 ECO, grade     +25.8 (e)   0           +6.5 (e)   n/m       0      218.0 x 261.6
+R20    4      26,212     H5 (equiv failed)  n/m         n/m         n/m        n/m       n/m    205.5 x 246.8
+H7     4      26,212     1.4 ECO, compact   +41.0 (e)   0           +5.5 (e)   n/m       0      205.5 x 246.8
+R21    4      26,212     H7, sign-off       +41.1 (s)   0           +5.4 (s)   n/m       0      205.5 x 246.8, 62.7%
+R22    4      25,945     H6, sign-off       +25.8 (s)   0           +6.4 (s)   n/m       0      218.0 x 261.6, 61.8%
+R23    4      25,943     H4, sign-off       +33.7 (s)   0           +11.6 (s)  n/m       0      218.0 x 261.6, 62.3%
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
-(s) Sign-off's figure. (e) The repair report of the grade or the compact
-derivative, in sign-off's timing at SS and FF before fill. (p) At
+(s) Sign-off's figure. (e) The repair report of the grade, the compact
+derivative or a credit-hold ECO, in sign-off's timing at SS and FF before fill. (p) At
 placement. (1) Global routing stopped on edges short of tracks (GRT-0116).
 Runs C1 to C5 give utilization at global route. The flow's report read +21.8 and +5.8 ps on R10, and
 +21.4 and +3.1 ps on R11 (Flow and sign-off timing record).
@@ -115,6 +128,10 @@ Records
   the first synthesis.
 * Load path of the compact derivative: its bench runs, the load-bank table
   check, the planted faults of the load path and the mutant survivors.
+* Credit hold (runs B1, B2, H1 to H7 and R18 to R23): the lost credits
+  of a reset that reaches the column at different cycles, the hold, its
+  column test and bench figures, the locked bench's two reset runs that
+  fail with it, and the ECO of each delivered layout with its sign-off.
 * Compact derivative (runs C1 to C8 and R16): the outline, the first
   placement, the LUT quarters, the hold and setup margins, the repair in
   sign-off's timing, the clean rebuild and the whole sign-off of run C8's

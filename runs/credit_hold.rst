@@ -124,3 +124,190 @@ list as misses, in ``signoff/pending``. The planted fault
 ``credits_after_reset``, which those runs caught, fails ``test=stall`` with
 the hold (``9 credits returned upstream but only 8 came from below``), and
 the hold variants' configurations name that run.
+
+Runs H1 to H3, the first ECOs
+-----------------------------
+
+``make hold-broadcast-layout`` (H1), ``hold-compact-layout`` (H2) and
+``hold-1600-layout`` (H3) in the working build, at the scripts of commit
+0a1d465, each on its variant's repaired layout before fill, rebuilt from
+the checkout: release 1.1's to R13's final checksum, the grade's to R15's
+routed and final checksums, and the derivative's to C8's final checksum
+(``b5ab671b...``). The stage finds ``credit_send`` in the logic itself and
+gates its one root:
+
+.. code-block:: text
+
+   H1  credit_send: _051253_ is the complement, driven by _111480_ (AO32x2_ASAP7_75t_L), 9 loads, root
+   H2  credit_send: _054299_ is the complement, driven by _113871_ (AO32x1_ASAP7_75t_L), 1 loads, root
+       credit_send: net3354 is the complement, driven by rebuffer3370 (INVx2_ASAP7_75t_L), 8 loads
+   H3  credit_send: _053882_ is the complement, driven by _111986_ (AO21x2_ASAP7_75t_L), 9 loads, root
+
+In the derivative the repair had rebuffered ``credit_send`` into four nets;
+the root drives the first inverter of them, so one gate serves all. Each
+ECO added 4 scan flops and 18 gates (the OR2 gate, 16 gates of the counter
+and the inverter of its end), legalized around the locked cells, and
+routed the changed nets with no violation left. These ECOs put the four
+flops on one scan chain, ahead of the scan flop nearest the counter.
+
+Run R18 signed off H1 (``make hold-broadcast-record``, ``-j 8``, 01:34 to
+02:28). Every check that judges the layout passed, with 22 cells added
+and none moved, resized or removed against release 1.1's layout before
+fill. The run ended ``SIGNOFF FAIL``: besides the bench's two open runs,
+coverage, mutants and gatesim failed on the same two locked runs, whose
+rows in ``signoff/pending`` were written after the run had read the list.
+The own scripts then refused the scan chains:
+
+.. code-block:: text
+
+   scan_chains: FAIL chain lengths 1621 to 1626 differ by more than one
+
+Run R19, the sign-off of H2, was stopped after 20 minutes, and the three
+ECOs were made again with the counter's flops spread over four chains
+(commit 680224b, runs H4 to H6 below). R18's figures are not the release's.
+
+Runs H4 to H7, the ECOs
+-----------------------
+
+The same stages at commit 680224b, on the same three layouts: H4 on
+release 1.1's, H5 on the derivative's and H6 on the grade's. The stage now
+traces the base netlist's scan chains and puts one counter flop on each of
+the four shortest chains nearest the counter, ahead of that chain's
+nearest flop, so the chains stay within one flop of each other:
+
+.. code-block:: text
+
+   H4  scan_slots: 13 chains of 1621 flops can take one more each
+       hold: u_chain.hold_count[1]$_DFFE_PP_ on a chain ahead of u_chain.reset_local$_DFF_P_
+   H5  scan_slots: 16 chains of 1638 flops can take one more each
+       hold: u_chain.hold_count[1]$_DFFE_PP_ on a chain ahead of u_chain.below_count[3]$_DFFE_PP_
+   H6  scan_slots: 11 chains of 1621 flops can take one more each
+       hold: u_chain.hold_count[0]$_DFFE_PP_ on a chain ahead of u_chain.stage2_data[249]$_DFF_P_
+
+Each routed 30 changed nets with no violation left. The counter's flops
+took the clock net of the scan flop nearest the counter. In H4 and H6
+that was a flop of ``pqs_chain`` (``below_count[3]``, ``freed_count[2]``),
+but in H5 it was ``u_builder.work_dims[247]``, behind one of the builder's
+clock gates, and the sign-off of H5 (run R20, stopped after 11 minutes)
+failed its equivalence check on exactly those registers:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 666 s
+           fail registers: 4 of 26220 registers' next states differ from the synthesised netlist: u_chain.hold_count[0], u_chain.hold_count[1], u_chain.hold_count[2], u_chain.hold_count[3]
+
+The stage now takes the clock of the nearest scan flop of ``pqs_chain``,
+which has no clock gate, and H7 is the derivative's ECO made again with
+it (``hold: counter by _113871_, clocked as u_chain.below_count[3]``). H4
+and H6 were made again with the same script, and their DEFs were compared
+with the first ones (below).
+
+Made again at commit 6d922c6, H4 and H6 gave byte for byte the same
+routed and final DEFs (``10_eco.def`` md5 ``92ad11da...`` and
+``71a2f4e2...``, ``12_final.def`` ``bb5116c5...`` and ``017ad31a...``).
+
+The repair's timing before and after, in sign-off's timing at SS for
+setup and at FF for hold, worst over both modes:
+
+=====  ======================  ======================  ==============================
+Run    Setup SS before, after  Hold FF before, after   Repair
+=====  ======================  ======================  ==============================
+H4     +10.10, +33.66 ps       +11.51, +11.57 ps       setup to 20 ps: 94 buffers, 15
+                                                       cells resized, 170 nets routed
+H6     -7.11, +25.82 ps        +6.46, +6.46 ps         setup: 19 buffers, 30 nets
+H7     +41.04, +41.04 ps       +5.45, +5.45 ps         none
+=====  ======================  ======================  ==============================
+
+In H4 the counter's end reaches ``credit_north`` at the north edge through
+the new gate, and that path took setup at SS from release 1.1's +22.26 to
++10.10 ps:
+
+.. code-block:: text
+
+   144.56  463.73 v u_chain.hold_count[3]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+    50.13  513.86 ^ eco_hold_inv3/Y (INVx1_ASAP7_75t_R)
+    80.92  594.78 ^ eco_hold_done/Y (AND4x1_ASAP7_75t_R)
+    27.60  622.38 v eco_hold_done_inv/Y (INVx1_ASAP7_75t_R)
+    59.56  681.94 v eco_hold_gate0/Y (OR2x2_ASAP7_75t_R)
+    52.39  734.33 ^ _111481_/Y (INVx2_ASAP7_75t_L)
+    58.61  792.94 ^ _111542_/Y (AND2x2_ASAP7_75t_R)
+    60.19  853.13 ^ rebuffer2613/Y (BUFx3_ASAP7_75t_R)
+    23.89  877.01 ^ u_chain.credit_north$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+             10.10   slack (MET)
+
+The flop's output also drives the SI pin of a flop on another chain, so
+its clock-to-output is 144.6 ps. The repair with the flow's margin of 0
+left it there; the variant's repair now aims at 20 ps
+(``hold_setup_margin_broadcast``), release 1.1's own margin, and reached
++33.66 ps. In H6 the grade missed setup at 625 ps at one endpoint, the D
+pin of ``u_chain.credit_south``; the path was not reported before the
+repair, whose buffers took the worst path back to the builder's, release
+1.2's +25.82 ps.
+
+Runs R21 to R23, sign-off
+-------------------------
+
+``make hold-VARIANT-record SIGNOFF_JOBS=10`` in the working build, one at a
+time, each a whole sign-off run that wrote its 14 figures to
+``runs/signoff.csv``: R21 on H7 (``pqs_compact``, 03:15 to 04:05), R22 on
+H6 (``pqs_1600``, 04:05 to 05:09) and R23 on H4 (``pqs``, 05:09 to 06:08). Every
+row of ``signoff/pending`` was in place before each run started.
+
+.. code-block:: text
+
+   R21  OPEN  coverage     1 of 2 items passed, 378 s
+        OPEN  bench        13 of 15 items passed, 378 s
+        PASS  frozen       4 of 4 items passed, 383 s
+        PASS  equiv        6 of 6 items passed, 450 s
+        PASS  rtl          6 of 6 items passed, 554 s
+        PASS  slack        36 of 36 items passed, 595 s
+        OPEN  mutants      0 of 1 items passed, 676 s
+        OPEN  gatesim      20 of 24 items passed, 1313 s
+        PASS  faults       10 of 10 items passed, 339 s
+        SIGNOFF OPEN pqs-compact-hold (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+   R22  PASS  frozen       4 of 4 items passed, 457 s
+        PASS  equiv        6 of 6 items passed, 515 s
+        OPEN  bench        13 of 15 items passed, 528 s
+        OPEN  coverage     1 of 2 items passed, 532 s
+        OPEN  mutants      0 of 1 items passed, 550 s
+        PASS  slack        36 of 36 items passed, 868 s
+        PASS  rtl          6 of 6 items passed, 1093 s
+        OPEN  gatesim      20 of 24 items passed, 1704 s
+        PASS  faults       7 of 7 items passed, 383 s
+        SIGNOFF OPEN pqs-1600-hold (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+   R23  OPEN  coverage     1 of 2 items passed, 262 s
+        PASS  frozen       4 of 4 items passed, 534 s
+        OPEN  bench        13 of 15 items passed, 543 s
+        PASS  equiv        6 of 6 items passed, 552 s
+        OPEN  mutants      0 of 1 items passed, 594 s
+        PASS  slack        36 of 36 items passed, 697 s
+        PASS  rtl          6 of 6 items passed, 1139 s
+        OPEN  gatesim      20 of 24 items passed, 1565 s
+        PASS  faults       7 of 7 items passed, 345 s
+        SIGNOFF OPEN pqs-broadcast-hold (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+
+Every check that judges the layout passed in each run. The four open
+checks fail only on the two locked reset runs: the bench's two runs, the
+same two on the synthesized and the final netlist in gatesim (4 of 24
+items), and coverage and mutants, which stop because a run fails with no
+mutant on. The frozen check found no cell moved or removed against each layout
+before fill: 22 cells added in ``pqs_compact``, 41 in ``pqs_1600`` (the
+repair's 19 buffers with them) and 116 in ``pqs`` (94 buffers), none
+resized.
+
+Figures against the release each ECO started from (1.1 from run R13, 1.2
+from R15, 1.3 from R17 and R17b):
+
+======================  ====================  ====================  ====================
+Figure                  ``pqs``, 1.1 / R23    ``pqs_1600``, 1.2 /   ``pqs_compact``, 1.3
+                                              R22                   / R21
+======================  ====================  ====================  ====================
+Setup at SS, func       +22.3 / +33.7 ps      +25.8 / +25.8 ps      +41.1 / +41.1 ps
+Hold at FF              +11.5 / +11.6 ps      +6.6 / +6.4 ps        +5.4 / +5.4 ps
+Registers               25,939 / 25,943       25,941 / 25,945       26,208 / 26,212
+Placed cells            n/m / 104,344         98,602 / 98,643       103,389 / 103,411
+Utilization             62.2 / 62.27%         61.8 / 61.81%         62.64 / 62.65%
+Power at TT             81.0 / 81.00 mW       87.3 / 87.35 mW       84.35 / 84.35 mW
+Static IR drop          1.10 / 1.10%          1.07 / 1.07%          1.07 / 1.07%
+Chain data, hold at FF  +87.0 / +87.0 ps      +85.1 / +85.1 ps      +77.3 / +77.3 ps
+======================  ====================  ====================  ====================
