@@ -12,6 +12,11 @@ MODEL_SDC ?= constraints/pqs_model.sdc
 # from the layout's own, which the signed-off files keep.
 HANDOFF_NAME ?= pqs
 
+# How the hand-off constraints take their reference register
+# (scripts/handoff_sdc.tcl): ungated, or offset, which also carries the
+# difference from the register that the block's constraints chose
+HANDOFF_REFERENCE ?= ungated
+
 H := $(HANDOFF_DIR)
 VIEW := $(H)/$(HANDOFF_NAME)
 
@@ -94,7 +99,7 @@ define handoff_sdc_rule
 $(VIEW)_$(1)_$(2).sdc: $(VIEW).v $(VIEW)_$(2).spef $(HANDOFF_SOURCE_$(1)) scripts/handoff_sdc.tcl \
   scripts/reference_register.tcl | $(TIMER_SEQ_LIBS)
 	@mkdir -p $(H)/logs
-	HANDOFF_REFERENCE=ungated HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_$(1)) HANDOFF_SDC=$$@ \
+	HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_$(1)) HANDOFF_SDC=$$@ \
 	HANDOFF_LIB_FILES="$$(call timer_libs,$(2))" HANDOFF_NETLIST=$(VIEW).v HANDOFF_SPEF=$(VIEW)_$(2).spef \
 	TOP=$(HANDOFF_NAME) $$(SIGNOFF_TIMER) scripts/handoff_sdc.tcl 2>&1 | tee $(H)/logs/sdc_$(1)_$(2).log
 endef

@@ -31,9 +31,13 @@ write_sdc -no_timestamp -digits 4 $written
 
 # Find the reference register that the block's constraints chose. With
 # HANDOFF_REFERENCE=ungated the port budgets count instead from a register
-# outside every clock gate, the chosen one where it lies there. The ECO's
-# hold repair reads the constraints' own choice, which must stay as it is
-# for release 1.1's layout to repeat.
+# outside every clock gate, the chosen one where it lies there. With
+# HANDOFF_REFERENCE=offset they count from the same register, and each
+# port delay also carries the difference between the clock's arrival at
+# the chosen register and at that one at this corner, late in a -max delay
+# and early in a -min delay, so that every budget stays where the block's
+# constraints put it. The ECO's hold repair reads the constraints' own
+# choice, which must stay as it is for release 1.1's layout to repeat.
 set handle [open $written]
 set chosen [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} [read $handle]]]
 close $handle
@@ -42,14 +46,23 @@ if {[llength $chosen] != 1 || ![regexp {\{([^\}]*)\}} [lindex $chosen 0] -> chos
 }
 source [file dirname [info script]]/reference_register.tcl
 set rule [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : "constraints"}]
+set offset {0.0 0.0}
 if {$rule eq "ungated"} {
   lassign [reference_register::pick clk [get_pins $chosen]] reference early late distance
+} elseif {$rule eq "offset"} {
+  lassign [reference_register::pick clk [get_pins $chosen]] reference early late distance
+  lassign [reference_register::reported clk [get_pins $chosen]] chosen_early chosen_late
+  set offset [list [expr {$chosen_early - $early}] [expr {$chosen_late - $late}]]
+  puts [format "handoff_sdc: offset of %s from %s, %.4f ps early and %.4f ps late" \
+    $chosen $reference {*}$offset]
+  set early $chosen_early
+  set late $chosen_late
 } elseif {$rule eq "constraints"} {
   set reference $chosen
   lassign [reference_register::reported clk [get_pins $chosen]] early late
   set distance 0.0
 } else {
-  error "handoff_sdc: HANDOFF_REFERENCE is '$rule', not constraints or ungated"
+  error "handoff_sdc: HANDOFF_REFERENCE is '$rule', not constraints, ungated or offset"
 }
 set mean [mean_clock_arrival clk]
 puts [format "handoff_sdc: reference register %s (%s), clock at %.4f to %.4f ps, %.4f ps from %s's, mean arrival %.4f ps" \
@@ -97,13 +110,15 @@ proc first_word {command} {
 # Returns a port delay with its reference pin replaced or, given the
 # clock's early and late arrival there, with no reference pin and the
 # arrival in the delay: the late one in a -max delay and the early one in
-# a -min delay, as sign-off's timer takes them
-proc port_delay {command reference {arrivals {}}} {
+# a -min delay, as sign-off's timer takes them. Given an early and late
+# offset and no arrivals, the replaced reference pin's delay carries the
+# offset in the same way.
+proc port_delay {command reference {arrivals {}} {offset {0.0 0.0}}} {
   set pattern {\s-reference_pin \[get_pins \{[^\}]*\}\]}
   if {[llength [regexp -all -inline $pattern $command]] != 1} {
     error "handoff_sdc: no single reference pin in '$command'"
   }
-  if {![llength $arrivals]} {
+  if {![llength $arrivals] && $offset eq {0.0 0.0}} {
     return [regsub $pattern $command " -reference_pin \[get_pins {[string map {\\ \\\\ & \\&} $reference]}\]"]
   }
   set sides [regexp -all -inline {\s-(?:max|min)\s} $command]
@@ -112,9 +127,15 @@ proc port_delay {command reference {arrivals {}}} {
       || ![regexp {^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$} [regsub $pattern $command ""] -> name delay rest]} {
     error "handoff_sdc: port delay not written as a number: '$command'"
   }
-  lassign $arrivals early late
-  set arrival [expr {[string trim [lindex $sides 0]] eq "-max" ? $late : $early}]
   set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
+  set late_side [expr {[string trim [lindex $sides 0]] eq "-max"}]
+  if {![llength $arrivals]} {
+    lassign $offset early late
+    set shift [expr {$late_side ? $late : $early}]
+    return [format "%s %.4f %s -reference_pin \[get_pins {%s}\]" $name [expr {$delay + $sign * $shift}] $rest $reference]
+  }
+  lassign $arrivals early late
+  set arrival [expr {$late_side ? $late : $early}]
   format "%s %.4f %s" $name [expr {$delay + $sign * $arrival}] $rest
 }
 
@@ -151,7 +172,7 @@ foreach entry [sdc_commands $source_sdc] {
 # without the writer's banners, and returns the counts of commands,
 # exceptions and port delays. The file must stand alone, so a line that
 # reads another file or the environment stops the step.
-proc write_constraints {path header reference arrivals} {
+proc write_constraints {path header reference arrivals {offset {0.0 0.0}}} {
   upvar #0 written written reasons reasons exception_commands exception_commands
   set copied 0
   set explained 0
@@ -174,7 +195,7 @@ proc write_constraints {path header reference arrivals} {
       incr explained
     }
     if {[first_word $command] in {set_input_delay set_output_delay}} {
-      set command [port_delay $command $reference $arrivals]
+      set command [port_delay $command $reference $arrivals $offset]
       incr delays
     }
     puts $handle $command
@@ -191,12 +212,17 @@ set origin [list "# Written by scripts/handoff_sdc.tcl from $source_sdc on the s
 # Write the hand-off file
 set notes [dict create constraints [list "# The block's constraints chose the register."] \
   ungated [list "# No clock gate serves the register. It is the constraints' choice, or else" \
-    "# the register whose clock edges lie nearest that one's."]]
+    "# the register whose clock edges lie nearest that one's."] \
+  offset [list "# No clock gate serves the register. It is the constraints' choice, or else" \
+    "# the register whose clock edges lie nearest that one's, and each port delay" \
+    "# then carries the clock's arrival at $chosen less that" \
+    [format "# at the register, %.4f ps late in a -max delay and %.4f ps early in a -min delay." \
+      [lindex $offset 1] [lindex $offset 0]]]]
 set header [list $title "" {*}$origin \
   "# Port delays count from the clock arrival at a reference register near the" \
   "# mean arrival of the tree at this corner, so each corner has a file of its own." \
   {*}[dict get $notes $rule]]
-lassign [write_constraints $output $header $reference {}] copied explained delays
+lassign [write_constraints $output $header $reference {} $offset] copied explained delays
 puts "handoff_sdc: wrote $output, $copied commands, $explained exceptions with their reasons,\
   $delays port delays from $reference"
 
@@ -207,8 +233,9 @@ puts "handoff_sdc: wrote $output, $copied commands, $explained exceptions with t
 # tighter than sign-off's timer at TT on the 1.1 layout.
 set fixed [expr {[info exists ::env(HANDOFF_FIXED_SDC)] ? $::env(HANDOFF_FIXED_SDC) :
   [file join [file dirname $output] fixed [file tail $output]]}]
+set counted [expr {$rule eq "offset" ? $chosen : $reference}]
 set header [list $title "" {*}$origin \
-  "# Port delays include the clock arrival at $reference at this corner," \
+  "# Port delays include the clock arrival at $counted at this corner," \
   [format "# %.4f ps late in every -max delay and %.4f ps early in every -min delay." $late $early]]
 lassign [write_constraints $fixed $header $reference [list $early $late]] copied explained delays
 puts "handoff_sdc: wrote $fixed, $copied commands, $explained exceptions with their reasons,\

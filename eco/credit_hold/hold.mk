@@ -213,7 +213,7 @@ HOLD_SCRIPT_VARS_$(1) = $$(hold_script_vars_$(1)) LAYOUT_DIR=$$(HL_$(1)) SIGNOFF
   HANDOFF_DIR=$$(HOLD_DIR)/$(1)/handoff CHECKS_DIR=$$(HOLD_DIR)/$(1)/checks SCAN_DIR=$$(HOLD_DIR)/$(1)/scan \
   FLAT_DIR=$$(HOLD_DIR)/$(1)/flat CHECKS_DEF=$$(HL_$(1))/12_final.def SCAN_NETLIST=$$(HL_$(1))/12_final.v \
   FINAL_DEF=$$(abspath $$(HL_$(1))/12_final.def) FINAL_GDS=$$(abspath $$(HL_$(1))/12_final.gds) \
-  FINAL_LEF=$$(abspath $$(HL_$(1))/$$(TOP).lef) SPARE_DEF=$$(HL_$(1))/12_final.def
+  FINAL_LEF=$$(abspath $$(HL_$(1))/$$(TOP).lef) SPARE_DEF=$$(HL_$(1))/12_final.def HANDOFF_REFERENCE=offset
 
 hold-$(1)-signoff:
 	$$(SIGNOFF) run signoff/pqs-$(1)-hold.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $$(HOLD_SIGNOFF_OUT_$(1))
