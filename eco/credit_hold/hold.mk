@@ -223,6 +223,10 @@ hold-$(1)-scripts:
 	for check in $$(hold_scripts_$(1)); do $$(MAKE) $$(HOLD_SCRIPT_VARS_$(1)) $$$$check || status=1; done; \
 	exit $$$$status
 
+# The variant's hand-off views alone, from its sign-off run's outputs
+hold-$(1)-handoff:
+	$$(MAKE) $$(HOLD_SCRIPT_VARS_$(1)) handoff
+
 hold-$(1)-agreement:
 	@mkdir -p $$(HOLD_DIR)/$(1)/checks
 	python3 scripts/eco_agreement.py --eco $$(HL_$(1))/reports/11_repair.timing.tsv \
@@ -231,7 +235,7 @@ hold-$(1)-agreement:
 hold-$(1)-record:
 	$$(SIGNOFF) run signoff/pqs-$(1)-hold.toml -j $$(SIGNOFF_JOBS) --record --out $$(HOLD_SIGNOFF_OUT_$(1))
 
-.PHONY: hold-$(1)-signoff hold-$(1)-scripts hold-$(1)-agreement hold-$(1)-record
+.PHONY: hold-$(1)-signoff hold-$(1)-scripts hold-$(1)-handoff hold-$(1)-agreement hold-$(1)-record
 endef
 $(foreach variant,$(HOLD_VARIANTS),$(eval $(call hold_signoff_rules,$(variant))))
 
@@ -249,6 +253,27 @@ compact-check-case:
 	@echo "compact-check-case: the changed DEF was refused, as it must be"
 
 .PHONY: compact-check compact-check-case
+
+# The derivative's ECO as laid out by run H7 and signed off by run R21, and
+# the check's bad input
+HOLD_COMPACT_DEF_MD5 := ffd433e4456afbbd81034a762bede127
+
+hold-compact-check:
+	echo "$(HOLD_COMPACT_DEF_MD5)  $(HL_compact)/12_final.def" | md5sum -c -
+
+hold-compact-check-case:
+	@mkdir -p $(HOLD_DIR)/check_case
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pqs_other ;/' $(HL_compact)/12_final.def > $(HOLD_DIR)/check_case/hold_12_final.def
+	! echo "$(HOLD_COMPACT_DEF_MD5)  $(HOLD_DIR)/check_case/hold_12_final.def" | md5sum -c -
+	@echo "hold-compact-check-case: the changed DEF was refused, as it must be"
+
+# Equivalence of the derivative's ECO netlist with its RTL with the hold
+hold-compact-equiv: $(HOLD_DIR)/compact/synth/pqs.v
+	$(MAKE) equiv EQUIV_RTL_FILES="$(HOLD_RTL_FILES_compact)" EQUIV_STAGES=$(HOLD_DIR)/compact/synth/stages \
+	  EQUIV_LAYOUT_DIR=$(HL_compact) EQUIV_DIR=$(HOLD_DIR)/compact/equiv EQUIV_VT="LVT RVT SLVT" EQUIV_FILL_VTS="L R" \
+	  EQUIV_LIBS='$(value COMPACT_EQUIV_LIBS)'
+
+.PHONY: hold-compact-check hold-compact-check-case hold-compact-equiv
 
 # Whole sign-off of release 1.4: the three delivered layouts rebuilt and
 # held to their checksums, each variant's ECO, then each variant's
