@@ -46,3 +46,17 @@ hold-column-bench-case: $(ECO_SRC)/design.json eco/credit_hold/reset_skew_column
 	else echo "hold-column-bench-case: reset_skew ended without a verdict ($$log)"; exit 1; fi
 
 .PHONY: hold-column-bench hold-column-bench-case
+
+# The derivative's ECO netlist must not be equivalent to its RTL without the
+# credit hold, and the checker must say so rather than stop
+HOLD_EQUIV_CASE_DIR := $(HOLD_DIR)/compact/equiv_case
+
+hold-compact-equiv-case: $(COMPACT_DIR)/synth/pqs.v
+	status=0; $(MAKE) equiv EQUIV_RTL_FILES="$(COMPACT_RTL_FILES)" EQUIV_STAGES=$(COMPACT_DIR)/synth/stages \
+	  EQUIV_LAYOUT_DIR=$(HL_compact) EQUIV_DIR=$(HOLD_EQUIV_CASE_DIR) EQUIV_VT="LVT RVT SLVT" EQUIV_FILL_VTS="L R" \
+	  EQUIV_LIBS='$(value COMPACT_EQUIV_LIBS)' || status=$$?; \
+	test $$status -ne 0 && grep -q 'Verdict: NOT-EQUIVALENT' $(HOLD_EQUIV_CASE_DIR)/equiv.log
+	grep -m1 'registers without partner' $(HOLD_EQUIV_CASE_DIR)/equiv.log | cut -c1-200
+	@echo "hold-compact-equiv-case: the netlist with the hold differs from the RTL without it, as it must"
+
+.PHONY: hold-compact-equiv-case
