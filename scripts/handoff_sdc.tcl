@@ -118,8 +118,9 @@ proc port_delay {command reference {arrivals {}} {offset {0.0 0.0}}} {
   if {[llength [regexp -all -inline $pattern $command]] != 1} {
     error "handoff_sdc: no single reference pin in '$command'"
   }
+  set replaced [regsub $pattern $command " -reference_pin \[get_pins {[string map {\\ \\\\ & \\&} $reference]}\]"]
   if {![llength $arrivals] && $offset eq {0.0 0.0}} {
-    return [regsub $pattern $command " -reference_pin \[get_pins {[string map {\\ \\\\ & \\&} $reference]}\]"]
+    return $replaced
   }
   set sides [regexp -all -inline {\s-(?:max|min)\s} $command]
   if {[string first \n $command] >= 0 || [llength $sides] != 1
@@ -132,7 +133,8 @@ proc port_delay {command reference {arrivals {}} {offset {0.0 0.0}}} {
   if {![llength $arrivals]} {
     lassign $offset early late
     set shift [expr {$late_side ? $late : $early}]
-    return [format "%s %.4f %s -reference_pin \[get_pins {%s}\]" $name [expr {$delay + $sign * $shift}] $rest $reference]
+    regexp {^\S+ \S+ (.*)$} $replaced -> rest
+    return [format "%s %.4f %s" $name [expr {$delay + $sign * $shift}] $rest]
   }
   lassign $arrivals early late
   set arrival [expr {$late_side ? $late : $early}]
