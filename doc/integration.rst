@@ -56,7 +56,11 @@ the tree, which differs from corner to corner, so each corner has its own
 file. No clock gate serves that register. The writer takes the register
 that the block's constraints chose or, where a clock gate serves that one,
 the register reached through buffers alone whose early and late arrival
-lie nearest it. The kit's own sequential libraries give their clock gates
+lie nearest it. In release 1.4's files each port delay also carries the
+difference between the chosen register's arrival and that register's, the
+late one in ``-max`` delays and the early one in ``-min`` delays, so that
+every budget counts from the arrival that the block's constraints chose.
+The kit's own sequential libraries give their clock gates
 no rising edge while ``scan_en`` is held at 1, so in a timer that reads
 them a reference register behind a gate leaves every port budget of the
 shift mode unchecked. On run R12's layout at SS, 1.1's earlier shift file
@@ -137,14 +141,20 @@ stand in one library of your chip.
 ================  =========  ==========================  ============  =========================================  ==============================
 Variant           Clock      Outline (um)                Column pitch  Pins                                       Views
 ================  =========  ==========================  ============  =========================================  ==============================
-``pqs``           1.475 GHz  217.998 x 261.63, notch     261.63 um     release 1.0's                              ``make eco-handoff``, in
-                             76.3 x 78.6                                                                          ``build/eco/handoff``
-``pqs_1600``      1.6 GHz    as ``pqs``                  261.63 um     release 1.0's, unchanged                   ``make grade-handoff``, in
-                                                                                                                  ``build/grade/handoff``
-``pqs_compact``   1.475 GHz  205.47 x 246.78, notch      246.78 um     by release 1.0's rules on its own          ``make compact-handoff``, in
-                             71.928 x 74.25                            outline; the chain pins at 1.0's x         ``build/compact/handoff``
+``pqs``           1.475 GHz  217.998 x 261.63, notch     261.63 um     release 1.0's                              ``make hold-broadcast-handoff``,
+                             76.3 x 78.6                                                                          in ``build/hold/broadcast/handoff``
+``pqs_1600``      1.6 GHz    as ``pqs``                  261.63 um     release 1.0's, unchanged                   ``make hold-1600-handoff``, in
+                                                                                                                  ``build/hold/1600/handoff``
+``pqs_compact``   1.475 GHz  205.47 x 246.78, notch      246.78 um     by release 1.0's rules on its own          ``make hold-compact-handoff``, in
+                             71.928 x 74.25                            outline; the chain pins at 1.0's x         ``build/hold/compact/handoff``
 ================  =========  ==========================  ============  =========================================  ==============================
 
+The views are those of release 1.4, each variant's layout with the credit
+hold; each takes its variant's sign-off outputs (``make
+hold-VARIANT-signoff``). The same targets without ``hold-`` (``make
+eco-handoff``, ``grade-handoff``, ``compact-handoff``) build the views of
+releases 1.1 to 1.3, whose instances lose credits when their resets arrive
+at different cycles (Motherwort-PQS interface document, Releases).
 ``pqs`` is release 1.1, release 1.0's layout with the broadcast ECO.
 ``pqs_1600`` is the 1.6 GHz grade of release 1.2, laid out afresh in 1.0's
 outline with 1.0's pins. ``pqs_compact`` is the compact derivative of

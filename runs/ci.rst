@@ -26,11 +26,15 @@ step writes its output to ``build/ci/STEP.log``:
   ``pqs-compact-routed``), while the hold repair in sign-off's timing runs.
   The repaired layout then gets the slack check (as
   ``pqs-compact-repaired``), since hold is repaired only there, and the
-  equivalence check of its netlist with the derivative's RTL.
+  equivalence check of its netlist with the derivative's RTL. Beside them,
+  release 1.4's ECO lays the credit hold onto that repaired layout through
+  fill, and ``make hold-compact-check`` compares its final DEF with run
+  H7's, which run R21 signed off.
 
 After the four chains, release 1.4's three variants with the credit hold
 get their sources and sign-off's lock, design and bench checks, side by
-side (``HOLD_TEST_CHECKS``); the quick checks of release 1.1's chain run
+side (``HOLD_TEST_CHECKS``), and the derivative's ECO netlist is proved
+equivalent to its RTL with the hold (``make hold-compact-equiv``); the quick checks of release 1.1's chain run
 their column tests (``make hold-column-bench``) and its bad case. Their
 bench checks end open on the two locked reset runs (``signoff/pending``).
 
@@ -44,6 +48,90 @@ is counted as failed and marked as not run. The summary
 (``build/ci/summary.txt``) lists each step's start and wall time, and the
 machine's memory and load are sampled every 15 s into
 ``build/ci/memory.log``.
+
+Release 1.4: landing of dcc248c and trial of e95b6ed
+----------------------------------------------------
+
+The landing of commit dcc248c did not finish within CI's 3 hours. Every
+step had passed by 2,332 s, as its printed log shows, but the wait after the three credit-hold
+sign-off steps was a bare ``wait`` at the script's top level, which also
+waits for the memory sampler, and the sampler runs until the script exits.
+So the run never printed its summary. Commit e95b6ed waits for those three
+steps by their process ids.
+
+``.ci/run`` of commit e95b6ed was then run end to end on a fresh clone with
+an empty ``HOME`` and an empty build folder. For its first 25 minutes the
+hand-off constraint check of the derivative with the hold ran beside it in
+the working build (six sessions of 4 threads, one at a time). All 31 steps
+passed in 2,425 s (40.4 minutes), and the machine's peak memory in use was
+25 GB:
+
+==========================  ==========  ========
+Step                        Start (s)   Wall (s)
+==========================  ==========  ========
+install                     0           4
+synth                       4           11
+base-pins                   15          8
+grade-src                   23          1
+compact-src                 24          0
+eco-inputs                  24          13
+grade-inputs                24          12
+compact-inputs              24          14
+base-check                  24          767
+signoff-pqs                 24          1,049
+quick                       37          296
+signoff-pqs-broadcast       37          1,379
+grade-route                 36          594
+signoff-pqs-1600            36          1,573
+signoff-pqs-compact         38          1,583
+compact-place               38          205
+grade-route-check           630         1
+compact-early               243         710
+compact-floorplan-check     243         20
+compact-route               243         406
+compact-routed-placement    649         56
+compact-routed-macros       649         295
+compact-routed-grid         649         271
+compact-routed-routing      649         1,245
+compact-repair              649         734
+compact-repaired-slack      1,383       948
+compact-equiv               1,383       31
+hold-src                    2,331       0
+signoff-pqs-broadcast-hold  2,331       94
+signoff-pqs-1600-hold       2,331       92
+signoff-pqs-compact-hold    2,331       93
+==========================  ==========  ========
+
+Each credit-hold step ended ``SIGNOFF PARTIAL`` with its bench open on the
+two locked reset runs alone (13 of 15 items passed), which
+``signoff/pending`` lists; ``make test`` counts that as a pass. The
+derivative's chain still sets the time, and the hold steps add 94 s after
+it. CI is 10 minutes over its aim of 30.
+
+Commit 194ae9a added three steps: the derivative's ECO laid out from CI's
+repaired layout (``hold-compact-layout``, beside the repaired slack check),
+its final DEF against run H7's checksum (``hold-compact-check``), and the
+equivalence of its netlist with its RTL (``hold-compact-equiv``, beside
+the hold sign-off steps). ``.ci/run`` of 194ae9a on a fresh clone with an
+empty ``HOME`` passed all 34 steps in 2,858 s (47.6 minutes, 26 GB at
+peak), with the own scripts of the three 1.4 variants running beside it
+the whole time (three timer sessions of 4 threads), so its times are
+longer than CI alone would take. The new steps:
+
+======================  ==========  ========
+Step                    Start (s)   Wall (s)
+======================  ==========  ========
+compact-repair          681         911
+hold-compact-layout     1,592       478
+hold-compact-check      2,070       0
+compact-repaired-slack  1,592       1,149
+hold-compact-equiv      2,742       39
+======================  ==========  ========
+
+The clone's ECO gave H7's final DEF byte for byte
+(``ffd433e4...``), and the netlist was proved equivalent. The layout ends
+before the repaired slack check, so it adds no time; the equivalence check
+runs beside the hold sign-off steps.
 
 First trial of release 1.3
 --------------------------

@@ -311,3 +311,76 @@ Power at TT             81.0 / 81.00 mW       87.3 / 87.35 mW       84.35 / 84.3
 Static IR drop          1.10 / 1.10%          1.07 / 1.07%          1.07 / 1.07%
 Chain data, hold at FF  +87.0 / +87.0 ps      +85.1 / +85.1 ps      +77.3 / +77.3 ps
 ======================  ====================  ====================  ====================
+
+Run S1, own scripts and hand-off views
+--------------------------------------
+
+``make hold-VARIANT-scripts`` in the working build on the final layouts of
+H4, H6 and H7 and the outputs of R23, R22 and R21, the three variants side
+by side at 4 threads each (commit 66f7a96, 27 to 52 minutes each), and the
+hand-off SDCs with their checks once more at commit a21c320. Before
+it, on R21, ``make handoff-sdc-check`` had failed on the derivative:
+
+.. code-block:: text
+
+   func SS          hold       +22.2     +23.7       +1.54
+   shift SS         setup     +306.1    +307.6       +1.47
+   FAIL func SS worst hold: sign-off +22.2 ps, hand-off +23.7 ps, +1.5 ps
+
+At SS the block's constraints take the LUT-bank flop
+``u_bank.g_quarter[2].u_quarter.g_slice[1].u_slice.active_entry[59]``,
+which a clock gate serves, as the reference register. The hand-off script
+counted the port budgets from the ungated register nearest it,
+``g_lane[3].u_lane.u_survivor.storage[0][4]``, whose clock arrives 1.53 ps
+later early and 1.50 ps earlier late, so every hand-off budget at SS was
+1.5 ps looser than sign-off's. The script's new ``offset`` rule keeps that
+register as the reference pin and adds the difference to each port delay
+(late in ``-max`` delays, early in ``-min`` delays); the ``fixed/`` copies
+take the chosen register's arrival. The three 1.4 variants use it, and the
+earlier releases keep the ``ungated`` rule, whose files do not change.
+
+The first version of the rule moved ``-reference_pin`` behind the port in
+each rewritten delay, and ``make handoff-sdc-case`` then stopped on the
+derivative ("no reported setup path ... starts at an input port"), since
+its case script finds a port at the end of the line. The delay is now
+rewritten in place, and the hand-off SDCs of all three variants were
+written again and checked (``handoff view-names handoff-sdc-check
+handoff-sdc-case`` on each).
+
+Offsets, chosen register's arrival less the reference register's, early
+and late:
+
+===============  ===================  ===================  ===================
+Variant          SS                   TT                   FF
+===============  ===================  ===================  ===================
+``pqs``          -0.32 / +0.24 ps     -0.09 / +0.08 ps     +0.05 / -0.04 ps
+``pqs_1600``     0, chosen ungated    0, chosen ungated    +0.00 / +0.04 ps
+``pqs_compact``  -1.53 / +1.50 ps     -0.02 / +0.15 ps     -0.01 / -0.01 ps
+===============  ===================  ===================  ===================
+
+Results on each variant, every bad case failing as it must:
+
+==============================  ===============  ===============  ===============
+Script                          ``pqs`` (H4)     ``pqs_1600``     ``pqs_compact``
+                                                 (H6)             (H7)
+==============================  ===============  ===============  ===============
+Targets                         pass             pass             pass
+Clock insertion at SS           322.5 ps         302.1 ps         347.8 ps
+Scan chains, shift simulation   16 pass          16 pass          16 pass
+Flat timing, two instances      pass             pass             pass
+View names                      15 carry         15 carry         15 carry
+                                ``pqs``          ``pqs_1600``     ``pqs_compact``
+Liberty minimum period          677.9 ps         625.0 ps         677.9 ps
+Hand-off SDCs against sign-off  within 0.05 ps   within 0.05 ps   within 0.05 ps
+Views against the block         within 0.61 ps   within 0.54 ps   within 0.66 ps
+Views in context                within 7.59 ps   within 8.08 ps   within 6.93 ps
+Pin table                       258 pairs        258 pairs        258 pairs
+Spare reach                     not in 1.1's     pass             pass
+                                scripts
+==============================  ===============  ===============  ===============
+
+The hand-off SDC figures are from the last writing of the files, with the
+rule as it stands. Each view-in-context figure is the largest of nine
+conditions, against a limit of 10 ps. The largest lie on a ``result_data``
+output's clock-to-output at the high load at TT, where each view reads 6.9
+to 8.1 ps less than its block.
