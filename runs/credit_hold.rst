@@ -125,6 +125,31 @@ list as misses, in ``signoff/pending``. The planted fault
 the hold (``9 credits returned upstream but only 8 came from below``), and
 the hold variants' configurations name that run.
 
+Run B3 checked that the 2-cycle latency of those first credits is the
+only thing the two runs miss (``make hold-reset-relaxed``, in the working
+build at commit 1f343b0). It runs them on a copy of each variant's sources
+whose bench leaves that latency check out for the first 8 credits after
+each reset (``eco/credit_hold/diagnostic/relaxed_latency_tb.patch``). Every
+other check of the bench stays, the count of credits returned against
+those given among them. Both runs passed on all three variants, for
+example:
+
+.. code-block:: text
+
+   reset_random: 15684 cycles, 853 chain beats, 3417 code beats, 392 results, 5 batches, 0 errors
+   BENCH PASS
+
+The same copy fails where the hold drops the credits from below instead of
+counting them (``make hold-reset-relaxed-case``,
+``tests/cases/hold_drops_credits.patch``):
+
+.. code-block:: text
+
+   ERROR cycle 422 (286.5 ns): timeout after 400 cycles waiting for 8 chain credits after reset
+
+These runs are a diagnosis, not a test of the release: the locked runs
+stay as they are, and fail.
+
 Runs H1 to H3, the first ECOs
 -----------------------------
 
