@@ -31,10 +31,11 @@ step writes its output to ``build/ci/STEP.log``:
   fill, and ``make hold-compact-check`` compares its final DEF with run
   H7's, which run R21 signed off.
 
-After the four chains, release 1.4's three variants with the credit hold
-get their sources and sign-off's lock, design and bench checks, side by
-side (``HOLD_TEST_CHECKS``), and the derivative's ECO netlist is proved
-equivalent to its RTL with the hold (``make hold-compact-equiv``); the quick checks of release 1.1's chain run
+In release 1.1's chain, release 1.4's three variants with the credit
+hold get their sources ahead of the quick checks, then sign-off's lock,
+design and bench checks beside them (``HOLD_TEST_CHECKS``); once the
+derivative's ECO is checked, its netlist is proved equivalent to its RTL
+with the hold (``make hold-compact-equiv``); the quick checks of release 1.1's chain run
 their column tests (``make hold-column-bench``) and its bad case. Their
 bench checks end open on the two locked reset runs (``signoff/pending``).
 
@@ -132,6 +133,58 @@ The clone's ECO gave H7's final DEF byte for byte
 (``ffd433e4...``), and the netlist was proved equivalent. The layout ends
 before the repaired slack check, so it adds no time; the equivalence check
 runs beside the hold sign-off steps.
+
+Commit 3248f7f moved release 1.4's sources and source checks into release
+1.1's chain, ahead of its quick checks, and the derivative's ECO
+equivalence into its own chain, and runs the repaired slack check's six
+scenes three at a time. ``.ci/run`` of 3248f7f on a fresh clone with an
+empty ``HOME``, nothing else of the project running, passed all 34 steps
+in 1,842 s (30.7 minutes, 25 GB at peak):
+
+==========================  ==========  ========
+Step                        Start (s)   Wall (s)
+==========================  ==========  ========
+install                     0           4
+synth                       4           10
+base-pins                   14          8
+grade-src                   22          1
+compact-src                 23          0
+eco-inputs                  23          13
+grade-inputs                23          12
+compact-inputs              23          14
+base-check                  23          664
+signoff-pqs                 23          966
+hold-src                    36          0
+quick                       36          282
+signoff-pqs-broadcast-hold  36          199
+signoff-pqs-1600-hold       36          197
+signoff-pqs-compact-hold    36          188
+signoff-pqs-broadcast       36          1,231
+grade-route                 35          523
+signoff-pqs-1600            35          1,366
+signoff-pqs-compact         37          1,397
+compact-place               37          205
+grade-route-check           558         1
+compact-early               242         574
+compact-floorplan-check     242         13
+compact-route               242         348
+compact-routed-placement    590         36
+compact-routed-macros       590         209
+compact-routed-grid         590         185
+compact-routed-routing      590         1,111
+compact-repair              590         595
+compact-repaired-slack      1,185       657
+compact-equiv               1,185       34
+hold-compact-layout         1,185       395
+hold-compact-check          1,580       0
+hold-compact-equiv          1,580       31
+==========================  ==========  ========
+
+The repaired slack check took 657 s against 948 s at two jobs, and the end
+of the run is now the end of the derivative's chain. Part of the gain is
+run to run: the derivative's routing and repair also ran faster here than
+in the trial of e95b6ed (348 and 595 s against 406 and 734 s). The run is
+42 s over the aim of 30 minutes.
 
 First trial of release 1.3
 --------------------------
