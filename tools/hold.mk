@@ -109,3 +109,28 @@ hold-reset-relaxed-case: $(HOLD_DIR)/compact/src/design.json eco/credit_hold/dia
 	else echo "hold-reset-relaxed-case: test=reset ended without a verdict ($$log)"; exit 1; fi
 
 .PHONY: hold-reset-relaxed hold-reset-relaxed-case
+
+# Columns of the derivative with one instance of release 1.3 among release
+# 1.4's, in the column run of resets that reach the last instance first.
+# Last in the column, the old instance leaves reset before the one north of
+# it and its credits are lost, so the run must fail there. In the middle it
+# leaves reset with its northern neighbour, and the run must pass.
+HOLD_MIXED_DIR := $(HOLD_DIR)/mixed
+
+hold-mixed-column: $(HOLD_DIR)/compact/src/design.json $(COMPACT_DIR)/src/design.json scripts/mixed_column.py
+	@status=0; \
+	for case in 15:FAIL 7:PASS; do \
+	  position=$${case%%:*}; expected=$${case#*:}; dir=$(HOLD_MIXED_DIR)/compact_$$position; log=$$dir/reset_skew.log; \
+	  python3 scripts/mixed_column.py --new $(HOLD_DIR)/compact/src --old $(COMPACT_DIR)/src --output $$dir/src \
+	    --old-at $$position || { status=1; continue; }; \
+	  $(SIM) sim -f $$dir/src/tb/pqs_column_tb.f --top pqs_column_tb --seed 1 --threads $(HOLD_SIM_THREADS) \
+	    --build-threads $(HOLD_SIM_THREADS) +test=reset_skew +seed=1 > $$log 2>&1 || true; \
+	  verdict=$$(sed -n 's/^BENCH \(PASS\|FAIL\).*/\1/p' $$log | head -1); \
+	  if [ "$$verdict" = "$$expected" ]; then \
+	    echo "hold-mixed-column: release 1.3 at position $$position: BENCH $$verdict, as it must"; \
+	    grep -m1 '^ERROR' $$log || true; \
+	  else echo "hold-mixed-column: release 1.3 at position $$position: '$$verdict', expected $$expected ($$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: hold-mixed-column
