@@ -150,6 +150,28 @@ counting them (``make hold-reset-relaxed-case``,
 These runs are a diagnosis, not a test of the release: the locked runs
 stay as they are, and fail.
 
+Run B4, a column of mixed releases
+----------------------------------
+
+``make hold-mixed-column`` (commit 767f9da, working build) runs the
+column's ``test=reset_skew`` (skew 10) on copies of the derivative's
+sources in which one instance is release 1.3's, without the hold
+(``scripts/mixed_column.py``):
+
+.. code-block:: text
+
+   hold-mixed-column: release 1.3 at position 15: BENCH FAIL, as it must
+   ERROR cycle 503: no credit at the head within 400 cycles of rst_n rising
+   hold-mixed-column: release 1.3 at position 7: BENCH PASS, as it must
+
+Last in the column, the 1.3 instance leaves reset 10 cycles before the
+instance north of it and sends its credits into it while it is still in
+reset, as every instance did before the hold. At position 7 it leaves
+reset with its northern neighbour and loses nothing, but within the window
+any instance may leave reset first, so a column keeps every credit only
+if all its instances have the hold. Given a 1.3 copy that already has the
+hold, the script refuses it and the step fails.
+
 Runs H1 to H3, the first ECOs
 -----------------------------
 
