@@ -128,10 +128,12 @@ Records
   the first synthesis.
 * Load path of the compact derivative: its bench runs, the load-bank table
   check, the planted faults of the load path and the mutant survivors.
-* Credit hold (runs B1, B2, H1 to H7 and R18 to R23): the lost credits
-  of a reset that reaches the column at different cycles, the hold, its
-  column test and bench figures, the locked bench's two reset runs that
-  fail with it, and the ECO of each delivered layout with its sign-off.
+* Credit hold (runs B1 to B4, H1 to H7, R18 to R23 and S1): the lost
+  credits of a reset that reaches the column at different cycles, the
+  hold, its column test and bench figures, the locked bench's two reset
+  runs that fail with it and their diagnosis, a column of mixed releases,
+  the ECO of each delivered layout with its sign-off, and the own scripts
+  and hand-off views of the three variants.
 * Compact derivative (runs C1 to C8 and R16): the outline, the first
   placement, the LUT quarters, the hold and setup margins, the repair in
   sign-off's timing, the clean rebuild and the whole sign-off of run C8's
