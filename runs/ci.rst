@@ -184,7 +184,9 @@ The repaired slack check took 657 s against 948 s at two jobs, and the end
 of the run is now the end of the derivative's chain. Part of the gain is
 run to run: the derivative's routing and repair also ran faster here than
 in the trial of e95b6ed (348 and 595 s against 406 and 734 s). The run is
-42 s over the aim of 30 minutes.
+42 s over the aim of 30 minutes. The same ``.ci/run`` at commit 7452032,
+on a fresh clone with nothing else running, passed all 34 steps in 1,933 s
+(32.2 minutes, 24 GB at peak).
 
 First trial of release 1.3
 --------------------------
