@@ -61,55 +61,6 @@ hold-compact-equiv-case: $(COMPACT_DIR)/synth/pqs.v
 
 .PHONY: hold-compact-equiv-case
 
-# Diagnostic runs of the locked bench's two reset runs on each variant with
-# the hold, in a copy whose only change leaves out the 2-cycle latency of the
-# first 8 credits from below after reset. The locked runs stay as they are.
-HOLD_RELAXED_DIR := $(HOLD_DIR)/relaxed
-HOLD_RELAXED_RUNS := reset reset_random
-
-# Copy a variant's sources $(1) to $(2), with the relaxed bench and the
-# patches $(3)
-hold_relaxed_copy = rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/. $(2)/ \
-  && for patch in eco/credit_hold/diagnostic/relaxed_latency_tb.patch $(3); do patch -s -p1 -d $(2) < $$patch || exit 1; done \
-  && sed -i "s\#$(1)/\#$(2)/\#g" $(2)/tb/pqs_tb.f && ! grep -q "$(1)/" $(2)/tb/pqs_tb.f \
-  && grep -q "$(2)/tb/pqs_tb.sv" $(2)/tb/pqs_tb.f
-
-# Run the bench of copy $(1) as test $(2), logged in $(3)
-define hold_relaxed_run
-	$(SIM) sim -f $(1)/tb/pqs_tb.f --top pqs_tb --seed 1 --threads $(HOLD_SIM_THREADS) \
-	  --build-threads $(HOLD_SIM_THREADS) +test=$(2) +seed=1 > $(3) 2>&1
-endef
-
-hold-reset-relaxed: $(foreach variant,$(HOLD_VARIANTS),$(HOLD_DIR)/$(variant)/src/design.json) \
-  eco/credit_hold/diagnostic/relaxed_latency_tb.patch
-	@status=0; \
-	for variant in $(HOLD_VARIANTS); do \
-	  dir=$(HOLD_RELAXED_DIR)/$$variant; \
-	  ( $(call hold_relaxed_copy,$(HOLD_DIR)/$$variant/src,$$dir/src,) ) > /dev/null || { status=1; continue; }; \
-	  for run in $(HOLD_RELAXED_RUNS); do \
-	    log=$$dir/$$run.log; start=$$SECONDS; \
-	    if $(call hold_relaxed_run,$$dir/src,$$run,$$log) && grep -q '^BENCH PASS' $$log; then \
-	      echo "hold-reset-relaxed: $$variant test=$$run passed in $$((SECONDS - start)) s"; \
-	    else echo "hold-reset-relaxed: $$variant test=$$run FAILED ($$log)"; status=1; fi; \
-	  done; \
-	done; \
-	exit $$status
-
-# The relaxed runs must still fail where the hold drops the credits from
-# below instead of holding them
-hold-reset-relaxed-case: $(HOLD_DIR)/compact/src/design.json eco/credit_hold/diagnostic/relaxed_latency_tb.patch \
-  tests/cases/hold_drops_credits.patch
-	$(call hold_relaxed_copy,$(HOLD_DIR)/compact/src,$(HOLD_RELAXED_DIR)/case/src,tests/cases/hold_drops_credits.patch)
-	grep -q 'hold_done && (below_count' $(HOLD_RELAXED_DIR)/case/src/rtl/pqs_chain.sv
-	log=$(HOLD_RELAXED_DIR)/case/reset.log; \
-	if $(call hold_relaxed_run,$(HOLD_RELAXED_DIR)/case/src,reset,$$log); then \
-	  echo "hold-reset-relaxed-case: test=reset PASSED with the credits dropped ($$log)"; exit 1; \
-	elif grep -q '^BENCH FAIL' $$log; then \
-	  grep -m1 '^ERROR' $$log; echo "hold-reset-relaxed-case: test=reset failed with the credits dropped, as it must"; \
-	else echo "hold-reset-relaxed-case: test=reset ended without a verdict ($$log)"; exit 1; fi
-
-.PHONY: hold-reset-relaxed hold-reset-relaxed-case
-
 # Columns of the derivative with one instance of release 1.3 among release
 # 1.4's, in the column run of resets that reach the last instance first.
 # Last in the column, the old instance leaves reset before the one north of
