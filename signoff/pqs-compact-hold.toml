@@ -90,8 +90,8 @@ name = "short_block_end"
 patch = "build/hold/compact/faults/fault_short_block_end.patch"
 fails = "bench:run/test=short_block"
 
-# The reset runs fail with the credit hold (signoff/pending), so the stall
-# run, which also takes its credits from below, must catch this one
+# A credit lost after reset, which the stall run, which also takes credits
+# from below after reset, must catch
 [[fault]]
 name = "credits_after_reset"
 patch = "build/hold/compact/faults/fault_credits_after_reset.patch"

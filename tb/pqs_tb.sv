@@ -101,6 +101,10 @@ module pqs_tb;
   int     dut_credits_returned = 0;
   int     credit_latency_checks = 0;
   int     credit_latency_seen = 0;
+  // Cycles out of reset in which the block sends no credit north (+credit_hold, 15 in release 1.4)
+  int     credit_hold_cycles = 0;
+  int     credits_waiting = 0;
+  int     release_cycle = -1;
   int     last_chain_cycle = -1;
 
   // Code source
@@ -229,6 +233,7 @@ module pqs_tb;
     dut_credits_returned = 0;
     credit_latency_checks = downstream_mode != 0 ? 8 : 0;
     credit_latency_seen = 0;
+    credits_waiting = 0;
     blocks_written = 0;
     blocks_ended = 0;
     beats_in_block = 0;
@@ -244,7 +249,10 @@ module pqs_tb;
       reset_left--;
       inst_id = inst_id_next;
     end else begin
-      if (!rst_n) downstream_wake = cycle + downstream_wake_min + timing_random.below(downstream_wake_span);
+      if (!rst_n) begin
+        downstream_wake = cycle + downstream_wake_min + timing_random.below(downstream_wake_span);
+        release_cycle = cycle;
+      end
       rst_n = 1'b1;
     end
 
@@ -409,11 +417,18 @@ module pqs_tb;
       if (dut_credits_returned > downstream_credits_given)
         fail($sformatf("%0d credits returned upstream but only %0d came from below",
                        dut_credits_returned, downstream_credits_given));
+      // A credit from below passes north 2 cycles later, except in the block's first
+      // credit_hold_cycles cycles out of reset, in which it waits in the count from below and
+      // then passes one a cycle
       if (credit_latency_checks > 0 && cycle >= 2) begin
-        if (chain_in_credit !== downstream_pulse_ring[(cycle - 2) % 8])
-          fail($sformatf("credit from below at cycle %0d: chain_in_credit %b at cycle %0d, expected after 2 cycles",
-                         cycle - 2, chain_in_credit, cycle));
-        if (downstream_pulse_ring[(cycle - 2) % 8]) begin
+        bit due;
+        if (downstream_pulse_ring[(cycle - 2) % 8]) credits_waiting++;
+        due = credits_waiting > 0 && cycle >= release_cycle + 4 + credit_hold_cycles;
+        if (chain_in_credit !== due)
+          fail($sformatf("credits from below: chain_in_credit %b at cycle %0d, expected %b (%0d waiting, rst_n high from cycle %0d, hold %0d cycles)",
+                         chain_in_credit, cycle, due, credits_waiting, release_cycle, credit_hold_cycles));
+        if (due) begin
+          credits_waiting--;
           credit_latency_checks--;
           credit_latency_seen++;
         end
@@ -657,6 +672,7 @@ module pqs_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("credit_hold=%d", credit_hold_cycles));
     data_random = new(seed);
     timing_random = new(seed + 7919);
     $display("test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);

@@ -594,7 +594,7 @@
         check_first_code(released);
         if (round == 1) begin
           `WAIT_UNTIL(credit_latency_checks == 0, 400, "8 credits from below checked through")
-          $display("cycle %0d: credit from below in the first cycle out of reset returned 2 cycles later", cycle);
+          $display("cycle %0d: credit from below in the first cycle out of reset returned when due", cycle);
           downstream_wake_min = 5;
           downstream_wake_span = 24;
           downstream_credit_percent = 60;

@@ -254,18 +254,25 @@ compact-check-case:
 
 .PHONY: compact-check compact-check-case
 
-# The derivative's ECO as laid out by run H7 and signed off by run R21, and
-# the check's bad input
-HOLD_COMPACT_DEF_MD5 := ffd433e4456afbbd81034a762bede127
+# Each variant's ECO as laid out by runs H4, H6 and H7 and signed off by
+# runs R23, R22 and R21, and each check's bad input
+HOLD_DEF_MD5_broadcast := bb5116c5b687bbd676023b2cb92c3bc2
+HOLD_DEF_MD5_1600 := 017ad31a857ca55dbc71fc5141c5b00c
+HOLD_DEF_MD5_compact := ffd433e4456afbbd81034a762bede127
 
-hold-compact-check:
-	echo "$(HOLD_COMPACT_DEF_MD5)  $(HL_compact)/12_final.def" | md5sum -c -
+define hold_check_rules
+hold-$(1)-check:
+	echo "$$(HOLD_DEF_MD5_$(1))  $$(HL_$(1))/12_final.def" | md5sum -c -
 
-hold-compact-check-case:
-	@mkdir -p $(HOLD_DIR)/check_case
-	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pqs_other ;/' $(HL_compact)/12_final.def > $(HOLD_DIR)/check_case/hold_12_final.def
-	! echo "$(HOLD_COMPACT_DEF_MD5)  $(HOLD_DIR)/check_case/hold_12_final.def" | md5sum -c -
-	@echo "hold-compact-check-case: the changed DEF was refused, as it must be"
+hold-$(1)-check-case:
+	@mkdir -p $$(HOLD_DIR)/check_case
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pqs_other ;/' $$(HL_$(1))/12_final.def > $$(HOLD_DIR)/check_case/hold_$(1)_12_final.def
+	! echo "$$(HOLD_DEF_MD5_$(1))  $$(HOLD_DIR)/check_case/hold_$(1)_12_final.def" | md5sum -c -
+	@echo "hold-$(1)-check-case: the changed DEF was refused, as it must be"
+
+.PHONY: hold-$(1)-check hold-$(1)-check-case
+endef
+$(foreach variant,$(HOLD_VARIANTS),$(eval $(call hold_check_rules,$(variant))))
 
 # Equivalence of the derivative's ECO netlist with its RTL with the hold
 hold-compact-equiv: $(HOLD_DIR)/compact/synth/pqs.v
@@ -273,29 +280,15 @@ hold-compact-equiv: $(HOLD_DIR)/compact/synth/pqs.v
 	  EQUIV_LAYOUT_DIR=$(HL_compact) EQUIV_DIR=$(HOLD_DIR)/compact/equiv EQUIV_VT="LVT RVT SLVT" EQUIV_FILL_VTS="L R" \
 	  EQUIV_LIBS='$(value COMPACT_EQUIV_LIBS)'
 
-.PHONY: hold-compact-check hold-compact-check-case hold-compact-equiv
+.PHONY: hold-compact-equiv
 
-# Whole sign-off of release 1.4: the three delivered layouts rebuilt and
-# held to their checksums, each variant's ECO, then each variant's
-# sign-off, own scripts and the repair report's agreement, one sign-off at
-# a time. release-1.4 holds them to the release bars.
+# Whole sign-off of release 1.4 (eco/credit_hold/release.sh): the three
+# delivered layouts rebuilt side by side, each variant's ECO, each held to
+# its checksum, then each variant's sign-off, one at a time, with the
+# previous variant's own scripts and the repair report's agreement beside
+# it. release-1.4 holds them to the release bars.
 signoff-1.4:
-	status=0; \
-	$(MAKE) base-check base-check-case || status=1; \
-	$(MAKE) eco-inputs eco-layout || status=1; \
-	$(MAKE) eco-check eco-check-case || status=1; \
-	$(MAKE) grade-inputs grade-layout || status=1; \
-	$(MAKE) grade-route-check grade-check grade-check-case || status=1; \
-	$(MAKE) compact-inputs compact-layout || status=1; \
-	$(MAKE) compact-check compact-check-case || status=1; \
-	[ $$status = 0 ] || { echo "signoff-1.4: a delivered layout or its checksum failed"; exit 1; }; \
-	for variant in $(HOLD_VARIANTS); do \
-	  $(MAKE) hold-$$variant-inputs hold-$$variant-layout || { status=1; continue; }; \
-	  $(MAKE) hold-$$variant-signoff || status=1; \
-	  $(MAKE) hold-$$variant-agreement || status=1; \
-	  $(MAKE) -k hold-$$variant-scripts || status=1; \
-	done; \
-	exit $$status
+	MAKE="$(MAKE)" RELEASE_LOG_DIR=$(RELEASE_LOG_DIR) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash eco/credit_hold/release.sh
 
 release-1.4:
 	$(MAKE) signoff-1.4 SIGNOFF_FLAGS=--release
