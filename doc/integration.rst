@@ -155,11 +155,12 @@ hold-VARIANT-signoff``). The same targets without ``hold-`` (``make
 eco-handoff``, ``grade-handoff``, ``compact-handoff``) build the views of
 releases 1.1 to 1.3, whose instances lose credits when their resets arrive
 at different cycles (Motherwort-PQS interface document, Releases).
-``pqs`` is release 1.1, release 1.0's layout with the broadcast ECO.
-``pqs_1600`` is the 1.6 GHz grade of release 1.2, laid out afresh in 1.0's
-outline with 1.0's pins. ``pqs_compact`` is the compact derivative of
-release 1.3, with one 256x256 LUT store in place of the four 64x256 stores
-and an outline 11% smaller. Its chain pins stand at the same x as 1.0's,
+Each variant is delivered as release 1.4, its own release's layout with
+the credit hold ECO: ``pqs`` on release 1.1, release 1.0's layout with the
+broadcast ECO; ``pqs_1600`` on release 1.2, the 1.6 GHz grade laid out
+afresh in 1.0's outline with 1.0's pins; ``pqs_compact`` on release 1.3,
+the compact derivative, with one 256x256 LUT store in place of the four
+64x256 stores and an outline 11% smaller. Its chain pins stand at the same x as 1.0's,
 but its west, code and result pins follow its own outline, and the code
 and result pins lie on its own notch.
 
@@ -524,8 +525,8 @@ A start from reset goes as follows:
 4. Send a codebook packet to every instance, or one broadcast, because the
    SRAMs and both codebooks of an instance are undefined after reset. A
    batch that starts before a complete codebook load returns undefined
-   distances and code IDs, and in a four-state simulation of release 1.1
-   it returns nothing (Four-state simulation).
+   distances and code IDs, and in a four-state simulation of ``pqs`` (releases 1.1
+   and 1.4) it returns nothing (Four-state simulation).
 5. Send batches. The code source restarts with the first beat of a batch,
    because an instance numbers codes from 0 at the first beat after reset.
 
@@ -575,17 +576,18 @@ The SRAM models return unknown data from a word that was never written.
 If you simulate a column in four states and an instance scans a batch
 before its codebook was ever loaded, the unknown codebook data reaches the
 LUT entries and the lane sums, and from there the compares of each lane's
-survivor FIFO. In release 1.1 that instance then stops: each FIFO keeps a
+survivor FIFO. In ``pqs`` (releases 1.1 and 1.4) that instance then stops: each FIFO keeps a
 head and a count that never fall, the scan unit never ends, and
 ``result_valid`` stays low. Its control outputs stay known, so a check for
 unknown outputs does not catch it, and only a time-out does. The same
 happens in a column whose broadcast an instance ignores. The column's
 chain keeps running, and every other instance returns its results.
 
-To avoid the hang with release 1.1, load a codebook into every instance
+To avoid the hang with ``pqs``, load a codebook into every instance
 before its first batch after each reset, as the start-up sequence above
-requires. No gate-level simulation of release 1.1 was run, so it is not
-known whether a gate-level run hangs in the same way.
+requires. No gate-level simulation of ``pqs`` with an unloaded codebook
+was run, so it is not known whether a gate-level run hangs in the same
+way.
 
 The 1.6 GHz grade reads a codebook bank that has not been loaded since
 reset as zero. Such a batch then returns 16 results a query with known but

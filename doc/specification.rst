@@ -14,8 +14,9 @@ result transfers, reset behaviour and the outcome of every conflict) in the
 Motherwort-PQS interface document, and the ports between the units in the
 Unit interfaces document. This specification explains how the block meets
 that contract, and gives the schedule, clocking, power and floorplan that
-the implementation is built to. It describes release 1.1, which adds a
-broadcast codebook load to release 1.0 (see Broadcast and release 1.0).
+the implementation is built to. It describes release 1.4: release 1.1's
+broadcast codebook load (see Broadcast and release 1.0) with the credit
+hold (see Credits and Reset).
 
 Parameters
 ----------
