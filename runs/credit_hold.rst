@@ -119,8 +119,9 @@ No hold that the bench would accept keeps the column's credits. In
 of the reset and then 8 in a row from the first edge out of it, which at
 the ports is what a tied-high ``chain_out_credit`` gives, and it expects
 them at once. Only the three cycles before the block enters reset differ,
-and at power-up no register holds those. So the runs stay in the bench's
-list as misses, in ``signoff/pending``. The planted fault
+and at power-up no register holds those. So the runs stayed in the bench's
+list as misses, in ``signoff/pending``, until the lock's bench changed
+(below). The planted fault
 ``credits_after_reset``, which those runs caught, fails ``test=stall`` with
 the hold (``9 credits returned upstream but only 8 came from below``), and
 the hold variants' configurations name that run.
@@ -147,8 +148,51 @@ counting them (``make hold-reset-relaxed-case``,
 
    ERROR cycle 422 (286.5 ns): timeout after 400 cycles waiting for 8 chain credits after reset
 
-These runs are a diagnosis, not a test of the release: the locked runs
-stay as they are, and fail.
+These runs were a diagnosis, not a test of the release. The copy, its
+targets and the bad case were removed once the lock's bench followed the
+hold (commits 5c8939b and 840b512).
+
+The lock's bench with the hold
+------------------------------
+
+The lock's ``tb/pqs_tb.sv`` now follows the count from below: with
+``rst_n`` sampled high from edge b, a credit from below sampled at edge e
+must be sampled at ``chain_in_credit`` at the later of edge e+2 and edge
+b+4+N, one a cycle and in order, where N is the plusarg
+``+credit_hold`` (0 by default, which checks releases 1.0 to 1.3 as
+before). The two files were copied from the lock at commit 840b512, and
+``eco/credit_hold/credit_hold_bench.patch`` gives release 1.4's
+``test=reset`` and ``test=reset_random`` runs ``+credit_hold=15`` in each
+variant's ``design.json``. The six rows of ``signoff/pending`` were
+removed.
+
+Run B5, ``signoff run signoff/pqs-VARIANT-hold.toml --only
+lock,design,bench,coverage,mutants`` in the working build, on the
+sources that commit 840b512 makes, one variant after another (``-j 6`` for the derivative, ``-j 4``
+for the others):
+
+=======================  =====================  =====================  =====================
+Check                    ``pqs``                ``pqs_1600``           ``pqs_compact``
+=======================  =====================  =====================  =====================
+Bench                    15 of 15               15 of 15               15 of 15
+Coverage, lines          100% (1,118 of         100% (1,120 of         100% (1,141 of
+                         1,118)                 1,120)                 1,141)
+Coverage, branches       100% (415 of 415)      100% (415 of 415)      100% (421 of 421)
+Branches, own bench      99.5%                  99.5%                  99.5%
+Mutants, all             90.0% (27 of 30)       90.0% (27 of 30)       93.3% (28 of 30)
+Mutants, control         85.0% (17 of 20)       85.0% (17 of 20)       80.0% (16 of 20)
+=======================  =====================  =====================  =====================
+
+Coverage counts the extra benches (the column bench among them); at a
+release only the design's own bench counts, and there every line is
+covered, with the branch share in the table. The mutant figures are those
+of the design's own bench alone, which is what binds at a release. Each
+draw set one mutant aside by rule and proved one equivalent: in each
+variant that one is the hold's own, ``hold_count[3]`` stuck at 1 at the
+counter's increment (``pqs_chain.sv`` line 72). The survivors are those
+of the release each variant starts from (``runs/mutants.rst``): 17, 23,
+29, 92, 102 and 104 in ``pqs`` and ``pqs_1600``, and 23, 29, 92 (table 0
+never loaded during a build), 93, 104 and 106 in ``pqs_compact``.
 
 Run B4, a column of mixed releases
 ----------------------------------

@@ -211,3 +211,15 @@ caught 27 of 30 (90%) and 17 of 20 (85%). Mutants 23 and 29 therefore stay
 survivors in sign-off. Only a check at the ports can catch them there, and
 the testbench has no cycle-exact expectation of the arbiter and the read
 stall from which to build one.
+
+Release 1.4
+-----------
+
+Sign-off's mutants check on the three variants with the credit hold (run
+B5 in ``runs/credit_hold.rst``, commit 840b512) drew from each variant's
+RTL with the hold. ``pqs`` and ``pqs_1600`` kept release 1.1's survivors
+(17, 23, 29, 92, 102 and 104), 27 of 30 (90%) and 17 of 20 (85%), and
+``pqs_compact`` release 1.3's (23, 29, 92, 93, 104 and 106), 28 of 30
+(93.3%) and 16 of 20 (80%). In each the draw took one mutant of the hold
+counter, ``hold_count[3]`` stuck at 1 at its increment, which the check
+proved equivalent.
