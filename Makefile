@@ -45,7 +45,7 @@ COMPACT_QUICK_CHECKS := compact-bench compact-column-bench compact-bound-checks 
 
 # Release 1.4's three variants with the credit hold: sign-off's source
 # checks, and the column runs with resets that arrive at different cycles
-HOLD_TEST_CHECKS ?= lock,design,bench
+HOLD_TEST_CHECKS ?= lock,design,bench,mutants,coverage
 HOLD_QUICK_CHECKS := hold-column-bench hold-column-bench-case
 
 # The quick checks, then sign-off on each configuration in a folder of its

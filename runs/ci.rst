@@ -32,16 +32,15 @@ step writes its output to ``build/ci/STEP.log``:
   H7's, which run R21 signed off.
 
 In release 1.1's chain, release 1.4's three variants with the credit
-hold get their sources ahead of the quick checks, then sign-off's lock,
-design and bench checks beside them (``HOLD_TEST_CHECKS``); once the
+hold get their sources ahead of the quick checks, then sign-off's source
+checks beside them (``HOLD_TEST_CHECKS``); once the
 derivative's ECO is checked, its netlist is proved equivalent to its RTL
 with the hold (``make hold-compact-equiv``); the quick checks of release 1.1's chain run
-their column tests (``make hold-column-bench``) and its bad case. Their
-bench checks end open on the two locked reset runs (``signoff/pending``).
+their column tests (``make hold-column-bench``) and its bad case.
 
 The source checks are lock, design, bench, mutants and coverage for every
-earlier configuration (``TEST_CHECKS``, ``ECO_TEST_CHECKS``, ``GRADE_TEST_CHECKS``
-and ``COMPACT_TEST_CHECKS`` in the Makefile). Sign-off runs at ``-j 4``,
+configuration (``TEST_CHECKS``, ``ECO_TEST_CHECKS``, ``GRADE_TEST_CHECKS``,
+``COMPACT_TEST_CHECKS`` and ``HOLD_TEST_CHECKS`` in the Makefile). Sign-off runs at ``-j 4``,
 and the derivative's routed checks at ``-j 2`` each. The layout flows run
 at the 8 threads that ``flow/settings.mk`` sets, and the repair's six
 constraint files are written three at a time. A step whose inputs failed
