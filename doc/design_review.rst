@@ -239,7 +239,7 @@ lanes where the figures differ.
        ``test=stall`` in release 1.4); ``pqs_column_tb +test=reset_skew`` (resets that arrive at different
        cycles within the window, the last instance's first, then all 8
        credits at the head and traffic)
-     - passed in release 1.4, with two listed misses. Resets released
+     - passed in release 1.4 (release run R24). Resets released
        together passed before the hold: ``pqs_column_tb +test=reset_mid``
        resets the column for 16 cycles with chain beats, code beats and
        results in flight and junk beats and credits driven during reset.
@@ -253,10 +253,10 @@ lanes where the figures differ.
        no credit back (run B1, and ``make hold-column-bench-case``, run
        B2). With the hold, ``+test=reset_skew`` at skews of 10 and 12
        passed on the copies of all three variants (``make
-       hold-column-bench``, run B2). The locked bench's ``test=reset`` and
-       ``test=reset_random`` expect the first credits from below to pass
-       north 2 cycles after reset and fail with the hold; they stay in as
-       misses (``signoff/pending``), and the fault now must fail
+       hold-column-bench``, run B2). The bench's ``test=reset`` and
+       ``test=reset_random`` take the hold's 15 cycles
+       (``+credit_hold=15``) and passed on all three variants, on the RTL
+       and on both netlists, in release run R24, where the fault failed
        ``test=stall``
    * - S2
      - The network stop's code source and result sink were outside the

@@ -72,6 +72,7 @@ H7     4      26,212     1.4 ECO, compact   +41.0 (e)   0           +5.5 (e)   n
 R21    4      26,212     H7, sign-off       +41.1 (s)   0           +5.4 (s)   n/m       0      205.5 x 246.8, 62.7%
 R22    4      25,945     H6, sign-off       +25.8 (s)   0           +6.4 (s)   n/m       0      218.0 x 261.6, 61.8%
 R23    4      25,943     H4, sign-off       +33.7 (s)   0           +11.6 (s)  n/m       0      218.0 x 261.6, 62.3%
+R24    4      all three  release 1.4        as R21-R23  0           as R21-R23 n/m       0      as R21-R23
 =====  =====  =========  =================  ==========  ==========  =========  ========  =====  ====================
 
 (s) Sign-off's figure. (e) The repair report of the grade, the compact
@@ -114,7 +115,7 @@ Records
   sign-off, and the views compared with the block in context.
 * Mutants (run R8): every survivor of the mutants check.
 * CI (commit d9142bc): the end-to-end CI run and where its time goes.
-* Release runs (R10, R11, R13, R15, R17): the clean-checkout release runs.
+* Release runs (R10, R11, R13, R15, R17, R24): the clean-checkout release runs.
 * Release 1.1 ECO (run R12): the netlist patch, the spare grid, the hold
   repair in sign-off's timing, the frozen figures and the ECO report
   against sign-off, and why its setup at TT and FF read worse.
@@ -128,10 +129,11 @@ Records
   the first synthesis.
 * Load path of the compact derivative: its bench runs, the load-bank table
   check, the planted faults of the load path and the mutant survivors.
-* Credit hold (runs B1 to B4, H1 to H7, R18 to R23 and S1): the lost
+* Credit hold (runs B1 to B5, H1 to H7, R18 to R23 and S1): the lost
   credits of a reset that reaches the column at different cycles, the
   hold, its column test and bench figures, the locked bench's two reset
-  runs that fail with it and their diagnosis, a column of mixed releases,
+  runs that failed with it, their diagnosis and the lock's bench that
+  follows the hold (B5), a column of mixed releases,
   the ECO of each delivered layout with its sign-off, and the own scripts
   and hand-off views of the three variants.
 * Compact derivative (runs C1 to C8 and R16): the outline, the first

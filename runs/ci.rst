@@ -49,6 +49,43 @@ is counted as failed and marked as not run. The summary
 machine's memory and load are sampled every 15 s into
 ``build/ci/memory.log``.
 
+Release 1.4 signed off: trial of 5e028f0
+----------------------------------------
+
+Commit 5e028f0 gives release 1.4's three variants sign-off's mutants and
+coverage checks too, now that the lock's bench follows the credit hold
+(``HOLD_TEST_CHECKS``). ``.ci/run`` on a fresh clone with an empty
+``HOME`` and an empty build folder passed all 34 steps in 2,229 s (37.2
+minutes), with 30 GB in use at peak. The last own scripts of release run
+R24 (the grade's, four threads and less) ran beside it the whole time, so
+the wall times are longer than CI alone would take. The steps that
+changed or set the time:
+
+=============================  ==========  ========
+Step                           Start (s)   Wall (s)
+=============================  ==========  ========
+signoff-pqs                    17          1,280
+signoff-pqs-broadcast          28          1,707
+signoff-pqs-broadcast-hold     29          1,745
+signoff-pqs-1600               28          1,867
+signoff-pqs-1600-hold          29          1,898
+signoff-pqs-compact            30          1,913
+signoff-pqs-compact-hold       29          1,922
+compact-routed-routing         638         1,498
+compact-repair                 638         899
+compact-repaired-slack         1,537       691
+hold-compact-layout            1,537       477
+hold-compact-check             2,014       0
+hold-compact-equiv             2,014       24
+=============================  ==========  ========
+
+The three credit-hold source-check steps, which ran lock, design and
+bench in a few minutes before, now take 29 to 32 minutes with mutants
+and coverage, so seven mutants runs load the machine at once. The last
+step to end was the derivative's routed routing check (638 to 2,136 s);
+the derivative's chain ended at 2,038 s. The run is 7.2 minutes over the
+aim of 30; CI alone, without the own scripts beside it, was not timed.
+
 Release 1.4: landing of dcc248c and trial of e95b6ed
 ----------------------------------------------------
 

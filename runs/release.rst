@@ -18,7 +18,13 @@ release 1.3 (run R17) it rebuilds those three layouts and checks 1.0's and
 checksums, while it lays out the compact derivative beside them, then runs
 ``signoff/pqs-compact.toml`` with the release bars, the derivative's
 hand-off views, every own script on it and ``make compact-agreement``. It
-is ``make signoff`` held to the release bars. The record of figures is
+is ``make signoff`` held to the release bars. For release 1.4 (run R24)
+``make release-1.4`` rebuilds the three delivered layouts side by side,
+each held to its checksums, lays each variant's credit-hold ECO onto its
+layout and holds it to the checksum of the ECO that was signed off in the
+working build, then signs off the three variants with the release bars,
+one at a time, with each variant's own scripts and repair-report
+agreement beside the next sign-off. The record of figures is
 renewed by a run with ``--record``, since a release cannot write it.
 
 Run R10
@@ -589,4 +595,95 @@ passed again, every reading within 0.18 ps. Release 1.3 is signed off by
 R17 (checksums, layouts, own scripts, commit 8a10bda) with R17b (sign-off
 with the release bars, commit a2ed478, on R17's build). The release was
 not run again as one ``make release`` at a2ed478.
+
+Run R24, release 1.4
+--------------------
+
+Commit 840b512, ``make release-1.4 SIGNOFF_JOBS=10`` on a fresh clone of
+main with an empty build folder and an empty ``HOME``, started at 14:05
+and ended at 17:17 (11,473 s, 3 h 11 min) with status 0. The machine had
+at most 29 GB of memory in use, sampled every 30 s, until a CI trial
+started beside the last own scripts at 16:49 (30 GB with it).
+
+The three layout chains ran side by side and each held every rebuilt
+layout to its checksum; each bad case was refused:
+
+.. code-block:: text
+
+   build/layout/11_final.def: OK                (release 1.0, R11)
+   build/eco/layout/14_final.def: OK            (release 1.1, R13)
+   build/grade/layout/9_route.def: OK           (release 1.2, R15)
+   build/grade/layout/12_final.def: OK
+   build/compact/layout/12_final.def: OK        (release 1.3, R17)
+   build/hold/broadcast/layout/12_final.def: OK (release 1.4, H4)
+   build/hold/1600/layout/12_final.def: OK      (release 1.4, H6)
+   build/hold/compact/layout/12_final.def: OK   (release 1.4, H7)
+
+The derivative's chain ended first, at 2,045 s, the other two by 4,174 s
+and 6,309 s as the sign-offs before them ended (the script waits for the
+chains in its own order). The sign-offs, one at a time:
+
+.. code-block:: text
+
+   pqs_compact  2,045 to 4,174 s   SIGNOFF PASS pqs-compact-hold: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   pqs          4,174 to 6,309 s   SIGNOFF PASS pqs-broadcast-hold: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   pqs_1600     6,309 to 8,306 s   SIGNOFF PASS pqs-1600-hold: 31 passed; not applicable: antenna, rebuilt, levels
+
+In each, bench passed 15 of 15 items and gatesim 24 of 24, the reset runs
+with ``+credit_hold=15`` among them; coverage, mutants, faults (10 of 10
+in the derivative, 7 of 7 in the others), goals and record (16 of 16)
+passed. The slowest group was, as before, the constraint audit (sdc,
+constrained, clocks and exceptions, 1,784 to 1,901 s).
+
+The lock check was not applicable in the first two: the clone stood in a
+folder where sign-off finds no locked files, so nothing was compared.
+Before the third sign-off started, the locked files were linked where
+sign-off looks for them, and its lock check passed (2 of 2). ``signoff run
+signoff/pqs-compact-hold.toml --only lock`` and the same for
+``pqs-broadcast-hold``, each with its own ``--out``, then passed on the
+same clone (2 of 2 each), and ``signoff lock`` there gave ``LOCK PASS``.
+
+Sign-off's figures of R24, equal to those of runs R21 to R23 on the same
+final DEFs, and compared with the record by the record check:
+
+======================================  =====================  =====================  =====================
+Figure                                  ``pqs``                ``pqs_1600``           ``pqs_compact``
+======================================  =====================  =====================  =====================
+Setup at SS, func and shift             +33.7 / +332.7 ps      +25.8 / +302.8 ps      +41.1 / +306.1 ps
+Hold at SS, TT and FF                   +34.4, +19.7, +11.6    +19.1, +12.3, +6.4     +22.2, +13.3, +5.4
+Die area                                57,034.8 um2           57,034.8 um2           50,705.9 um2
+Cells synthesized, placed               85,659, 104,344        83,788, 98,643         86,175, 103,411
+Cells added by the ECO and its repair   116                    41                     22
+Block time, 16-query batch              2,179 cycles           2,179 cycles           2,179 cycles
+Power on the workload, at TT            81.00 mW               87.35 mW               84.35 mW
+Static IR drop                          1.10%                  1.07%                  1.07%
+Clock latency, skew                     287.3, 23.4 ps         266.5, 27.6 ps         307.0, 24.2 ps
+Coverage, lines and branches            100%, 99.5%            100%, 99.5%            100%, 99.5%
+Mutants, all and control                90.0%, 85.0%           90.0%, 85.0%           93.3%, 80.0%
+DRC, LVS, router violations             none                   none                   none
+======================================  =====================  =====================  =====================
+
+Coverage and mutants are by the design's own bench alone, which binds at
+a release. The own scripts ran beside the next sign-off (the last ones
+alone, 8,306 to 11,472 s), and every one passed on each variant, every
+bad case failing as it must, with the figures of run S1:
+
+=================================  =====================  =====================  =====================
+Script                             ``pqs``                ``pqs_1600``           ``pqs_compact``
+=================================  =====================  =====================  =====================
+Repair report against sign-off     within 0.25 ps         within 0.10 ps         within 0.18 ps
+Hand-off SDCs against sign-off     within 0.04 ps         within 0.05 ps         within 0.04 ps
+Views against the block            within 0.61 ps         within 0.54 ps         within 0.66 ps
+Views in context (limit 10 ps)     within 7.59 ps         within 8.08 ps         within 6.93 ps
+View names                         15 carry ``pqs``       15 carry               15 carry
+                                                          ``pqs_1600``           ``pqs_compact``
+Clock insertion at SS              322.5 ps               302.1 ps               347.8 ps
+Scan chains, shift simulation      16 pass                16 pass                16 pass
+Flat timing, pin table, targets    pass                   pass                   pass
+=================================  =====================  =====================  =====================
+
+Release 1.4 is signed off by R24. The later commits change the
+documents, the run records and the test command (sign-off's mutants and
+coverage checks of the three variants in ``make test``), none an input
+of a layout or of sign-off.
 
