@@ -150,7 +150,7 @@ counting them (``make hold-reset-relaxed-case``,
 
 These runs were a diagnosis, not a test of the release. The copy, its
 targets and the bad case were removed once the lock's bench followed the
-hold (commits 5c8939b and 840b512).
+hold (commits 40d13eb and 840b512).
 
 The lock's bench with the hold
 ------------------------------
@@ -168,8 +168,8 @@ removed.
 
 Run B5, ``signoff run signoff/pqs-VARIANT-hold.toml --only
 lock,design,bench,coverage,mutants`` in the working build, on the
-sources that commit 840b512 makes, one variant after another (``-j 6`` for the derivative, ``-j 4``
-for the others):
+sources that commit 840b512 makes, one variant after another (``-j 6``
+for the derivative, ``-j 4`` for the others):
 
 =======================  =====================  =====================  =====================
 Check                    ``pqs``                ``pqs_1600``           ``pqs_compact``
