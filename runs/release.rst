@@ -682,8 +682,57 @@ Scan chains, shift simulation      16 pass                16 pass               
 Flat timing, pin table, targets    pass                   pass                   pass
 =================================  =====================  =====================  =====================
 
-Release 1.4 is signed off by R24. The later commits change the
+Release 1.4 is signed off by R24, with R24b for the lock check of
+``pqs_compact`` and ``pqs`` (below). The later commits change the
 documents, the run records and the test command (sign-off's mutants and
 coverage checks of the three variants in ``make test``), none an input
 of a layout or of sign-off.
+
+Run R24b, sign-off of ``pqs_compact`` and ``pqs`` with the lock
+----------------------------------------------------------------
+
+On R24's build, unchanged, with the locked files where sign-off finds
+them, sign-off ran again with the release bars on the two variants whose
+lock check R24 could not run, each with its own ``--out``, one after the
+other (``signoff run signoff/pqs-VARIANT-hold.toml -j 10 --release``).
+
+The first run of the derivative (17:22 to 17:52) passed every check but
+faults, which stopped on a full disk: the machine's disk had filled with
+R24's build, a CI trial's clone and earlier sessions' scratch, and a
+planted fault's copy of the project could not write its bench's report
+(``OSError: [Errno 28] No space left on device``; the check reported
+``signoff itself failed``). The scratch and the CI clone were removed,
+and the run of ``pqs`` (17:52 to 18:30) then passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 170 s
+   PASS  coverage     3 of 3 items passed, 263 s
+   PASS  gatesim      24 of 24 items passed, 747 s
+   PASS  mutants      2 of 2 items passed, 1345 s
+   PASS  sdc          20 of 20 items passed, 1644 s
+   PASS  faults       7 of 7 items passed, 214 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pqs-broadcast-hold: 31 passed; not applicable: antenna, rebuilt, levels
+
+The derivative's sign-off then ran again on the same build (18:30 to
+19:03, its own ``--out``) and passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 167 s
+   PASS  coverage     3 of 3 items passed, 257 s
+   PASS  gatesim      24 of 24 items passed, 899 s
+   PASS  mutants      2 of 2 items passed, 1237 s
+   PASS  sdc          20 of 20 items passed, 1665 s
+   PASS  faults       10 of 10 items passed, 211 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pqs-compact-hold: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both runs' figures equal R24's (the record check compared them). With
+R24b each of the three variants has a ``SIGNOFF PASS`` with the release
+bars and the lock check passed on R24's build. The release was not run
+again as one ``make release-1.4`` with the locked files at hand.
 
